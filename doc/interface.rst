@@ -1,0 +1,330 @@
+Kennet-DBE interface
+====================
+
+This is what the modulator, the output formatter, the chip's SPI slave and the power controller see of Kennet-DBE at
+its ports and registers. The arithmetic behind out_data is in the specification (doc/specification.rst).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Dir
+     - Width
+     - Clock
+     - Timing
+   * - west
+     - clk_mod
+     - in
+     - 1
+     -
+     - 80 MHz, stops in standby
+   * - west
+     - mod_code
+     - in
+     - 16
+     - clk_mod
+     - valid 4.5 ns after the clock at the pins, may change at the edge
+   * - west
+     - mod_phase
+     - in
+     - 32
+     - clk_mod
+     - as mod_code
+   * - west
+     - mod_dither
+     - out
+     - 4
+     - clk_mod
+     - 5.5 ns output delay at the pins
+   * - east
+     - clk_out
+     - in
+     - 1
+     -
+     - 50 MHz
+   * - east
+     - out_data
+     - out
+     - 16
+     - clk_out
+     - 9 ns output delay
+   * - east
+     - out_valid
+     - out
+     - 1
+     - clk_out
+     - 9 ns output delay
+   * - south
+     - clk_reg
+     - in
+     - 1
+     -
+     - 20 MHz
+   * - south
+     - reg_req, reg_we, reg_addr[7:0], reg_wdata[31:0]
+     - in
+     - 42
+     - clk_reg
+     - 25 ns input delay
+   * - south
+     - reg_ack, reg_rdata[31:0]
+     - out
+     - 33
+     - clk_reg
+     - 25 ns output delay
+   * - south
+     - clk_aon
+     - in
+     - 1
+     -
+     - 10 MHz, never stopped, up to 20% off
+   * - south
+     - por_n
+     - in
+     - 1
+     - asynchronous
+     - active low
+   * - south
+     - stby_req
+     - in
+     - 1
+     - asynchronous
+     -
+   * - south
+     - stby_ack
+     - out
+     - 1
+     - asynchronous
+     -
+   * - south
+     - test_mode, scan_en
+     - in
+     - 2
+     - static
+     -
+   * - south
+     - scan_in
+     - in
+     - 8
+     - scan_clk
+     - 16 ns input delay in shift mode
+   * - south
+     - scan_out
+     - out
+     - 8
+     - scan_clk
+     - 16 ns output delay in shift mode
+
+Lane k occupies mod_code[4k+3:4k], mod_phase[8k+7:8k] and mod_dither[k], and carries sample 4n+k. The west budgets
+are timed against the clk_mod pin, the others against the mean clock arrival at the registers.
+
+Modulator interface
+-------------------
+
+mod_code and mod_phase are sampled at every clk_mod edge while the block runs. mod_dither changes after every active
+clk_mod edge and holds 4'hD while the datapath is in reset. The first change after a datapath reset marks the edge
+that captured sample group 0. The modulator must apply the dither word on the pins during cycle t to the samples
+that it delivers MOD_LATENCY + 1 edges later (register MOD_LATENCY).
+
+Output interface
+----------------
+
+out_valid is high for one clk_out cycle with each output sample on out_data, both registered on clk_out. The block
+delivers exactly one sample per two clk_mod cycles in steady state, and the output side reads faster than that, so
+the FIFO never fills and the formatter cannot stall the output. Samples leave in the order in which they were
+computed. While the out domain or the mod domain is in reset, no sample is written, out_valid is low and out_data
+is zero. After a standby, the first out_valid comes within 96 clk_mod cycles of the restart edge.
+
+Register port
+-------------
+
+The port is a four-phase handshake synchronous to clk_reg. The host raises reg_req with reg_we, reg_addr and
+reg_wdata held, the block raises reg_ack when the access is done (with reg_rdata for a read), the host drops reg_req,
+and the block drops reg_ack. A new request may be raised in the first cycle after reg_ack is seen low. Addresses are
+word addresses. reg_rdata is zero except while reg_ack is high after a read. Registers of the clk_reg domain answer
+in the cycle after the request is seen. An access to GAIN or TABLE_DATA crosses the bridge to the clk_mod domain and
+takes about 4 to 7 clk_reg cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - R
+     - 0x4B444245
+     - identification
+   * - 0x01
+     - CTRL
+     - RW
+     - 0
+     - [0] table_adapt, [1] gain_adapt
+   * - 0x02
+     - SOFT_RESET
+     - RW
+     - 0
+     - [0] mod (level), [1] out (level), [2] reg (write 1 to fire, reads 0), [3] aon (write 1 to fire, reads 0)
+   * - 0x03
+     - STATUS
+     - R, W1C
+     - 0
+     - [0] refused (sticky, write 1 to clear), [1] mod_clock_stopped, [2] standby, [3] mod_reset, [4] out_reset
+   * - 0x04
+     - LMS_STEP
+     - RW
+     - 0x888
+     - [3:0] table_step, [7:4] gain_shift, [11:8] gain_block
+   * - 0x05
+     - DL_DELAY
+     - RW
+     - 2
+     - [7:0] delay-line delay, 2 to 255; a write of 0 or 1 stores 2
+   * - 0x06
+     - MOD_LATENCY
+     - RW
+     - 0
+     - [3:0] modulator dither latency in clk_mod cycles
+   * - 0x07
+     - GAIN
+     - RW, bridge
+     - 16384
+     - [15:0] cancellation gain, signed, 1.0 = 16384; reads sign-extended
+   * - 0x08
+     - TABLE_ADDR
+     - RW
+     - 0
+     - [7:0] entry, [9:8] table
+   * - 0x09
+     - TABLE_DATA
+     - RW, bridge
+     -
+     - the entry at TABLE_ADDR; TABLE_ADDR.entry steps by one (255 wraps to 0) after each access that is not refused
+   * - 0x0A
+     - STANDBY_COUNT
+     - R
+     - 0
+     - [15:0] standby entries (rising edges of stby_ack) since the aon domain's reset
+
+Other addresses read as zero and ignore writes, and are acknowledged like clk_reg registers. The fields of CTRL,
+LMS_STEP, DL_DELAY and MOD_LATENCY are taken by the clk_mod domain while both adapt bits are clear there, and held
+while either is set. Write LMS_STEP, DL_DELAY and MOD_LATENCY before setting CTRL, or with CTRL clear. CTRL reaches
+the clk_mod domain through a synchronizer, two or three clk_mod cycles after its write.
+
+Table contents are undefined after power-up, and a por_n pulse during operation can leave them undefined again, so
+the host loads all 1,024 entries (TABLE_ADDR once per table, then 256 writes of TABLE_DATA) after every por_n.
+
+Accesses to clk_mod state
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+GAIN and TABLE_DATA are clk_mod state and cross a four-phase bridge with held data. The register side sends at most
+one request at a time, and sends none until the previous acknowledge is low. Every outcome is decided by the side
+that performs or refuses the access. A refused access has no effect, completes the host's handshake with reg_rdata
+zero, sets STATUS.refused, and leaves TABLE_ADDR unchanged. A performed access does not change STATUS.refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - register side sees the mod domain in reset, in standby, or its clock stopped, when the access arrives
+     - refused at once by the register side
+   * - the clk_mod side takes the request before a drain starts (standby entry or mod soft reset)
+     - performed, and reported done even if standby, the datapath reset or a clock stop follows
+   * - the clk_mod side sees the request after a drain has started, or while the datapath reset is asserted
+     - refused by the clk_mod side
+   * - a request is already high when a datapath reset ends
+     - refused by the clk_mod side, which then takes no request until it has seen the request low
+   * - a request is sent, then the register side sees standby, reset or a stopped clock, and no acknowledge arrives
+       within two clk_reg cycles after that
+     - refused by the register side; nothing was performed, because the clk_mod side cannot perform it later
+   * - table read or write against an LMS update of the same entry
+     - the host access takes the update slot of that lane and the slot's update is dropped; a write replaces the
+       entry and later updates add to it; a read returns the entry with every update issued at least two cycles
+       before it
+   * - gain write against a gain update
+     - both are performed in the order in which they reach the gain register; a gain update after the write
+       subtracts from the written value
+   * - host accesses to different tables, or to a table and the gain
+     - each is performed in its own slot; the order between them is free because they share no state
+
+Standby handshake
+-----------------
+
+stby_req and stby_ack are levels. The controller acknowledges a rising stby_req within 16 clk_mod cycles, and then
+clk_mod may stop. When stby_req falls (with clk_mod running), the controller restarts the datapath and drops
+stby_ack. stby_ack is high from por_n until the first restart. A por_n pulse during standby leaves stby_ack high.
+The modulator keeps stby_req low for at least 4 clk_mod cycles before raising it again, and keeps clk_mod running
+until stby_ack is high.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Sources
+     - Minimum length
+     - What it clears
+     - What keeps running
+   * - por_n
+     - pin
+     - 400 ns low (three clk_aon cycles at 20% fast, with margin)
+     - every domain; the controller enters standby
+     - nothing; tables must be reloaded
+   * - mod
+     - por_n, SOFT_RESET.mod
+     - SOFT_RESET.mod set for 4 clk_reg cycles
+     - datapath pipelines, LMS working state, gain (to 16384), output FIFO both sides
+     - tables and delay-line contents, controller, bridge, register file, clk_out and clk_aon logic
+   * - out
+     - por_n, SOFT_RESET.out
+     - SOFT_RESET.out set for 4 clk_reg cycles
+     - output register, output FIFO both sides
+     - the datapath runs on and its outputs are dropped while the FIFO is in reset
+   * - reg
+     - por_n, pulse from SOFT_RESET.reg
+     - generated: two clk_aon cycles
+     - register file, bridge register side, STATUS.refused
+     - every clk_mod, clk_out and clk_aon function
+   * - aon
+     - por_n, pulse from SOFT_RESET.aon
+     - generated: two clk_reg cycles
+     - clk_mod monitor, standby counter, reg soft-reset pulse generator
+     - everything else
+   * - datapath
+     - standby, mod reset
+     - 4 clk_mod cycles with the clock running
+     - capture, lookup, cancellation, decimation, LMS working state
+     - tables, delay lines, gain, controller, bridge, FIFO
+
+Each reset asserts asynchronously and releases through the domain's own synchronizer: two edges of that domain's
+clock after the source is removed. No port accepts a transfer while the logic behind it is in reset: reg_ack stays
+low during a reg reset, out_valid stays low during an out or mod reset, and accesses to clk_mod state are refused
+during a mod reset.
+
+Writing 1 to SOFT_RESET.reg arms the reset. It fires after that write's handshake has completed. From the arming
+write until the register domain is released, a new request is left unanswered (reg_ack low) and is served after the
+release.
+
+A mod soft reset drains and closes the root gate before any clk_mod flop is reset (see the specification, Standby
+and restart), and while clk_mod is stopped it waits for the clock. STATUS.mod_reset is high from the moment the
+domain is in reset until its release. After SOFT_RESET.mod is cleared the controller restarts the datapath as after
+a standby, and out_valid returns within 96 clk_mod cycles.
+
+Scan
+----
+
+In shift mode (test_mode = 1, scan_en = 1) the test clock enters on clk_mod and reaches every register: the root
+gate is held open and the other clock roots select it. Eight chains run from scan_in[i] to scan_out[i]. A chain
+crosses a clock domain only through a lockup latch, and never ends on a synchronizer's first stage. Every
+asynchronous reset is held inactive in shift mode. In functional mode scan_out is driven by the last register of
+each chain and carries no function.

@@ -1,0 +1,382 @@
+Kennet-DBE specification
+========================
+
+Kennet-DBE is the digital back end of a 320 MS/s VCO-quantizer MASH sigma-delta ADC with 16 MHz of signal
+bandwidth. The modulator delivers four samples per clk_mod cycle (80 MHz), each a 4-bit first-stage code and an
+8-bit VCO phase count. The block linearizes the VCO stage by table lookup, cancels the first-stage quantization
+noise, decimates by 8 and hands one 16-bit sample every two clk_mod cycles (40 MS/s) to the output formatter. An LMS
+engine calibrates the four tables and the cancellation gain in the background, using a pseudo-random dither that it
+drives into the modulator.
+
+The block is one flat level, ``kennet_dbe``, in sky130hd, with six ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros.
+The ports, registers, handshakes and resets are specified in the interface specification (doc/interface.rst). This
+document gives the arithmetic, the timing of the adaptation, the clocking and the floorplan.
+
+Units
+-----
+
+Each lane k (0 to 3) carries sample 4n+k of sample group n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Contents
+   * - capture and phase differencing
+     - ``dbe_capture``
+     - clk_mod
+     - input registers, phase difference of each lane modulo 256 (the table address)
+   * - VCO linearization
+     - ``dbe_linearize``
+     - clk_mod
+     - tables ``u_table0`` to ``u_table3``, update loops, lookup bypass
+   * - cancellation filters
+     - ``dbe_cancel``
+     - clk_mod
+     - first-stage code path, noise-transfer copy, four 16x18 gain multipliers
+   * - decimation
+     - ``dbe_cic``, ``dbe_halfband``
+     - clk_mod
+     - CIC by 4 to 80 MS/s, halfband by 2 to 40 MS/s
+   * - LMS engine
+     - ``dbe_lms``
+     - clk_mod
+     - dither generator, delay lines ``u_delay0`` and ``u_delay1``, table and gain updates
+   * - register port
+     - ``dbe_regs``, ``dbe_bridge``
+     - clk_reg, clk_mod_free
+     - register file, four-phase bridge to the clk_mod state
+   * - clock and reset controller
+     - ``dbe_crc``
+     - clk_mod_free, clk_aon
+     - reset synchronizers, standby controller, root clock gate, clk_mod monitor, soft-reset pulses
+   * - output FIFO
+     - ``dbe_out_fifo``
+     - clk_mod, clk_out
+     - asynchronous FIFO of 8 words with Gray pointers, output register
+
+Primitive wrappers: ``dbe_sram_256x32``, ``dbe_clock_gate``, ``dbe_clock_mux``, ``dbe_sync`` and
+``dbe_reset_sync``. No kit cell or macro is instantiated outside a wrapper.
+
+Arithmetic
+----------
+
+All quantities are two's-complement integers unless stated. ``>>>`` is an arithmetic shift right (rounding toward
+minus infinity), and sat16 clamps to the range -32768 to 32767.
+
+Sample groups are counted from the datapath reset release. Group 0 holds the samples captured at the first active
+clk_mod edge after the release, group n those captured n edges later. Sample m = 4n+k is lane k of group n. Every
+pipeline register, history value and counter below starts at zero at the release, so a value with a negative index
+reads as zero.
+
+Phase differencing
+~~~~~~~~~~~~~~~~~~
+
+Lane k of group n has code c(m) = mod_code[4k+3:4k] (unsigned, 0 to 15) and phase p(m) = mod_phase[8k+7:8k]. The
+table address is
+
+    a(m) = (p(m) - p(m-1)) mod 256,
+
+so lane 0 is taken against lane 3 of the previous group. Sample 0 is differenced against zero.
+
+Linearization
+~~~~~~~~~~~~~
+
+Table k (``u_table``\ k) holds 256 entries of 32 bits. Bits 31:16 of an entry are the corrected level (signed) and
+bits 15:0 its LMS fraction. The level of sample m is
+
+    L(m) = T_k[a(m)][31:16],
+
+where T_k is the table as seen by the lookup of group n: every update and host write issued at or before edge 12 of
+group n-11 is included, and none issued later (see Adaptation timing).
+
+Cancellation
+~~~~~~~~~~~~
+
+The noise-transfer copy is the second difference of the level sequence at 320 MS/s:
+
+    v(m) = L(m) - 2 L(m-1) + L(m-2)   (18 bits, exact)
+
+The cancellation output is
+
+    y(m) = sat16( (c(m) - 8) * 2^11 - ((v(m) * G(n)) >>> 14) ),
+
+where G(n) is the gain (16 bits, 1.0 = 16384) in effect for group n. The gain regressor of sample m is the 7-bit
+value r(m) = v(m) >>> 11 (the sign and the six most significant magnitude bits of v).
+
+Decimation
+~~~~~~~~~~
+
+The CIC is of third order with a decimation of 4. Its output for group n is
+
+    x(n) = sum over i = 0..9 of h_i * y(4n + 3 - i),   h = 1, 3, 6, 10, 12, 12, 10, 6, 3, 1   (22 bits)
+
+The halfband computes an output for each odd group n:
+
+    w(n) = sum over i = 0..TAPS-1 of b_i * x(n - i)
+    out(n) = sat16( (w(n) + 2^20) >>> 21 )
+
+b holds the halfband's coefficients for the chosen TAPS, as 16-bit integers with the centre tap b_((TAPS-1)/2) =
+16384 and the sum of all taps 32768. They are generated, for every legal length, by model/halfband_coefficients.py
+(a Kaiser-windowed ideal halfband, beta 6, rounded with the centre tap held at 16384 and the rounding error taken
+up by the two taps next to the centre), so the DC gain from y to out is exactly one. TAPS is a parameter of
+``dbe_halfband``, legal at 23, 27, 31, 35, 39, 43 and 47 (4j+3 taps, whose end taps are nonzero), and chosen from
+the first synthesis (see the run records).
+
+An output is valid when every CIC output in its window was computed from fully valid samples. y(m) is fully valid
+from group 1 on (lane 0 of group 0 is differenced against zero), so x(n) is from group 3 on, and out(n) is valid
+for odd n >= TAPS + 2. Only valid outputs are written to the output FIFO. From the write side they appear at
+out_data in order, one per out_valid cycle of clk_out.
+
+Dither
+~~~~~~
+
+The dither generator is a 15-bit Fibonacci LFSR s with the polynomial x^15 + x^14 + 1, set to 15'h4A3D by the
+datapath reset. At every active clk_mod edge it takes four steps, each ``s = {s[13:0], s[14] ^ s[13]}``, and
+mod_dither is s[3:0], registered. D(n) is the value driven on mod_dither after the capture edge of group n, so
+D(-1) = 4'hD is on the pins during the datapath reset and until the capture edge of group 0, and D(0) = 4'hB. The
+first change of mod_dither after a datapath reset therefore marks the capture edge of group 0.
+
+The samples of group n were produced by the modulator with the dither D(n-1-MOD_LATENCY), where MOD_LATENCY (0 to
+15) is the modulator's own latency in clk_mod cycles, set by the host. Lane k's dither bit is d_k(n) = bit k of
+that word. The bit is taken as +1 when set and as -1 when clear.
+
+Adaptation
+~~~~~~~~~~
+
+The delay lines store one 32-bit word per group, written at the stage where the group's regressors exist:
+``u_delay0`` holds the four addresses a(4n+k) (byte k), and ``u_delay1`` holds byte k = {d_k(n), r(4n+k)}. The
+error of lane k of group g is e_k(g) = y(4g+k). It is paired with the delay-line word of group h = g - (DL_DELAY -
+2), so the reset value DL_DELAY = 2 aligns the error with its own group. Adaptation uses error groups g >= G0 =
+DL_DELAY + MOD_LATENCY + 3, so that every paired word was written after the release.
+
+Table update. When CTRL.table_adapt is set, every even error group g >= G0 issues one update for each lane k:
+
+    T_k[a_k(h)] = (T_k[a_k(h)] + inc) mod 2^32
+    inc = - d_k(h) * e_k(g) * 2^(15 - LMS_STEP.table_step)    (as a 32-bit signed value)
+
+A host read or write of table k takes the update slot of one even group, and that slot's update of lane k is
+dropped. Updates of the other lanes in that slot go ahead.
+
+Gain update. When CTRL.gain_adapt is set, every error group g >= G0 adds
+
+    sum over k of sigma(e_k(g)) * r_k(h),   sigma(e) = +1 for e >= 0, -1 otherwise,
+
+to a 24-bit accumulator. Blocks of 2^LMS_STEP.gain_block error groups are counted from G0. After the last group g
+of a block, the gain becomes
+
+    G = sat16( G - (accumulator >>> LMS_STEP.gain_shift) ),
+
+and the accumulator is cleared. The block count runs, and the accumulator is cleared at block ends, whether or not
+gain_adapt is set.
+
+Adaptation timing
+~~~~~~~~~~~~~~~~~
+
+These rules fix the order of lookups and updates exactly, and the reference model follows them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge (counted from the capture edge of the group as edge 1)
+     - Seen by
+   * - table update from error group g
+     - issued at edge 12 of group g
+     - lookups of groups n >= g + 11
+   * - gain update after error group g
+     - written at edge 12 of group g
+     - cancellation of groups n >= g + 5
+   * - host write of a table entry
+     - issued in an update slot (edge 12 of an even group g)
+     - lookups of groups n >= g + 11
+   * - host write of the gain
+     - written at a clk_mod edge chosen by the bridge
+     - the groups that reach the multipliers after it
+
+Two updates of one entry issued two cycles apart both take effect, and a host write issued in a slot replaces the
+entry, to which later updates add. The update pipeline reads an entry on port 0 one edge after issue, registers the
+read data one edge later, registers the sum after another edge and writes it at edge issue+4. A lookup whose address
+is sampled from issue+2 on returns the updated entry, through a bypass that compares its address with the last two
+sums. update_latency_cycles, as measured by the testbench, is the count from issue to the level register of the
+first lookup that returns the new entry, and must be at most 4.
+
+Pipeline
+~~~~~~~~
+
+Counted in clk_mod edges from the input register (edge 1): phase difference at edge 2, lookup address sampled by the
+SRAM at edge 3, read data registered at edge 4 (the macro drives its data after the falling edge, so the read gets
+half a cycle), bypass and level select at edge 5, noise-transfer copy at edges 6 and 7, delay-line write and the
+first multiplier stage at edge 8, cancellation output at edge 9, error and delay-line read data registered at edges
+10 and 11, update issue at edge 12, CIC output at edge 12, halfband output at edge 18 and FIFO write at edge 19.
+The clk_out side adds about five clk_mod cycles.
+
+After a datapath reset the LMS engine issues nothing before G0, and the halfband writes nothing before its first
+valid output, so the first out_valid comes at about edge 19 of group TAPS + 2 plus the FIFO crossing. From the
+restart edge that is about 65 cycles for TAPS = 31 and 81 for TAPS = 47, within the limit of 96.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Notes
+   * - clk_mod
+     - clk_mod (west)
+     - 12.5 ns
+     - stops in modulator standby; root gate next to the pin
+   * - clk_out
+     - clk_out (east)
+     - 20 ns
+     - asynchronous to the others
+   * - clk_reg
+     - clk_reg (south)
+     - 50 ns
+     - asynchronous, register port
+   * - clk_aon
+     - clk_aon (south)
+     - 100 ns
+     - asynchronous, never stopped, up to 20% off
+   * - scan_clk
+     - clk_mod (west)
+     - 40 ns
+     - shift mode only
+
+Two modes are signed off: ``func`` (test_mode = 0, scan_en = 0) and ``shift`` (test_mode = 1, scan_en = 1). In
+shift mode the test clock enters on the clk_mod pin, so the clk_mod path has no mux. The clk_out, clk_reg and
+clk_aon roots select it through ``dbe_clock_mux``, the root gate is held open through its test enable, and every
+asynchronous reset is held inactive.
+
+The clk_mod root is the port buffer, then ``dbe_clock_gate``, placed next to the clk_mod pin. The standby
+controller, the bridge's clk_mod side and the clk_mod monitor's counter run on the ungated root (clk_mod_free).
+Everything else in the clk_mod domain runs on the gated clock.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously by por_n or by the domain's soft reset and released by the
+domain's own ``dbe_reset_sync``. The resets, their sources and their minimum lengths are specified in the interface
+specification. Within the clk_mod domain:
+
+- The standby controller, its synchronizers, the root gate enable and the bridge's clk_mod side are reset by por_n
+  alone, through their own synchronizer on clk_mod_free. The controller's reset state is standby: gate closed,
+  datapath reset asserted, stby_ack high.
+- The datapath reset clears the capture, lookup, cancellation and decimation pipelines and the LMS engine's working
+  state (dither generator, delay-line pointers, parity, hold-off and block counters, accumulator). It spares the
+  table and delay-line contents, the gain, the controller, the bridge and the output FIFO. It is distributed through
+  one flop per placement region, each driving a local buffer tree. Each regional flop is set asynchronously by the
+  controller's reset source and only its release is retimed, so the reset reaches every region while the gate is
+  closed.
+- The mod domain reset (por_n or SOFT_RESET.mod) is the datapath reset plus the gain, which returns to 16384.
+
+The controller asserts the datapath reset only after the root gate has closed. The gate closes at a clk_mod_free
+edge (its enable flop falls), no gated edge follows, and the reset asserts one edge later, so no SRAM sees a reset
+edge on its address or write enable while it is clocked.
+
+Standby and restart
+~~~~~~~~~~~~~~~~~~~
+
+Standby entry runs on clk_mod_free.
+
+1. stby_req is synchronized (two flops).
+2. Drain: no new table update or host access is issued. Updates and bridge accesses already taken finish, in at most
+   6 cycles.
+3. The root gate closes. One edge later the datapath reset asserts and stby_ack rises. The limit is 16 cycles from
+   stby_req at the pin, and the design takes at most 12.
+4. The modulator may then stop clk_mod.
+
+A mod soft reset uses the same sequence: the SOFT_RESET.mod bit is synchronized to clk_mod_free, the controller
+drains and closes the gate, and then asserts the mod domain reset. stby_ack does not change. With clk_mod stopped
+the request waits, with no effect, until the clock runs again. The register side refuses accesses to clk_mod state
+meanwhile, because it sees the clock stopped.
+
+Restart is counted from the first clk_mod edge at which stby_req is low at the pin (the restart edge). The
+controller opens the root gate with the datapath reset held for 4 more cycles, releases it through the regional
+flops and drops stby_ack in the same cycle. If the mod domain is in soft reset when stby_req rises, nothing is in
+flight, and the controller acknowledges within 4 cycles.
+
+clk_mod monitor
+~~~~~~~~~~~~~~~
+
+The clk_aon domain samples bit 4 of a free-running counter on clk_mod_free (a change every 200 ns) through a
+synchronizer and sets STATUS.mod_clock_stopped after five clk_aon cycles without a change. It clears the flag at
+the next change. A toggle flop sampled directly would alias, since 80 MHz is an even multiple of 10 MHz. With
+clk_aon up to 20% fast or slow, five clk_aon cycles last 417 to 625 ns, more than the 200 ns between changes.
+
+Floorplan
+---------
+
+The six macros total 6 x 479.78 x 397.5 um = 1.144 mm2. The core follows from the standard-cell area of the first
+synthesis and a starting utilization of 48% (cells, taps and macros over the core), in a rectangle of at most 1.5:1
+planned near 2,080 x 1,550 um. The exact outline and its derivation are recorded in the run records.
+
+The macros stand in two rows of three, along the north and south core edges, 60 um from the row's core edge, with
+60 um between column 1 and the west edge (for the west-edge pins addr0, csb0 and web0) and 80 um between columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Column
+     - Row
+     - Orientation
+     - Role
+   * - u_table0
+     - 1 (west)
+     - south
+     - MX
+     - lane 0 table
+   * - u_table1
+     - 1
+     - north
+     - R0
+     - lane 1 table
+   * - u_table2
+     - 2
+     - south
+     - MX
+     - lane 2 table
+   * - u_table3
+     - 2
+     - north
+     - R0
+     - lane 3 table
+   * - u_delay0
+     - 3
+     - south
+     - MX
+     - address delay line
+   * - u_delay1
+     - 3
+     - north
+     - R0
+     - regressor and dither delay line
+
+With these orientations every macro's port 0 pins face the central band, where the update loops sit. Port 1's read
+data face the outer channel, where each lookup's read register is placed within 50 um of the pins. The logic runs
+west to east through the central band: capture, root gate, controller and dither outputs at the west edge; lookup
+bypass and update loops along the port 0 rows of columns 1 and 2; cancellation between columns 2 and 3; the LMS
+engine around column 3; CIC, halfband, the FIFO's write side and the bridge's clk_mod side in the east region. The
+clk_out logic sits at the east edge, the register file and the aon controller at the south end of the east region,
+next to the south pins.
+
+Clock tree and power
+--------------------
+
+clk_mod has sinks up to about 2.5 mm from its west pin, so its tree is a buffered trunk along the band's centre line
+with local trees of at most two levels below it. The insertion limit of 3.5 ns includes the 5% late derate of
+sign-off, so the budget before derate is 3.33 ns: port buffer and root gate 0.65 ns, trunk 1.3 ns, local tree 1.2
+ns, 0.18 ns left. Skew stays within 0.6 ns over every clk_mod sink, SRAM clock pins included. The west inputs may
+change at the clock edge at the pins, so their hold margin comes from delay cells sized from the fast corner's
+measured insertion.
+
+The grid uses met1 rails, met4 vertical and met5 horizontal straps, with each macro's met4 supply pins joined to the
+met5 straps that cross it. Signals use met1 to met4 only. The chip's grid joins the block at the west and east ends
+of the met5 straps, and those points are the feed points for the IR-drop analysis. The limit is 3% per rail with 3
+mW added for each SRAM.

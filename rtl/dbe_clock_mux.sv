@@ -1,0 +1,15 @@
+module dbe_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic test_mode,
+  output logic clk
+);
+
+  sky130_fd_sc_hd__mux2_4 u_cell (
+    .A0 (clk_func),
+    .A1 (clk_test),
+    .S  (test_mode),
+    .X  (clk)
+  );
+
+endmodule
