@@ -242,9 +242,18 @@ zero, sets STATUS.refused, and leaves TABLE_ADDR unchanged. A performed access d
      - refused by the clk_mod side
    * - a request is already high when a datapath reset ends
      - refused by the clk_mod side, which then takes no request until it has seen the request low
+   * - the clk_mod side sees a request within 8 clk_mod cycles after a datapath reset ends
+     - refused by the clk_mod side. After a short standby the register side can see the standby status only after
+       the release, and then refuses a request that it sent just before. The window covers that case: such a request
+       reaches the clk_mod side at most 7 cycles after the release, because the datapath reset lasts at least 8
+       cycles from the rise of stby_ack and the status takes at most three clk_reg cycles (12 clk_mod cycles) to
+       cross
    * - a request is sent, then the register side sees standby, reset or a stopped clock, and no acknowledge arrives
        within two clk_reg cycles after that
      - refused by the register side; nothing was performed, because the clk_mod side cannot perform it later
+   * - clk_mod stops without a standby request while a request is in the clk_mod side's synchronizer
+     - outside normal operation: the register side reports it refused, and the clk_mod side may still perform it
+       when the clock returns; the host must read back what it wrote after such a stop
    * - table read or write against an LMS update of the same entry
      - the host access takes the update slot of that lane and the slot's update is dropped; a write replaces the
        entry and later updates add to it; a read returns the entry with every update issued at least two cycles

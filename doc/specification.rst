@@ -122,8 +122,9 @@ b holds the halfband's coefficients for the chosen TAPS, as 16-bit integers with
 16384 and the sum of all taps 32768. They are generated, for every legal length, by model/halfband_coefficients.py
 (a Kaiser-windowed ideal halfband, beta 6, rounded with the centre tap held at 16384 and the rounding error taken
 up by the two taps next to the centre), so the DC gain from y to out is exactly one. TAPS is a parameter of
-``dbe_halfband``, legal at 23, 27, 31, 35, 39, 43 and 47 (4j+3 taps, whose end taps are nonzero), and chosen from
-the first synthesis (see the run records).
+``dbe_halfband``, legal at 23, 27, 31, 35, 39, 43 and 47 (4j+3 taps, whose end taps are nonzero). The block uses
+TAPS = 47, the length that came nearest the planned 35,000 cells at the first synthesis (run records, run 1). It
+gives 65 dB of alias rejection from 24 MHz up at the CIC output and 0.005 dB of ripple up to 16 MHz.
 
 An output is valid when every CIC output in its window was computed from fully valid samples. y(m) is fully valid
 from group 1 on (lane 0 of group 0 is differenced against zero), so x(n) is from group 3 on, and out(n) is valid
@@ -215,7 +216,7 @@ The clk_out side adds about five clk_mod cycles.
 
 After a datapath reset the LMS engine issues nothing before G0, and the halfband writes nothing before its first
 valid output, so the first out_valid comes at about edge 19 of group TAPS + 2 plus the FIFO crossing. From the
-restart edge that is about 65 cycles for TAPS = 31 and 81 for TAPS = 47, within the limit of 96.
+restart edge that is about 81 cycles for TAPS = 47 (65 for TAPS = 31), within the limit of 96.
 
 Clocks and modes
 ----------------

@@ -1,0 +1,342 @@
+module dbe_lms (
+  input  logic         clk,
+  input  logic         dp_rst_n_src,
+  input  logic         mod_rst_n_src,
+  input  logic         test_mode,
+  input  logic [63:0]  cancel_out,
+  input  logic [31:0]  level_addr,
+  input  logic [27:0]  regressor,
+  input  logic [3:0]   table_step,
+  input  logic [3:0]   gain_shift,
+  input  logic [3:0]   gain_block,
+  input  logic [7:0]   dl_delay,
+  input  logic [3:0]   mod_latency,
+  input  logic         table_adapt,
+  input  logic         gain_adapt,
+  input  logic         drain,
+  input  logic         host_valid,
+  input  logic         host_target,
+  input  logic         host_write,
+  input  logic [15:0]  host_wdata,
+  output logic         upd_slot,
+  output logic [3:0]   upd_valid,
+  output logic [31:0]  upd_addr,
+  output logic [127:0] upd_inc,
+  output logic [15:0]  gain,
+  output logic         gain_host_done,
+  output logic [31:0]  gain_host_rdata,
+  output logic [3:0]   mod_dither
+);
+
+  logic               rst_n;
+  logic               gain_rst_n;
+  logic               running;
+
+  logic [3:0]         step_held;
+  logic [3:0]         shift_held;
+  logic [3:0]         block_held;
+  logic [7:0]         delay_held;
+  logic [3:0]         latency_held;
+
+  logic [14:0]        lfsr;
+  logic [14:0]        lfsr_next;
+  logic [3:0]         dither_history [20];
+  logic [3:0]         dither;
+
+  logic [31:0]        address6;
+  logic [31:0]        address7;
+  logic [31:0]        regressor_line;
+  logic [7:0]         line_pointer;
+  logic [7:0]         line_read;
+  logic [7:0]         line_read_late;
+  logic [31:0]        address_rdata;
+  logic [31:0]        regressor_rdata;
+
+  logic [63:0]        error;
+  logic [31:0]        regressor_word;
+  logic [31:0]        address_word;
+  logic [16:0]        weighted_error [4];
+
+  logic [14:0]        group_count;
+  logic               elapsed;
+  logic [8:0]         holdoff;
+  logic               live_now;
+  logic               live;
+  logic [14:0]        block_mask;
+  logic [14:0]        block_position;
+  logic               block_end_now;
+  logic               block_end;
+
+  logic signed [9:0]  contribution;
+  logic signed [9:0]  contribution_term;
+  logic signed [23:0] accumulator;
+  logic signed [23:0] accumulator_base;
+  logic signed [23:0] accumulator_add;
+
+  logic signed [23:0] correction;
+  logic               correction_fits;
+  logic [15:0]        gain_base;
+  logic [17:0]        gain_difference;
+  logic               gain_in_range;
+  logic [15:0]        gain_limit;
+  logic [15:0]        correction_limit;
+  logic [15:0]        gain_next;
+  logic               gain_taken;
+  logic               gain_take;
+  logic               gain_write;
+
+  dbe_reset_sync u_region_reset (
+    .clk         (clk),
+    .rst_n_async (dp_rst_n_src),
+    .test_mode   (test_mode),
+    .rst_n       (rst_n)
+  );
+
+  dbe_reset_sync u_gain_reset (
+    .clk         (clk),
+    .rst_n_async (mod_rst_n_src),
+    .test_mode   (test_mode),
+    .rst_n       (gain_rst_n)
+  );
+
+  // settings, taken while both adapt bits are clear
+  // They are also taken until the first edge after the datapath reset, because the adapt bits are synchronized
+  // on the free-running clock and may already be set when the gate opens after a standby.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!running || (!table_adapt && !gain_adapt)) begin
+      step_held <= table_step;
+      shift_held <= gain_shift;
+      block_held <= gain_block;
+      delay_held <= (dl_delay < 8'd2) ? 8'd2 : dl_delay;
+      latency_held <= mod_latency;
+    end
+  end
+
+  // dither generator, four steps of s = {s[13:0], s[14] ^ s[13]}
+  assign lfsr_next[14:4] = lfsr[10:0];
+  assign lfsr_next[3] = lfsr[14] ^ lfsr[13];
+  assign lfsr_next[2] = lfsr[13] ^ lfsr[12];
+  assign lfsr_next[1] = lfsr[12] ^ lfsr[11];
+  assign lfsr_next[0] = lfsr[11] ^ lfsr[10];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lfsr <= 15'h4A3D;
+    end else begin
+      lfsr <= lfsr_next;
+    end
+  end
+
+  assign mod_dither = lfsr[3:0];
+
+  // modulator latency, lfsr[11:8] holds the word driven two cycles ago
+  always_ff @(posedge clk) begin
+    dither_history[0] <= lfsr[11:8];
+    for (int age = 1; age < 20; age++) begin
+      dither_history[age] <= dither_history[age-1];
+    end
+  end
+
+  assign dither = dither_history[latency_held + 5'd4];
+
+  // delay-line write at edge 8
+  always_ff @(posedge clk) begin
+    address6 <= level_addr;
+    address7 <= address6;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      regressor_line[8*lane +: 8] = {dither[lane], regressor[7*lane +: 7]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_pointer <= '0;
+    end else begin
+      line_pointer <= line_pointer + 8'd1;
+    end
+  end
+
+  // u_delay1 is read one cycle ahead of u_delay0, so that the regressors are summed into the accumulator before
+  // the issue edge and the gain can be written at edge 12
+  assign line_read = line_pointer - delay_held + 8'd1;
+
+  always_ff @(posedge clk) begin
+    line_read_late <= line_read;
+  end
+
+  dbe_sram_256x32 u_delay0 (
+    .clk          (clk),
+    .port0_enable (1'b1),
+    .port0_write  (1'b1),
+    .port0_addr   (line_pointer),
+    .port0_wdata  (address7),
+    .port0_rdata  (),
+    .port1_enable (1'b1),
+    .port1_addr   (line_read_late),
+    .port1_rdata  (address_rdata)
+  );
+
+  dbe_sram_256x32 u_delay1 (
+    .clk          (clk),
+    .port0_enable (1'b1),
+    .port0_write  (1'b1),
+    .port0_addr   (line_pointer),
+    .port0_wdata  (regressor_line),
+    .port0_rdata  (),
+    .port1_enable (1'b1),
+    .port1_addr   (line_read),
+    .port1_rdata  (regressor_rdata)
+  );
+
+  // error and regressor word at edge 10, signed error and addresses at edge 11
+  always_ff @(posedge clk) begin
+    error <= cancel_out;
+    regressor_word <= regressor_rdata;
+    address_word <= address_rdata;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (regressor_word[8*lane+7]) begin
+        weighted_error[lane] <= -{error[16*lane+15], error[16*lane +: 16]};
+      end else begin
+        weighted_error[lane] <= {error[16*lane+15], error[16*lane +: 16]};
+      end
+    end
+  end
+
+  // hold-off and gain blocks, counted in error groups
+  assign holdoff = {1'b0, delay_held} + {5'b0, latency_held} + 9'd13;
+  assign live_now = elapsed | (group_count[8:0] >= holdoff);
+  assign block_position = group_count - {6'b0, holdoff};
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 15; bit_index++) begin
+      block_mask[bit_index] = bit_index < block_held;
+    end
+  end
+
+  assign block_end_now = live_now & (&(block_position | ~block_mask));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_count <= '0;
+      elapsed <= 1'b0;
+      live <= 1'b0;
+      block_end <= 1'b0;
+    end else begin
+      group_count <= group_count + 15'd1;
+      elapsed <= elapsed | (&group_count[8:0]);
+      live <= live_now;
+      block_end <= block_end_now;
+    end
+  end
+
+  // gain correlation
+  always_comb begin
+    contribution = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      contribution_term = {{3{regressor_word[8*lane+6]}}, regressor_word[8*lane +: 7]};
+      if (error[16*lane+15]) begin
+        contribution = contribution - contribution_term;
+      end else begin
+        contribution = contribution + contribution_term;
+      end
+    end
+  end
+
+  assign accumulator_base = block_end ? '0 : accumulator;
+  assign accumulator_add = (gain_adapt && live_now) ? 24'(contribution) : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulator <= '0;
+    end else begin
+      accumulator <= accumulator_base + accumulator_add;
+    end
+  end
+
+  // table update issue at edge 12, from even error groups
+  // The slot flag leaves the reset set, so that the slots fall after the even edges counted from the release.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upd_slot <= 1'b1;
+      upd_valid <= '0;
+    end else begin
+      upd_slot <= ~upd_slot;
+      upd_valid <= {4{~upd_slot & live & table_adapt & ~drain}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    upd_addr <= address_word;
+    for (int lane = 0; lane < 4; lane++) begin
+      upd_inc[32*lane +: 32] <= {{15{weighted_error[lane][16]}}, weighted_error[lane]} << (4'd15 - step_held);
+    end
+  end
+
+  // gain update at edge 12 of the last group of a block
+  assign correction = accumulator >>> shift_held;
+  assign correction_fits = correction[23:16] == {8{correction[16]}};
+  assign gain_base = gain_write ? host_wdata : gain;
+  assign gain_difference = {{2{gain_base[15]}}, gain_base} - {correction[16], correction[16:0]};
+
+  // a correction beyond 17 bits saturates whatever the gain
+  assign gain_in_range = gain_difference[17:15] == {3{gain_difference[15]}};
+  assign gain_limit = gain_difference[17] ? 16'h8000 : 16'h7FFF;
+  assign correction_limit = correction[23] ? 16'h7FFF : 16'h8000;
+  assign gain_next = !correction_fits ? correction_limit : gain_in_range ? gain_difference[15:0] : gain_limit;
+
+  // host access, held by the bridge until done
+  assign gain_take = host_valid & host_target & ~gain_taken;
+  assign gain_write = gain_take & host_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_taken <= 1'b0;
+      gain_host_done <= 1'b0;
+    end else begin
+      gain_taken <= gain_take | (gain_taken & host_valid);
+      gain_host_done <= gain_take;
+    end
+  end
+
+  always_ff @(posedge clk or negedge gain_rst_n) begin
+    if (!gain_rst_n) begin
+      gain <= 16'd16384;
+    end else if (block_end) begin
+      gain <= gain_next;
+    end else if (gain_write) begin
+      gain <= host_wdata;
+    end
+  end
+
+  assign gain_host_rdata = {{16{gain[15]}}, gain};
+
+  // checks
+  logic checks_armed;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b0;
+    end else begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed) begin
+      assert (line_read != line_pointer);
+      assert (line_read_late != line_pointer);
+    end
+  end
+
+endmodule
