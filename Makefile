@@ -32,8 +32,8 @@ flow: place
 	$(MAKE) --no-print-directory check_floorplan
 
 check_floorplan:
-	openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl \
-		$(results)/3_place.odb flow/config.mk
+	PLACED_ODB=$(results)/3_place.odb FLOW_CONFIG=$(DESIGN_CONFIG) \
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
 
 clean_flow:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects

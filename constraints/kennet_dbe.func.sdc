@@ -17,14 +17,19 @@ create_clock -name clk_aon -period 100.0 [get_ports clk_aon]
 set_clock_uncertainty -setup 3.0 [get_clocks clk_aon]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_aon]
 
-# functional mode: the clock muxes pass the functional clocks, the root gate follows its enable and the resets
-# are live
-set_case_analysis 0 [get_ports test_mode]
-# functional mode: every scan flop takes its functional input
-set_case_analysis 0 [get_ports scan_en]
+# test inputs
+# The flow sets FLOW_FREE_TEST_INPUTS and so reads this file with test_mode and scan_en free, to buffer and repair
+# their nets like any other and, once the chains are stitched, to repair the shift paths too.
+if {![info exists ::env(FLOW_FREE_TEST_INPUTS)]} {
+  # functional mode: the clock muxes pass the functional clocks, the root gate follows its enable and the resets
+  # are live
+  set_case_analysis 0 [get_ports test_mode]
+  # functional mode: every scan flop takes its functional input
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # test_mode = 0 holds the clock muxes on their functional inputs, but the timer's clock checks still trace clk_mod
-# through their test inputs; cutting that arc leaves each functional root with its own clock only
+# through their test inputs; cutting that arc leaves each functional root with its own clock only, in the flow too
 set_disable_timing -from A1 -to X [get_cells -filter "ref_name =~ sky130_fd_sc_hd__mux2_*" *.u_cell]
 
 # drivers and loads

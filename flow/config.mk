@@ -23,6 +23,8 @@ export FAST_LIB_FILES = $(kit_lib)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(sram_lib)
 export VERILOG_FILES ?= $(sort $(wildcard $(project_dir)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(project_dir)/constraints/kennet_dbe.func.sdc
+# the functional SDC leaves test_mode and scan_en free for the flow, so that their nets are repaired
+export FLOW_FREE_TEST_INPUTS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 12500
 # Yosys's own ABC pass and the stock adder map give ripple-carry adders, which miss 12.5 ns at the slow corner;
 # the area script maps for delay against the period above.
@@ -31,12 +33,15 @@ export ABC_AREA = 1
 export ADDER_MAP_FILE =
 
 # floorplan
-# Core from the synthesized area at 48% (cells, taps and macros); see the run records for the derivation.
-export DIE_AREA ?= 0 0 2100.08 1570.06
-export CORE_AREA ?= 10.12 10.88 2089.96 1559.18
+# Core for 48% at the floorplan (cells after scan replacement, taps and macros) in the planned 1.34:1 shape;
+# its height puts the north macro row exactly 60 um from the core edge.
+export DIE_AREA ?= 0 0 2010.66 1506.88
+export CORE_AREA ?= 10.12 10.88 2000.54 1496.00
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(flow_dir)/macros.tcl
-export MACRO_PLACE_HALO = 10 10
+# keep-out around each SRAM, in um
+export SRAM_HALO = 10
+export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
 export TAPCELL_TCL = $(flow_dir)/tapcell.tcl
 export PDN_TCL = $(flow_dir)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(flow_dir)/pins.tcl
@@ -46,8 +51,16 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
 # placement
-export PRE_GLOBAL_PLACE_TCL = $(flow_dir)/place.tcl
-export PRE_DETAIL_PLACE_TCL = $(flow_dir)/legalize.tcl
-export PLACE_DENSITY = 0.50
+# Timing-driven global placement reweights the nets of the most critical paths at each overflow step, which keeps
+# the lookup and update loops short along the band. The macros cover 39% of the core and block met1 to met4, so
+# the routability mode reads their tiles as overflowed and inflates cells for no gain; the density and the halos
+# leave the routing room instead.
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export PLACE_DENSITY = 0.50
+# repair to 10% inside the slew and capacitance limits, so that legalization does not push a net over them
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+export PRE_GLOBAL_PLACE_TCL = $(flow_dir)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(flow_dir)/read_registers.tcl
+export PRE_DETAIL_PLACE_TCL = $(flow_dir)/legalize.tcl
