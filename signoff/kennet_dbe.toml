@@ -17,3 +17,16 @@ sdc = ["constraints/kennet_dbe.shift.sdc"]
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["model/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# drivers and loads at every port, as the chip's integration gives them
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# shift mode: 40% of the 40 ns test period each way, from the specification's scan budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "mod_code*", "mod_phase*", "mod_dither*", "out_data*", "out_valid", "reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
