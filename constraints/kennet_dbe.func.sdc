@@ -72,6 +72,15 @@ set_input_delay {*}$register_port -min 0.0 $register_inputs
 set_output_delay {*}$register_port -max 25.0 $register_outputs
 set_output_delay {*}$register_port -min 0.0 $register_outputs
 
+# south: scan ports
+# In functional mode the chains still run from scan_in to scan_out through the scan flops' functional side, so
+# the ports get a clk_mod budget like any other data port.
+set scan_port [at_mean_arrival clk_mod]
+set_input_delay {*}$scan_port -max 5.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_port -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_port -max 5.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_port -min 0.0 [get_ports {scan_out[*]}]
+
 # south: reset and standby
 # por_n asserts every reset asynchronously and is released through each domain's synchronizer; the bound keeps
 # its tree within one clk_mod period

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # supplies of the port, tie and repair buffers that placement added
 global_connect
 

@@ -8,6 +8,8 @@ module dbe_reset_sync (
   logic stage1;
   logic stage2;
 
+  // keep each region's own pair, which synthesis would otherwise merge with the other regions' into one
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n_async) begin
     if (!rst_n_async) begin
       stage1 <= 1'b0;

@@ -30,3 +30,22 @@ name = ["scan_in*", "scan_out*", "mod_code*", "mod_phase*", "mod_dither*", "out_
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+# functional mode: the stitched scan ports, timed on clk_mod
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# lockup latches where a chain changes clock domain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between clock domains of one scan chain, inserted by flow/scan_stitch.tcl"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement by flow/scan_stitch.tcl"
