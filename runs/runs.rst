@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one run of the flow on a committed design. Slack is at the slow corner (ss, 1.60 V, 100 C) with the 5%
+derates, 10% on the SRAMs and the locked uncertainty; before the clock tree it is taken with ideal clocks and
+parasitics estimated from placement, and the SRAM timing rests on its typical view, so it is an estimate. Hold is
+at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+     - Record
+   * - 1
+     - RTL before 031f12b, TAPS = 31
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 25,115
+     -
+     - run01_first_synthesis.rst
+   * - 2
+     - 3658303, TAPS = 47
+     - detailed placement, scan stitched
+     - +1.43
+     - 0.00
+     - +0.01
+     - not routed
+     - not routed
+     - 27,625 synthesized, 53,171 placed with taps
+     - 49.02% placed (48.02% at the floorplan)
+     - run02_placement.rst
