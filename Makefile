@@ -10,6 +10,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DES
 	WORK_HOME=$(WORK_HOME) MACRO_VIEWS=$(abspath $(MACRO_VIEWS)) NUM_CORES=$(NUM_CORES)
 results = $(WORK_HOME)/results/sky130hd/kennet_dbe/base
 sram = sky130_sram_1kbyte_1rw1r_32x256_8
+SIGNOFF_OUT ?= build/signoff/kennet_dbe
 
 .PHONY: macros synth floorplan place flow check_floorplan clean_flow placed_timing outline picture ci cts route final signoff clock_check
 
@@ -37,8 +38,28 @@ cts: place
 route: cts
 	$(orfs) route
 
-final: route
-	$(orfs) finish
+# The platform's stream layer table has no entries for metal fill, so the GDS is streamed with a copy that maps
+# met1.FILL to met5.FILL onto the kit's fill layers (datatype 28).
+fill_lyt = $(WORK_HOME)/objects/sky130hd_fill.lyt
+
+$(fill_lyt): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	mkdir -p $(@D)
+	sed -e "s|'met5.pin : 72/16'|&;'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28'|" $< > $@
+	grep -q "met5.FILL : 59/28" $@
+
+final: route $(fill_lyt)
+	$(orfs) KLAYOUT_TECH_FILE=$(abspath $(fill_lyt)) finish
+
+# sign-off of the final layout in both modes, then the clock tree targets that it does not measure
+signoff: final
+	status=0; \
+	signoff run signoff/kennet_dbe.toml -D work=$(WORK_HOME) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory clock_check || status=1; \
+	exit $$status
+
+clock_check:
+	CLOCK_CHECK_ODB=$(results)/6_final.odb MACRO_VIEWS=$(abspath $(MACRO_VIEWS)) \
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_tree_check.tcl
 
 check_floorplan:
 	PLACED_ODB=$(results)/3_place.odb FLOW_CONFIG=$(DESIGN_CONFIG) \
@@ -81,3 +102,8 @@ scan_sim: place
 	echo 'read_db $(results)/3_place.odb; write_verilog $(scan_netlist)' | \
 		openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 	scripts/scan_shift.sh $(scan_netlist) $(results)/scan_chains.txt $(WORK_HOME)/scan_shift
+
+# four-state simulation of the RTL after por_n
+.PHONY: xstate_sim
+xstate_sim:
+	scripts/xstate_sim.sh $(WORK_HOME)/xstate
