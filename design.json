@@ -63,7 +63,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=update",
+      "+test=standby",
+      "+test=reset_alone",
+      "+test=reset_together",
+      "+test=reset_transfer",
+      "+test=monitor",
+      "+test=latency",
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",
