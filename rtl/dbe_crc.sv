@@ -69,7 +69,6 @@ module dbe_crc (
   logic [2:0]        quiet_cycles;
   logic              entry_sample;
   logic              entry_previous;
-  logic [1:0]        entry_settle;
   logic [15:0]       standby_count;
   logic [15:0]       standby_count_next;
   logic              reg_request_sample;
@@ -318,7 +317,7 @@ module dbe_crc (
   // standby or a short gap between two standbys from being lost in the slow clk_aon.
   dbe_sync u_entry_sync (
     .clk   (clk_aon_root),
-    .rst_n (aon_rst_n),
+    .rst_n (1'b1),
     .d     (entry_toggle),
     .q     (entry_sample)
   );
@@ -331,19 +330,18 @@ module dbe_crc (
 
   assign standby_count_next = standby_count + 16'd1;
 
-  // the toggle's level is unknown at an aon reset, so counting waits until the synchronizer has filled
+  // The toggle's synchronizer and edge detector carry no reset, so they follow the toggle through an aon reset
+  // and an entry in the first cycles after the release is still counted. por_n is longer than the synchronizer,
+  // so they hold the true level by the time the count leaves reset.
+  always_ff @(posedge clk_aon_root) begin
+    entry_previous <= entry_sample;
+  end
+
   always_ff @(posedge clk_aon_root or negedge aon_rst_n) begin
     if (!aon_rst_n) begin
-      entry_previous <= 1'b0;
-      entry_settle <= '0;
       standby_count_gray <= '0;
-    end else begin
-      entry_previous <= entry_sample;
-      if (entry_settle != 2'd3) begin
-        entry_settle <= entry_settle + 2'd1;
-      end else if (entry_sample != entry_previous) begin
-        standby_count_gray <= standby_count_next ^ (standby_count_next >> 1);
-      end
+    end else if (entry_sample != entry_previous) begin
+      standby_count_gray <= standby_count_next ^ (standby_count_next >> 1);
     end
   end
 
