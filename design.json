@@ -69,7 +69,8 @@
       "+test=reset_alone",
       "+test=reset_together",
       "+test=reset_transfer",
-      "+test=monitor",
+      "+test=monitor +aon=fast",
+      "+test=monitor +aon=slow",
       "+test=latency",
       "+test=review"
     ]

@@ -65,8 +65,6 @@ package dbe_reference_pkg;
     // open implementation choices, -1 until decided
     int taps;
     int visibility;
-    int gain_lead = 6;
-    int first_error_shift = 0;
     int idle_gain_write;
     int host_gain_first;
     int gain_in_drain;
@@ -291,10 +289,8 @@ package dbe_reference_pkg;
 
     // commits in issue order
 
-    bit log_ops = 0;
     function void apply_table_op(table_op_t op);
       read_result_t result;
-      if (log_ops && op.kind == TABLE_ADD) $display("oplog %0d %0d %0d %h", op.stamp, op.lane, op.entry, op.value);
       case (op.kind)
         TABLE_ADD: begin
           if (!op.known) table_defined[op.lane][op.entry] = 0;
@@ -321,7 +317,6 @@ package dbe_reference_pkg;
       read_result_t result;
       case (op.kind)
         GAIN_UPDATE: begin
-          if (log_ops) $display("gainlog %0d %0d -> %0d", op.stamp, gain, saturate16(longint'(gain) - longint'(op.value)));
           gain = saturate16(longint'(gain) - longint'(op.value));
           gain_known = gain_known && op.known;
         end
@@ -401,7 +396,7 @@ package dbe_reference_pkg;
 
       n = group;
       commit_table((n + 4 - visibility < last_active) ? n + 4 - visibility : last_active);
-      commit_gain((n + gain_lead < last_active) ? n + gain_lead : last_active);
+      commit_gain((n + 6 < last_active) ? n + 6 : last_active);
 
       // lookup and cancellation
       for (int k = 0; k < 4; k++) begin
@@ -522,7 +517,7 @@ package dbe_reference_pkg;
         void'(adapt_changes.pop_front());
       end
 
-      if (n < first_error_group + (first_error_shift < 0 ? first_error_shift : 0)) return;
+      if (n < first_error_group) return;
       paired = n - (segment_dl_delay - 2);
       addresses = delay_address[paired % 256];
       regressors = delay_regressor[paired % 256];
@@ -530,7 +525,7 @@ package dbe_reference_pkg;
       adapt = adapt_at(stamp);
 
       // table update on even error groups
-      if ((n % 2) == 0 && adapt.table_adapt && stamp < drain_edge && n >= first_error_group + first_error_shift)
+      if ((n % 2) == 0 && adapt.table_adapt && stamp < drain_edge)
         for (int k = 0; k < 4; k++) begin
           table_op_t op;
           longint increment;
@@ -548,7 +543,7 @@ package dbe_reference_pkg;
         end
 
       // gain correlation
-      if (adapt.gain_adapt && n >= first_error_group) begin
+      if (adapt.gain_adapt) begin
         int sum;
         sum = 0;
         for (int k = 0; k < 4; k++) begin
@@ -561,7 +556,7 @@ package dbe_reference_pkg;
         accumulator = int'($signed(accumulator[23:0]));
       end
 
-      if (n >= first_error_group && block_end(n)) begin
+      if (block_end(n)) begin
         if ((adapt.gain_adapt || idle_gain_write == 1) && !(stamp >= drain_edge && gain_in_drain == 0)) begin
           gain_op_t op;
           op.stamp = stamp;

@@ -199,8 +199,6 @@ package dbe_bench_pkg;
 
     string test_name;
     bit    verbose;
-    bit    keep_candidates;
-    real   trace_from = 1.0e15;
     string aon_setting;
     real   mod_period;
     real   aon_period;
@@ -247,8 +245,6 @@ package dbe_bench_pkg;
     function void read_settings();
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
       verbose = $test$plusargs("verbose");
-      keep_candidates = $test$plusargs("keep_candidates");
-      void'($value$plusargs("trace_ns=%f", trace_from));
       if (!$value$plusargs("period_ns=%f", mod_period)) mod_period = 12.5;
       if (!$value$plusargs("aon=%s", aon_setting)) aon_setting = "nominal";
       if (!$value$plusargs("seed=%d", seed)) begin
@@ -410,11 +406,6 @@ package dbe_bench_pkg;
     function void eliminate(int index, string reason);
       last_elimination = $sformatf("%s [%s%s]", reason, candidates[index].describe(), candidates[index].history);
       if (verbose) $display("note: candidate dropped at %0.3f ns: %s", $realtime, last_elimination);
-      // tracing keeps every candidate, and the run fails at its end
-      if (keep_candidates) begin
-        flag(last_elimination);
-        return;
-      end
       candidates.delete(index);
       if (candidates.size() == 0) fail(last_elimination);
     endfunction
@@ -459,9 +450,6 @@ package dbe_bench_pkg;
           dbe_reference model;
           candidate c;
           model = new(LEGAL_TAPS[t]);
-          void'($value$plusargs("gain_lead=%d", model.gain_lead));
-          void'($value$plusargs("first_error_shift=%d", model.first_error_shift));
-          model.log_ops = $test$plusargs("log_ops") && LEGAL_TAPS[t] == 47;
           c = new(model);
           candidates.push_back(c);
         end
@@ -521,8 +509,6 @@ package dbe_bench_pkg;
         entry.value = sample.value;
         entry.known = sample.known && (segment_base + sample.group - 52 >= clean_from_edge);
         entry.optional = 0;
-        if ($realtime > trace_from && c.model.taps == 47)
-          $display("trace: model group %0d/%0d value %0d known %b", entry.segment, entry.group, entry.value, entry.known);
         c.expected.push_back(entry);
       end
     endfunction
@@ -653,8 +639,6 @@ package dbe_bench_pkg;
     endfunction
 
     function void record_edge(int index);
-      if ($realtime > trace_from) $display("trace: input %0d %0d %h %h %h %0.3f", segment_id, index, drive_mod_code, drive_mod_phase,
-                                           pins.mod_dither, $realtime);
       segment_code.push_back(drive_mod_code);
       segment_phase.push_back(drive_mod_phase);
       segment_observed.push_back(pins.mod_dither);
@@ -725,16 +709,6 @@ package dbe_bench_pkg;
           c = (o == options.size() - 1) ? candidates[i] : candidates[i].clone();
           produced.delete();
           reasons.delete();
-          if (verbose && c.model.taps == 47 && o == 0)
-            foreach (c.model.gain_ops[q])
-              $display("note: gain pending at the end (last %0d, drain %0d, group %0d): stamp %0d kind %0d value %0d, gain %0d",
-                       options[o], c.drain_stamp, c.model.group, c.model.gain_ops[q].stamp, c.model.gain_ops[q].kind,
-                       c.model.gain_ops[q].value, c.model.gain);
-          if (verbose && c.model.taps == 47 && o == 0)
-            foreach (c.model.table_ops[q])
-              $display("note: pending at the end (last %0d, drain %0d, group %0d): stamp %0d lane %0d entry %0d add %h", options[o],
-                       c.drain_stamp, c.model.group, c.model.table_ops[q].stamp, c.model.table_ops[q].lane, c.model.table_ops[q].entry,
-                       c.model.table_ops[q].value);
           c.model.close_at(options[o]);
           advance_one(c, options[o], produced, reasons);
           for (int p = 0; p < produced.size(); p++) begin
@@ -756,11 +730,6 @@ package dbe_bench_pkg;
           end
         end
       candidates = finished;
-      if (verbose)
-        foreach (candidates[i])
-          if (candidates[i].model.taps == 47)
-            $display("note: after the end, candidate %0d [%s] expects %0d samples, last group %0d", i, candidates[i].describe(),
-                     candidates[i].expected.size(), candidates[i].expected.size() ? candidates[i].expected[$].group : -1);
       if (verbose) $display("note: release %0d ended at %0.3f ns, last active group %0d of %0d options, stop %0d, reset seen %0d",
                             segment_id, $realtime, options[0], options.size(), stop_index, reset_index);
       if (candidates.size() == 0) fail(last_elimination);
@@ -905,7 +874,6 @@ package dbe_bench_pkg;
 
     function void take_sample(int value, realtime moment);
       samples_seen++;
-      if ($realtime > trace_from) $display("trace: sample %0d at %0.3f ns", value, moment);
       if (moment >= throughput_from && moment < throughput_to) throughput_count++;
       if (awaiting_first_output && segment_state != SEGMENT_IDLE && moment > group0_time + 20 * mod_period) begin
         real cycles;
@@ -917,9 +885,6 @@ package dbe_bench_pkg;
       end
       for (int i = candidates.size() - 1; i >= 0; i--) begin
         string reason;
-        if ($realtime > trace_from && candidates[i].model.taps == 47)
-          $display("trace: candidate %0d [%s] queue %0d head %0d", i, candidates[i].describe(), candidates[i].expected.size(),
-                   candidates[i].expected.size() ? candidates[i].expected[0].group : -1);
         if (!match_one(candidates[i], value, moment, reason)) eliminate(i, reason);
       end
     endfunction
@@ -984,12 +949,10 @@ package dbe_bench_pkg;
     task watch_register_port();
       forever begin
         @(negedge pins.clk_reg);
-        if ($realtime > trace_from) $display("trace: negedge %0.3f req %b we %b addr %h wdata %h ack %b rdata %h seen %b por %b tm %b se %b aon %b mod %b", $realtime, drive_reg_req, drive_reg_we, drive_reg_addr, drive_reg_wdata, pins.reg_ack, pins.reg_rdata, ack_seen, drive_por_n, pins.test_mode, pins.scan_en, pins.clk_aon, pins.clk_mod);
         if (checks_armed) begin
           if ($isunknown(pins.reg_ack)) fail("reg_ack unknown");
           if (pins.reg_ack === 1'b1 && ack_seen !== 1'b1) begin
             ack_registered_time = $realtime - REG_PERIOD / 2;
-            if ($realtime > trace_from) $display("trace: reg_ack rises at %0.3f ns, address %h, rdata %h", ack_registered_time, drive_reg_addr, pins.reg_rdata);
             if (!access_active) fail("reg_ack rose with no request");
           end
           if (pins.reg_rdata !== 32'd0 && !(pins.reg_ack === 1'b1 && access_read))
@@ -1281,7 +1244,6 @@ package dbe_bench_pkg;
       access.tag = next_tag++;
       access_active = 1;
       access_read = !access.write;
-      if ($realtime > trace_from) $display("trace: reg_req raised at %0.3f ns (input delay %0.3f)", $realtime, reg_input_delay);
       drive_reg_req = 1;
       ->pins_changed;
       drive_reg_we = access.write;
@@ -1292,7 +1254,6 @@ package dbe_bench_pkg;
       ->pins_changed;
       @(posedge pins.clk_reg);
       access.request_time = $realtime;
-      if ($realtime > trace_from) $display("trace: request sampled at %0.3f ns, address %h", $realtime, access.address);
       access.first_edge = mod_edge_count + 1;
       on_request(access, hook);
       #(reg_input_delay);
@@ -1770,13 +1731,12 @@ package dbe_bench_pkg;
       end
     endtask
 
+    // the lowest value of a dimension that every open candidate still allows
     function int pinned(int dimension);
-      int value;
-      value = mask_first(candidates[0].values(dimension));
-      foreach (candidates[i])
-        if (mask_count(candidates[i].values(dimension)) != 1 || mask_first(candidates[i].values(dimension)) != value)
-          return -1;
-      return value;
+      bit [63:0] common;
+      common = '1;
+      foreach (candidates[i]) common &= candidates[i].values(dimension);
+      return mask_first(common);
     endfunction
 
     function int unsigned model_entry(int lane, int entry);
@@ -2077,6 +2037,7 @@ package dbe_bench_pkg;
       no_false_stop(6);
       request_standby();
       release_standby();
+      wait_time(8 * aon_period);
       reg_expect(ADDRESS_STANDBY_COUNT, 32'd1);
       wait_mod_cycles(200);
 
@@ -2418,75 +2379,6 @@ package dbe_bench_pkg;
       read_back(16, range_low(), range_high());
     endtask
 
-    task test_diag();
-      int table_on;
-      int gain_on;
-      if (!$value$plusargs("table_on=%d", table_on)) table_on = 0;
-      if (!$value$plusargs("gain_on=%d", gain_on)) gain_on = 0;
-      if ($test$plusargs("constant")) begin
-        constant_lanes = 4'b1111;
-        constant_step = '{126, 129, 131, 133};
-      end
-      profile_span = 8;
-      profile_dither_step = 2;
-      signal_step = 0.029;
-      begin
-        int block;
-        int shift;
-        int delay;
-        int latency;
-        int step;
-        if (!$value$plusargs("block=%d", block)) block = 5;
-        if (!$value$plusargs("shift=%d", shift)) shift = 5;
-        if (!$value$plusargs("delay=%d", delay)) delay = 2;
-        if (!$value$plusargs("latency=%d", latency)) latency = 0;
-        if (!$value$plusargs("step=%d", step)) step = 8;
-        bring_up(step, shift, block, delay, latency);
-      end
-      request_standby();
-      set_ctrl(table_on, gain_on);
-      release_standby();
-      begin
-        int cycles;
-        if (!$value$plusargs("cycles=%d", cycles)) cycles = 600;
-        if ($test$plusargs("gain_write")) begin
-          bit refused;
-          wait_mod_cycles(100);
-          gain_write(17000, refused);
-        end
-        if ($test$plusargs("gain_reads"))
-          repeat (cycles / 200) begin
-            bit refused;
-            wait_mod_cycles(150);
-            gain_read(refused);
-          end
-        else wait_mod_cycles(cycles);
-      end
-      if ($test$plusargs("together")) begin
-        soft_resets_together();
-        for (int i = 0; segment_state != SEGMENT_RUNNING; i++) wait_mod_cycles(1);
-        begin
-          int adapt_until;
-          if ($value$plusargs("adapt_until=%d", adapt_until)) foreach (candidates[i]) candidates[i].model.set_adapt(adapt_until, 0, 0);
-        end
-        settle_outputs();
-      end else if ($test$plusargs("mod_end")) begin
-        real elapsed;
-        reg_write(ADDRESS_SOFT_RESET, 32'h1, HOOK_SOFT_RESET);
-        poll_status(3, 1'b1, 2000.0, "mod_reset", elapsed);
-        set_ctrl(0, 0);
-        reg_write(ADDRESS_SOFT_RESET, 32'h0, HOOK_SOFT_RESET);
-        for (int i = 0; segment_state != SEGMENT_RUNNING; i++) wait_mod_cycles(1);
-      end else begin
-        request_standby();
-        set_ctrl(0, 0);
-        release_standby();
-      end
-      settle_outputs();
-      for (int k = 0; k < 4; k++) read_range(k, range_low(), range_high());
-      read_back(0, 0, 0);
-    endtask
-
     task run_test();
       start_candidates(test_name == "update");
       power_pulse(500.0);
@@ -2500,7 +2392,6 @@ package dbe_bench_pkg;
         "monitor": test_monitor();
         "latency": test_latency();
         "review": test_review();
-        "diag": test_diag();
         default: fail({"unknown test ", test_name});
       endcase
       finish_run();
