@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors
 and mode changes, and the budgets. A second review of the plan added three cases (S1 to S3), and the implementation
-added its own (D1 to D4). Each row gives the failing case, its severity, the fix, and the testbench run or flow run
+added its own (D1 to D5). Each row gives the failing case, its severity, the fix, and the testbench run or flow run
 that covers it. Testbench runs are named by their plusargs (doc/verification.rst).
 
 Serious
@@ -22,12 +22,12 @@ Serious
        a stopped clock while clk_mod ran and every host access to the gain and tables was refused.
      - Sample bit 4 of a free-running counter on clk_mod_free (a change every 200 ns) and declare a stop after five
        clk_aon cycles without a change.
-     - test=monitor (clk_aon nominal, 20% fast, 20% slow)
+     - test=monitor +aon=fast, test=monitor +aon=slow, and nominal clk_aon in every other run
    * - R2
      - Delay line 1 paired the dither driven at one edge with the regressor computed at the same edge, which belong
        to different samples, so no DL_DELAY aligned both with the error and the gain drifted.
      - Both delay lines are written at one stage per group, and the dither passes through a MOD_LATENCY delay first.
-     - test=latency (two modulator latencies against the reference model)
+     - test=latency (modulator latencies 0 and 7 against the reference model)
    * - R3
      - A host access reaching the bridge after the drain began was neither performed nor refused, and a write
        completed in the drain could be reported refused.
@@ -41,7 +41,7 @@ Serious
    * - R5
      - The register-domain soft reset fired after its write's handshake ended and erased the next access.
      - The arming write holds off new requests until the register domain is released, then serves them.
-     - test=resets
+     - test=reset_alone
    * - R6
      - The regional reset flops ran on the gated clock, so the pipelines kept their state through standby and the
        first gated edge wrote a stale sample and stepped the LMS.
@@ -52,12 +52,12 @@ Serious
      - The standby controller was in the mod domain's reset, so a held SOFT_RESET.mod kept stby_ack low and por_n
        in standby dropped stby_ack.
      - The controller is reset by por_n alone and its reset state is standby.
-     - test=controller
+     - test=review
    * - R8
      - The clk_mod root cells and the planned tree exceeded the 3.5 ns insertion limit after the 5% derate.
      - Test clock on the clk_mod pin (no mux), a budget of 3.33 ns before derate, clk_mod sinks within 2.5 mm of the
        pin.
-     - insertion and skew script on every clock-tree database (not built yet)
+     - scripts/clock_tree_check.tcl on every clock-tree database (runs/)
    * - R9
      - Each lane produced an increment every cycle, but port 0 serves one read-modify-write every second cycle.
      - Each lane updates from every second group; reads on odd and writes on even cycles; a host access displaces
@@ -68,19 +68,20 @@ Serious
        the SRAM clocks ran, so a write could land on a half-cleared address and corrupt an unrelated entry.
      - The mod soft reset is taken by the standby controller: drain, close the root gate, and only then assert the
        reset. In standby entry the reset also asserts one edge after the gate closes.
-     - test=resets (tables against the model after a mod soft reset in traffic)
+     - test=reset_alone (tables read back against the model after a mod soft reset in traffic)
    * - S2
      - A write taken just before the drain completed, but the datapath reset cleared the bridge's request
        synchronizer, so its acknowledge fell before clk_reg saw it and the performed write was reported refused.
      - The bridge's clk_mod side is reset by por_n alone and holds its acknowledge and outcome until it sees the
        request low.
-     - test=standby
+     - test=standby, test=review
    * - S3
      - After a short standby, a request still high at the release was performed while the register side had
        already refused it.
      - After each datapath reset the clk_mod side refuses a request that is already high and takes no other until
-       it has seen the request low.
-     - test=standby
+       it has seen the request low. A request that the clk_mod side sees within 8 cycles after the release is
+       refused too, because the register side may see the standby status only after a short standby has ended.
+     - test=standby, test=review
 
 Minor
 -----
@@ -132,3 +133,7 @@ Minor
      - The testbench cannot see the datapath reset release, so it cannot align the reference model after a restart
        or a soft reset.
      - The dither generator restarts from its seed, and the first change of mod_dither marks group 0.
+   * - D5
+     - The standby counter ignored the entry toggle for three clk_aon cycles after an aon reset, so a standby entry
+       right after the reset was not counted (test=reset_alone read STANDBY_COUNT = 0).
+     - The toggle's synchronizer and edge detector carry no reset and follow the toggle through an aon reset.

@@ -1,0 +1,105 @@
+Verification
+============
+
+The top-level testbench (tb/kennet_dbe_tb.sv and tb/dbe_bench_pkg.sv) is self-checking and was written from the
+specification and the interface document, not from the RTL. It drives every port of ``kennet_dbe`` at the nominal
+clock periods with random phases, and compares what it sees at the pins with the reference model
+(model/dbe_reference.sv).
+
+Reference model
+---------------
+
+The model is fed one sample group at a time. It keeps the four tables, the gain, the delay-line words, the gain
+accumulator and the counters, and applies the specification's arithmetic and adaptation timing: an update from
+error group g is seen by lookups of groups g + 11 on, a gain update by the cancellation of groups g + 5 on. It
+returns the valid halfband outputs with their group numbers. It was checked against a separate Python model written
+from the specification text, bit for bit on five configurations (outputs, tables, gain and host reads).
+
+Alignment
+---------
+
+The testbench cannot see the datapath reset. After every datapath reset it finds group 0 from the first change of
+mod_dither, as the specification provides. Where the specification leaves a timing to the implementation (the
+clk_mod edge at which a CTRL change takes effect, the start of a drain, the slot of a host table access, the edge of
+a host gain access), the testbench keeps one model for each value that the specification allows, prunes them by
+what the pins and the read-back show, and fails when none is left or when more than 400 stay open. TAPS is found
+the same way among the legal lengths, and the runs check that it is 47.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Figures
+   * - +test=workload
+     - sustained traffic with both adaptations on, every output against the model, final gain and table entries read
+       back; the activity for power
+     - samples_per_kcycle
+   * - +test=update
+     - one lane's phase difference held constant so that every update hits one entry, updates at u and u+2, host
+       reads and writes of that entry against the updates; the model is run with the update seen 1 to 6 cycles
+       after issue, and only the matching offset is kept
+     - update_latency_cycles
+   * - +test=standby
+     - about 20 standby entries and restarts at random phases and lengths, some with clk_mod stopped, with table
+       writes and gain reads across the entry; every first output after a restart against the model; every access
+       outcome one that the interface allows
+     - standby_ack_cycles, restart_latency_cycles
+   * - +test=reset_alone
+     - each reset alone in mid-traffic, each followed at once by an access
+     -
+   * - +test=reset_together
+     - every reset at its minimum length, together, from a random state
+     -
+   * - +test=reset_transfer
+     - resets in each cycle of a bridge access and of a FIFO transfer
+     -
+   * - +test=monitor +aon=fast, +test=monitor +aon=slow
+     - the clk_mod monitor with clk_aon 20% fast and 20% slow: no false stop, a real stop flagged
+     -
+   * - +test=latency
+     - the dither applied by the modulator stand-in at latencies 0 and 7, against the model
+     -
+   * - +test=review
+     - the remaining design-review cases: standby with SOFT_RESET.mod held, por_n in standby with clk_mod stopped,
+       a write completed around the drain start reported done exactly when it took effect, short standbys with
+       writes around the restart
+     -
+
+The ten runs take about 6 s together on Verilator. Results, from ``signoff run signoff/kennet_dbe.toml --only
+lock,design,bench``, are in the README with the commit that gave them. A run that fails stays in and stands in
+tb/pending with its reason.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Seen to fail on
+   * - four-state simulation: no control output unknown after por_n
+     - ``make xstate_sim``
+     - a copy of the RTL with reg_ack's reset removed (313 of 1,491 samples unknown)
+   * - scan shift through every chain of the placed netlist
+     - ``make scan_sim``
+     - a copy of the netlist with one SCD tied low (chain 3 fails), and a chain length one short
+   * - floorplan and scan targets of the placed design and the flow's settings
+     - ``make check_floorplan``
+     - a copy of the placed database with u_table0 in R0, and the settings with met5 as the top routing layer
+
+Known weaknesses
+----------------
+
+- In a two-state simulator the gated flops have had no clock edge before the first release, so their asynchronous
+  reset has no edge to act on. mod_dither is therefore judged only from the first release on.
+- out_valid and out_data are checked for unknown values only in the four-state simulation, not in the testbench,
+  which runs two-state.
+- The scan shift simulation uses unit delays and ideal clocks, so it cannot show whether a lockup latch is needed
+  or correctly timed. That is left to the shift mode's timing on a built clock tree.
+- A clock stop without a standby request while a bridge request is in flight can leave a write performed and
+  reported refused (interface document, Accesses to clk_mod state). No run covers it.
