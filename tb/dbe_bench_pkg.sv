@@ -1365,6 +1365,14 @@ package dbe_bench_pkg;
     int      standby_events = 0;
     bit      power_pending = 1;
 
+    // the acknowledge count starts at the rise of stby_req at the pin, whoever raised it
+    task watch_standby_request();
+      forever begin
+        @(posedge pins.stby_req);
+        stby_request_edge = mod_edge_count;
+      end
+    endtask
+
     task watch_standby();
       forever begin
         @(pins.stby_ack);
@@ -2061,8 +2069,8 @@ package dbe_bench_pkg;
       reg_write(ADDRESS_SOFT_RESET, 32'hF);
       if (segment_state != SEGMENT_IDLE) fail("the mod reset had not stopped the datapath before the reg reset fired");
 
-      // the reg reset clears SOFT_RESET, CTRL and the configuration when it fires
-      reg_expect(ADDRESS_SOFT_RESET, 32'd0);
+      // The reg reset clears SOFT_RESET, CTRL and the configuration when it fires, and the mod domain may restart
+      // before the port answers again, so the model takes the cleared state now, while the datapath is still idle.
       begin
         access_t clear;
         clear = '{default: 0};
@@ -2080,6 +2088,7 @@ package dbe_bench_pkg;
       end
       ctrl_value = 0;
       standby_count_expected = 0;
+      reg_expect(ADDRESS_SOFT_RESET, 32'd0);
       reg_expect(ADDRESS_CTRL, 32'd0);
       reg_expect(ADDRESS_LMS_STEP, 32'h888);
       reg_expect(ADDRESS_STANDBY_COUNT, 32'd0);
@@ -2412,6 +2421,7 @@ package dbe_bench_pkg;
         watch_outputs();
         watch_register_port();
         watch_standby();
+        watch_standby_request();
         begin
           #(run_limit);
           fail("run watchdog expired");
