@@ -83,10 +83,10 @@ picture:
 	PLACED_ODB=$(PICTURE_ODB) BOXES=$(WORK_HOME)/boxes.txt openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(WORK_HOME)/boxes.txt -rd png=$(PICTURE)
 
-# landing checks: lock, design and bench (mutants once the bench passes), the flow through placement with the
+# landing checks: lock, design, bench, mutants and coverage, the flow through placement with the
 # floorplan check, and the early sign-off on the placed database
 SIGNOFF_CONFIG = signoff/kennet_dbe.toml
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)

@@ -70,8 +70,18 @@ Runs
      -
 
 The ten runs take about 6 s together on Verilator. Results, from ``signoff run signoff/kennet_dbe.toml --only
-lock,design,bench``, are in the README with the commit that gave them. A run that fails stays in and stands in
-tb/pending with its reason.
+lock,design,bench,mutants,coverage``, are in the README with the commit that gave them. A run that fails stays in
+and stands in tb/pending with its reason.
+
+Mutants and coverage pass their bars. These mutants survived the draw of that run and want better tests:
+
+- ``u_crc.u_out_reset.stage1`` inverted (the out reset synchronizer's first stage)
+- ``!full`` stuck at 1 in the FIFO's push (reachable only with clk_out stopped)
+- ``host_select`` stuck at 1 in lane 0's port 0 enable
+- the ``CLOSED`` case match stuck at 0 in the logic of ``u_crc.mod_reset``
+- ``u_crc.u_standby_sync.stage1`` never reset
+- ``u_regs.send`` inverted as the condition that loads ``cmd_table``
+- bit 2 of the clk_mod monitor's counter increment inverted
 
 Own checks
 ----------
@@ -94,6 +104,10 @@ Own checks
 
 Known weaknesses
 ----------------
+
+- +test=reset_together passes with the seed that the testbench derives from the run's name, which is the one that
+  sign-off uses, but fails with ``+seed=1`` and ``+seed=4``: a GAIN read after the soft resets returns a value that
+  no allowed timing of the model explains. Whether the testbench or the RTL is at fault is not diagnosed yet.
 
 - In a two-state simulator the gated flops have had no clock edge before the first release, so their asynchronous
   reset has no edge to act on. mod_dither is therefore judged only from the first release on.

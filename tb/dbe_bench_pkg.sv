@@ -1529,7 +1529,8 @@ package dbe_bench_pkg;
       reg_expect(ADDRESS_DL_DELAY, 32'd2);
       reg_expect(ADDRESS_MOD_LATENCY, 32'd0);
       reg_expect(ADDRESS_TABLE_ADDR, 32'd0);
-      reg_expect(ADDRESS_STANDBY_COUNT, 32'd0);
+      // zero after por_n, unless a standby was entered after the restart that followed it
+      reg_expect(ADDRESS_STANDBY_COUNT, 32'(standby_count_expected));
       reg_expect(8'h0B + 8'(random_range(0, 200)), 32'd0);
       reg_read(ADDRESS_STATUS, status);
       if (status[0] !== 1'b0) fail($sformatf("STATUS %h after por_n", status));
