@@ -10,9 +10,9 @@ scan shift mode.
 
 <img src="runs/run02_placed.png" width="480" alt="placed kennet_dbe: two rows of three SRAMs, logic in the central band">
 
-The block is **not signed off**. It is placed on its designed floorplan and meets placement timing. Clock trees,
-routing and the full sign-off run are open. The figures below come from commit 3658303 (run 2) unless the row says
-otherwise.
+The block is **not signed off**. It is placed on its designed floorplan and meets placement timing, and its
+testbench, mutants and coverage pass. Clock trees, routing and the full sign-off run are open. Layout figures come
+from commit 3658303 (run 2), testbench figures from commit 1531226, unless the row says otherwise.
 
 ## Targets
 
@@ -28,24 +28,28 @@ otherwise.
 | signal layers | met1 to met4 | MAX_ROUTING_LAYER met4, no pin above met4; not routed | run 2 |
 | static IR drop, 3 mW per SRAM | 3% per rail | not run | open |
 | cells | about 35,000 (locked ceiling 70,000) | 27,625 synthesized | run 2 |
-| throughput (`samples_per_kcycle`) | at least 499.5 | see the testbench status | bench |
-| table update to lookup (`update_latency_cycles`) | at most 4 | see the testbench status | bench |
-| standby acknowledge (`standby_ack_cycles`) | at most 16 | see the testbench status | bench |
-| first output after restart (`restart_latency_cycles`) | at most 96 | see the testbench status | bench |
+| throughput (`samples_per_kcycle`) | at least 499.5 | 500.00 | bench, test=workload |
+| table update to lookup (`update_latency_cycles`) | at most 4 | 4 | bench, test=update |
+| standby acknowledge (`standby_ack_cycles`) | at most 16 | 10 | bench, test=standby |
+| first output after restart (`restart_latency_cycles`) | at most 96 | 81 | bench, test=standby (20 restarts) |
 | 200-event stop and restart simulation | tables and gain bit-identical, no unknown output, every restart within 96 | not written yet | open |
 | scan shift through all eight chains | every chain flushes | 8 of 8 pass (`make scan_sim`) | run 2's netlist |
 
-Timing before the clock tree rests on ideal clocks and the SRAM's typical view, so it is an estimate.
+Timing before the clock tree rests on ideal clocks and the SRAM's typical view, so it is an estimate. The bench
+figures come from `signoff run signoff/kennet_dbe.toml --only lock,design,bench,mutants,coverage` at commit 1531226:
+bench 16 of 16 items, mutants and coverage passing (seven surviving mutants are listed in doc/verification.rst).
 
 ## Status
 
 Closed: the specification and interface, the design review table, the full RTL at full size, the reference model,
-the constraints for both modes, the flow through detailed placement with scan stitching, the floorplan and scan
-check, and the early sign-off on the placed database.
+the self-checking testbench (ten runs, all passing), mutants and coverage, the constraints for both modes, the flow
+through detailed placement with scan stitching, the floorplan and scan check, the four-state simulation
+(`make xstate_sim`), the scan shift simulation (`make scan_sim`) and the early sign-off on the placed database.
 
 Open: clock trees, routing, GDS and the full sign-off run in both modes; the 200-event stop and restart simulation;
-the short four-state simulation; the clock-tree insertion and skew script on a final layout; coverage and mutants.
-Each open sign-off item that fails stands in `signoff/pending` or `tb/pending` with its figure.
+the clock-tree insertion and skew check on a final layout; better tests for the seven surviving mutants; a
+failure of the reset_together run with two other testbench seeds (doc/verification.rst, Known weaknesses). Each
+open sign-off item that fails will stand in `signoff/pending` with its figure once the full run is made.
 
 ## Using the repository
 
@@ -57,9 +61,10 @@ checks.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing test: `make ci` |
-| `make ci` | `signoff run signoff/kennet_dbe.toml --only lock,design,bench`, the flow through detailed placement with `scripts/check_floorplan.tcl`, and `signoff run --early` on the placed database |
+| `make ci` | `signoff run signoff/kennet_dbe.toml --only lock,design,bench,mutants,coverage`, the flow through detailed placement with `scripts/check_floorplan.tcl`, and `signoff run --early` on the placed database |
 | `make flow` | synthesis through detailed placement in `build/flow`, then the floorplan and scan check |
 | `make scan_sim` | the scan shift simulation of the placed netlist |
+| `make xstate_sim` | the four-state simulation of the RTL after por_n |
 | `make placed_timing`, `make picture`, `make outline` | the run records' timing report, layout picture and outline derivation |
 
 `build/` holds every generated file. Make it a link to a cache folder if you like; it is never committed.
