@@ -64,3 +64,26 @@ export CAP_MARGIN = 10
 export PRE_GLOBAL_PLACE_TCL = $(flow_dir)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(flow_dir)/read_registers.tcl
 export PRE_DETAIL_PLACE_TCL = $(flow_dir)/legalize.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(flow_dir)/cts.tcl
+export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
+# timing is repaired in the post-CTS hook, once the constraints have been read against the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+# SDC_FILE is gone by this stage, so the hook reads the constraints from here
+export FLOW_SDC = $(SDC_FILE)
+export FLOW_SHIFT_SDC = $(project_dir)/constraints/kennet_dbe.shift.sdc
+export HOLD_SLACK_MARGIN = 0.1
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(flow_dir)/antenna.tcl
+# antennas are repaired in the post-route hook, with a ratio margin
+export SKIP_ANTENNA_REPAIR = 1
+
+# detailed route
+export PRE_DETAIL_ROUTE_TCL = $(flow_dir)/route_repair.tcl
+
+# finishing
+export USE_FILL = 1
+export POST_FINAL_REPORT_TCL = $(flow_dir)/final.tcl

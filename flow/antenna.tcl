@@ -1,0 +1,6 @@
+# antenna repair on the global routes
+# A margin on the ratio leaves room for the detailed routes, which come out longer than the guides.
+repair_antennas -iterations 5 -ratio_margin 30
+
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
