@@ -42,3 +42,14 @@ at the fast corner.
      - 27,625 synthesized, 53,171 placed with taps
      - 49.02% placed (48.02% at the floorplan)
      - run02_placement.rst
+   * - 3
+     - 584a0a4
+     - GDS and full sign-off
+     - +0.695
+     - 0.00
+     - +0.052 func, -0.393 shift
+     - 0
+     - 0
+     - 27,528 synthesized, 33,136 placed
+     - 49.8% placed
+     - run03_first_signoff.rst
