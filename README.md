@@ -10,46 +10,47 @@ scan shift mode.
 
 <img src="runs/run02_placed.png" width="480" alt="placed kennet_dbe: two rows of three SRAMs, logic in the central band">
 
-The block is **not signed off**. It is placed on its designed floorplan and meets placement timing, and its
-testbench, mutants and coverage pass. Clock trees, routing and the full sign-off run are open. Layout figures come
-from commit 3658303 (run 2), testbench figures from commit 1531226, unless the row says otherwise.
+The block is **not signed off**. The first full sign-off run (run 3, commit 584a0a4) passes 26 checks, DRC and LVS
+among them, and fails crossings, slack (hold in shift mode), electrical and record, each listed in
+`signoff/pending`. Layout figures come from run 3 unless the row says otherwise, testbench figures from commit
+1531226 and from run 3, which agree.
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_mod period, setup at ss with OCV and 0.35 ns uncertainty | 12.5 ns, slack >= 0 | +1.43 ns, ideal clocks, placement parasitics (estimate) | run 2 |
-| hold at ff, 50 ps uncertainty | slack >= 0 | +0.01 ns, ideal clocks | run 2 |
-| recovery and removal on every asynchronous reset pin, both corners | met | not measured with a clock tree yet | open |
-| clk_mod skew | 0.6 ns | no clock tree yet | open |
-| clk_mod insertion delay, root gate included | under 3.5 ns | no clock tree yet | open |
-| starting utilization | 48% | 48.02% at the floorplan, 49.02% placed | run 2 |
-| aspect ratio | at most 1.5:1 | 1.34:1 (core 1,990.42 x 1,485.12 um) | run 2 |
-| signal layers | met1 to met4 | MAX_ROUTING_LAYER met4, no pin above met4; not routed | run 2 |
-| static IR drop, 3 mW per SRAM | 3% per rail | not run | open |
-| cells | about 35,000 (locked ceiling 70,000) | 27,625 synthesized | run 2 |
+| clk_mod period, setup at ss with 5% OCV and 0.35 ns uncertainty | 12.5 ns, slack >= 0 | +0.695 ns (func), +3.212 ns (shift) | run 3 |
+| hold, 50 ps uncertainty, ss and ff | slack >= 0 | func +0.120 ns (ss), +0.052 ns (ff); shift -0.393 ns (ss), -0.233 ns (ff): **open** | run 3 |
+| recovery and removal on every asynchronous reset pin, both corners | slack >= 0 | recovery +6.385 ns (ss), +10.053 ns (ff); removal +0.120 ns (ss), +0.052 ns (ff) | run 3 |
+| clk_mod skew, SRAM clock pins included | 0.6 ns | 0.472 ns (ss), 0.205 ns (ff) | run 3, scripts/clock_tree_check.tcl |
+| clk_mod insertion delay, root gate and derate included | under 3.5 ns | 3.002 ns (ss), 1.120 ns (ff) | run 3, scripts/clock_tree_check.tcl |
+| starting utilization | 48% | 48.02% at the floorplan, 49.8% routed | runs 2 and 3 |
+| aspect ratio | at most 1.5:1 | 1.34:1 (core 1,990.42 x 1,485.12 um, die 2,010.66 x 1,506.88 um) | run 2 |
+| signal layers | met1 to met4 | met1 to met4; met5 wire length 0 | run 3 |
+| static IR drop, 3 mW per SRAM | 3% per rail | 0.24% (4.3 mV), an estimate resting on the SRAM power figure | run 3 |
+| DRC, LVS | clean | 0 markers; LVS clean with the SRAMs as black boxes | run 3 |
+| cells | about 35,000 (locked ceiling 70,000) | 27,528 synthesized, 33,136 placed | run 3 |
 | throughput (`samples_per_kcycle`) | at least 499.5 | 500.00 | bench, test=workload |
 | table update to lookup (`update_latency_cycles`) | at most 4 | 4 | bench, test=update |
 | standby acknowledge (`standby_ack_cycles`) | at most 16 | 10 | bench, test=standby |
-| first output after restart (`restart_latency_cycles`) | at most 96 | 81 | bench, test=standby (20 restarts) |
-| 200-event stop and restart simulation | tables and gain bit-identical, no unknown output, every restart within 96 | not written yet | open |
+| first output after restart (`restart_latency_cycles`) | at most 96 | 81 | bench, test=standby (about 20 restarts) |
+| 200-event stop and restart simulation | tables and gain bit-identical, no unknown output, every restart within 96 | not written yet: **open** | |
 | scan shift through all eight chains | every chain flushes | 8 of 8 pass (`make scan_sim`) | run 2's netlist |
 
-Timing before the clock tree rests on ideal clocks and the SRAM's typical view, so it is an estimate. The bench
-figures come from `signoff run signoff/kennet_dbe.toml --only lock,design,bench,mutants,coverage` at commit 1531226:
-bench 16 of 16 items, mutants and coverage passing (seven surviving mutants are listed in doc/verification.rst).
+Timing at the SRAM rests on its typical view only, and power and IR drop on the 3 mW assumed for each SRAM, so those
+figures are estimates. The design is flat, so its flat timing is the level's own sign-off timing.
 
 ## Status
 
 Closed: the specification and interface, the design review table, the full RTL at full size, the reference model,
 the self-checking testbench (ten runs, all passing), mutants and coverage, the constraints for both modes, the flow
-through detailed placement with scan stitching, the floorplan and scan check, the four-state simulation
-(`make xstate_sim`), the scan shift simulation (`make scan_sim`) and the early sign-off on the placed database.
+to GDS with scan stitching, the floorplan and scan check, the four-state simulation (`make xstate_sim`), the scan
+shift simulation (`make scan_sim`), the clock-tree check, and DRC and LVS.
 
-Open: clock trees, routing, GDS and the full sign-off run in both modes; the 200-event stop and restart simulation;
-the clock-tree insertion and skew check on a final layout; better tests for the seven surviving mutants; a
-failure of the reset_together run with two other testbench seeds (doc/verification.rst, Known weaknesses). Each
-open sign-off item that fails will stand in `signoff/pending` with its figure once the full run is made.
+Open: the crossing entries, hold in shift mode, the clock-tree slew after antenna repair, one scan input port buffer,
+the recorded sign-off row (all in `signoff/pending`); the 200-event stop and restart simulation; RTL freeze; better
+tests for the seven surviving mutants; a failure of the reset_together run with two other testbench seeds
+(doc/verification.rst, Known weaknesses).
 
 ## Using the repository
 
@@ -63,6 +64,7 @@ checks.
 | `bash .ci/run` | the landing test: `make ci` |
 | `make ci` | `signoff run signoff/kennet_dbe.toml --only lock,design,bench,mutants,coverage`, the flow through detailed placement with `scripts/check_floorplan.tcl`, and `signoff run --early` on the placed database |
 | `make flow` | synthesis through detailed placement in `build/flow`, then the floorplan and scan check |
+| `make final`, `make clock_check` | the flow to GDS, and the clk_mod insertion and skew check on its database |
 | `make scan_sim` | the scan shift simulation of the placed netlist |
 | `make xstate_sim` | the four-state simulation of the RTL after por_n |
 | `make placed_timing`, `make picture`, `make outline` | the run records' timing report, layout picture and outline derivation |
