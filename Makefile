@@ -34,6 +34,13 @@ flow: place
 
 cts: place
 	$(orfs) cts
+	$(MAKE) --no-print-directory $(results)/4_2_shift_hold.odb
+
+# shift-mode hold repair on the clock tree database, which the later stages then read as 4_cts.odb
+$(results)/4_2_shift_hold.odb: $(results)/4_1_cts.odb flow/shift_hold.tcl
+	RESULTS_DIR=$(results) MACRO_VIEWS=$(abspath $(MACRO_VIEWS)) FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/shift_hold.tcl
+	cp $@ $(results)/4_cts.odb
 
 route: cts
 	$(orfs) route

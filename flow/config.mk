@@ -72,7 +72,6 @@ export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # SDC_FILE is gone by this stage, so the hook reads the constraints from here
 export FLOW_SDC = $(SDC_FILE)
-export FLOW_SHIFT_SDC = $(project_dir)/constraints/kennet_dbe.shift.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
 # global route

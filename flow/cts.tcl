@@ -20,9 +20,10 @@ set gated_net [[$gate findITerm GCLK] getNet]
 set port_net [[$gate findITerm CLK] getNet]
 lassign [$gate getLocation] gate_x gate_y
 
-# the two SRAM rows bound the band; registers beyond them sit in the outer channels
-set south_bottom 1e12
-set north_top 0
+# the two SRAM rows bound the band; sinks beyond their centre lines, the SRAMs' far clock pins too, sit in the
+# outer channels
+set south_centre 1e12
+set north_centre 0
 set ::clock_keepouts {}
 set halo [expr {round($::env(SRAM_HALO) * $dbu) + 2 * $dbu}]
 foreach inst [$block getInsts] {
@@ -30,8 +31,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend ::clock_keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  set south_bottom [expr {min($south_bottom, [$box yMin])}]
-  set north_top [expr {max($north_top, [$box yMax])}]
+  set south_centre [expr {min($south_centre, ([$box yMin] + [$box yMax]) / 2)}]
+  set north_centre [expr {max($north_centre, ([$box yMin] + [$box yMax]) / 2)}]
 }
 
 # k groups of points {x y item} by k-means, seeded in x order; returns {x y items} for each group
@@ -115,9 +116,9 @@ foreach iterm [$gated_net getITerms] {
   if {[$iterm isOutputSignal]} continue
   set point [pin_point $iterm]
   set group band
-  if {[lindex $point 1] < $south_bottom} {
+  if {[lindex $point 1] < $south_centre} {
     set group south
-  } elseif {[lindex $point 1] > $north_top} {
+  } elseif {[lindex $point 1] > $north_centre} {
     set group north
   }
   dict lappend groups $group $point
@@ -172,7 +173,7 @@ foreach tap [lsort -integer -index 0 $taps] {
   set y [expr {$gate_y + ($index % 30 - 15) * $row_height}]
   set trunk [clock_buffer clk_mod_trunk_$index $x $y [[$root findITerm X] getNet]]
   lassign [[lindex $tap 1] getLocation] tap_x tap_y
-  if {$tap_y < $south_bottom || $tap_y > $north_top} {
+  if {$tap_y < $south_centre || $tap_y > $north_centre} {
     set trunk [clock_buffer clk_mod_repeater_$index [expr {($gate_x + $tap_x) / 2}] $gate_y \
       [[$trunk findITerm X] getNet]]
   }

@@ -55,9 +55,10 @@ dict for {name sinks} $taps {
   set target [expr {max($target, [dict get $plain $name])}]
 }
 
-set trials {{clkbuf_16 none} {clkbuf_8 none} {clkbuf_4 none} {clkbuf_16 clkbuf_16} {clkbuf_8 clkbuf_16}
-  {clkbuf_4 clkbuf_16} {clkbuf_16 clkdlybuf4s15_1} {clkbuf_8 clkdlybuf4s15_1} {clkbuf_16 clkdlybuf4s25_1}
-  {clkbuf_8 clkdlybuf4s25_1} {clkbuf_16 clkdlybuf4s50_1}}
+# A tap smaller than clkbuf_8 drives its leaves with a slew over the limit, so none is tried.
+set trials {{clkbuf_16 none} {clkbuf_8 none} {clkbuf_16 clkbuf_16} {clkbuf_8 clkbuf_16} {clkbuf_16 clkdlybuf4s15_1}
+  {clkbuf_8 clkdlybuf4s15_1} {clkbuf_16 clkdlybuf4s18_1} {clkbuf_8 clkdlybuf4s18_1} {clkbuf_16 clkdlybuf4s25_1}
+  {clkbuf_8 clkdlybuf4s25_1} {clkbuf_16 clkdlybuf4s50_1} {clkbuf_8 clkdlybuf4s50_1}}
 set early {}
 dict for {name latest} $plain {
   if {$latest > $target - 0.05} continue
@@ -120,21 +121,7 @@ report_clock_latency -include_internal_latency
 report_worst_slack -max
 report_worst_slack -min
 
-# shift mode
-# In shift mode the test clock reaches the other domains through their clock muxes, a few hundred ps after
-# clk_mod, and the functional crossings' hold exceptions do not apply. Its constraints join as a second mode, so
-# that hold is repaired in both.
-set mode [sta::cmd_mode_name]
-read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
-define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
-define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
-set_mode shift
-set_propagated_clock [all_clocks]
-set_mode $mode
-estimate_parasitics -placement
-report_worst_slack -min
-
-# setup and hold repair at both corners, in both modes
+# setup and hold repair at both corners
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -88,7 +88,7 @@ if {![info exists ::env(CLOCK_CHECK_CORNER)]} {
     puts [format "%-36s %s" $name $value]
   }
   if {$failures} {
-    puts "clock tree check: $failures failures"
+    puts "clock tree check: $failures of [expr {[dict size $corners] * [dict size $modes]}] sessions failed"
     exit 1
   }
   puts "clock tree check: pass"
@@ -201,9 +201,11 @@ if {![info exists ::env(CLOCK_CHECK_PARASITICS)]} {
       lappend unannotated $name
     }
   }
-  report [expr {[llength $unannotated] == 0}] "parasitics" \
-    "[llength $unannotated] loaded drivers without parasitics ($untimed tie or unloaded drivers left out)\
-[expr {[llength $unannotated] ? ": [lrange $unannotated 0 4]" : ""}]"
+  set detail "[llength $unannotated] loaded drivers without parasitics ($untimed tie or unloaded drivers left out)"
+  if {[llength $unannotated]} {
+    append detail ": [lrange $unannotated 0 4]"
+  }
+  report [expr {[llength $unannotated] == 0}] "parasitics" $detail
 }
 
 # rise or fall arrival of a clock at a pin, in ns, with the derate of the side; empty where it does not reach
@@ -277,6 +279,7 @@ proc clock_tree {clock} {
 }
 
 # insertion and skew
+# Both come from the late rising arrivals at the sinks, so the skew is their spread under one derate.
 set clock_names {}
 foreach clock_object [all_clocks] {
   lappend clock_names [get_name $clock_object]
