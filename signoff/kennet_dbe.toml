@@ -62,6 +62,58 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement by flow/scan_stitch.tcl"
 
+# clock-domain crossings, functional mode (in shift mode one clock drives every register)
+[[crossing]]
+scheme = "synchroniser"
+from = ["stby_req"]
+reason = "standby request pin, two-flop synchronizer on clk_mod_free"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_regs.bridge_req", "u_bridge.bridge_ack", "u_regs.gain_adapt", "u_regs.table_adapt",
+  "u_regs.soft_reset_mod", "u_regs.reg_reset_request", "u_crc.stby_ack", "u_crc.mod_reset_status",
+  "u_crc.clock_stopped", "u_crc.entry_toggle", "u_crc.monitor_count[4]", "u_crc.u_out_reset.stage2",
+]
+reason = "single-bit levels and handshakes: bridge request and acknowledge, adapt bits, soft-reset requests, standby and reset status, monitor bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_out_fifo.write_gray", "u_out_fifo.read_gray", "u_crc.standby_count_gray"]
+reason = "Gray-coded counts: output FIFO pointers and the standby event count"
+
+[[crossing]]
+scheme = "reset"
+from = ["por_n", "u_crc.mod_reset", "u_crc.aon_reset_pulse", "u_crc.reg_reset_pulse", "u_regs.soft_reset_out"]
+modes = ["func"]
+reason = "por_n and the soft resets assert asynchronously and release through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cmd_write", "u_regs.cmd_wdata", "u_regs.cmd_target", "u_regs.cmd_table", "u_regs.cmd_entry"]
+reason = "bridge command, held while bridge_req is high and taken once the request has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.bridge_rdata", "u_bridge.bridge_refused"]
+reason = "bridge read data and outcome, held while bridge_ack is high and taken once the acknowledge has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.table_step", "u_regs.gain_shift", "u_regs.gain_block", "u_regs.mod_latency", "u_regs.dl_delay"]
+reason = "adaptation settings, written only while both adapt bits are clear and copied on clk_mod only while their synchronized copies are clear"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_out_fifo.words"]
+reason = "output FIFO words, read only after the write pointer that covers them has crossed"
+
+[[crossing]]
+scheme = "other"
+from = ["u_out_fifo.out_data[15]"]
+to = ["scan_out"]
+reason = "the last register of one scan chain is on clk_out; in functional mode its scan_out port is not read, and in shift mode scan_clk times it"
+
 # The chip's grid feeds the block at the west and east ends of the met5 straps (straps 1.6 um wide, the points
 # 0.8 um inside each end), VDD at y = 38.08 + 27.2 k um and VSS at y = 24.48 + 27.2 k um.
 [power]
