@@ -12,7 +12,7 @@ results = $(WORK_HOME)/results/sky130hd/kennet_dbe/base
 sram = sky130_sram_1kbyte_1rw1r_32x256_8
 SIGNOFF_OUT ?= build/signoff/kennet_dbe
 
-.PHONY: macros synth floorplan place flow check_floorplan clean_flow placed_timing outline picture ci cts route final signoff clock_check
+.PHONY: macros synth floorplan place flow check_floorplan clean_flow placed_timing outline picture ci cts route final signoff clock_check check_final
 
 macros: $(MACRO_VIEWS)/$(sram).lef $(MACRO_VIEWS)/$(sram)_TT_1p8V_25C.lib
 
@@ -57,11 +57,17 @@ $(fill_lyt): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 final: route $(fill_lyt)
 	$(orfs) KLAYOUT_TECH_FILE=$(abspath $(fill_lyt)) finish
 
-# sign-off of the final layout in both modes, then the clock tree targets that it does not measure
+# Sign-off of the final layout in both modes, then the project's own checks. Every step runs even when an
+# earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+own_checks = clock_check check_final scan_sim xstate_sim
+
 signoff: final
 	status=0; \
-	signoff run signoff/kennet_dbe.toml -D work=$(WORK_HOME) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory clock_check || status=1; \
+	signoff run signoff/kennet_dbe.toml -D work=$(WORK_HOME) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(own_checks); do \
+		$(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
 	exit $$status
 
 clock_check:
@@ -70,6 +76,11 @@ clock_check:
 
 check_floorplan:
 	PLACED_ODB=$(results)/3_place.odb FLOW_CONFIG=$(DESIGN_CONFIG) \
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
+
+# the same targets on the final layout, with the final utilization band
+check_final:
+	PLACED_ODB=$(results)/6_final.odb FLOW_CONFIG=$(DESIGN_CONFIG) CHECK_STAGE=final \
 		openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
 
 clean_flow:

@@ -1,4 +1,4 @@
-# usage: PLACED_ODB=FILE FLOW_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+# usage: PLACED_ODB=FILE FLOW_CONFIG=flow/config.mk [CHECK_STAGE=final] openroad -no_init -exit scripts/check_floorplan.tcl
 
 set failures 0
 
@@ -26,6 +26,11 @@ set target_utilization 48.0
 # The outline is set for 48% at the floorplan. Placement adds port buffers, tie cells and repair buffers, up to
 # 2 points on this design; outside the band the netlist has moved and the outline must be derived again.
 set utilization_band {47.0 50.0}
+# On the final layout the clock trees, hold buffers and antenna diodes come on top, 7 to 10 points on a design
+# of this kind. Beyond 58% the start was too small for the logic and the outline must be derived again.
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"} {
+  set utilization_band {47.0 58.0}
+}
 set max_aspect 1.5
 set edge_gap 60.0
 set column_gap 80.0
@@ -126,6 +131,9 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
+    continue
+  }
+  if {[$master getType] eq "CORE_SPACER"} {
     continue
   }
   lappend cells $inst
@@ -283,12 +291,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 set high_wires {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
       if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
         lappend high_wires [$net getName]
         break
