@@ -175,9 +175,11 @@ module dbe_lms (
     line_read_late <= line_read;
   end
 
+  // The delay lines are written only from the first edge after the datapath release, so that a restart keeps
+  // their contents.
   dbe_sram_256x32 u_delay0 (
     .clk          (clk),
-    .port0_enable (1'b1),
+    .port0_enable (running),
     .port0_write  (1'b1),
     .port0_addr   (line_pointer),
     .port0_wdata  (address7),
@@ -189,7 +191,7 @@ module dbe_lms (
 
   dbe_sram_256x32 u_delay1 (
     .clk          (clk),
-    .port0_enable (1'b1),
+    .port0_enable (running),
     .port0_write  (1'b1),
     .port0_addr   (line_pointer),
     .port0_wdata  (regressor_line),
