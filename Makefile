@@ -60,7 +60,7 @@ final: route $(fill_lyt)
 # Sign-off of the final layout in both modes, then the project's own checks. Every step runs even when an
 # earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-own_checks = clock_check check_final scan_sim xstate_sim
+own_checks = clock_check check_final scan_sim xstate_sim restart_sim views
 
 signoff: final
 	status=0; \
@@ -108,6 +108,8 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
+	$(MAKE) --no-print-directory xstate_sim
+	$(MAKE) --no-print-directory restart_sim
 	$(MAKE) --no-print-directory flow
 	signoff run $(SIGNOFF_CONFIG) --early $(results)/3_place.odb
 
@@ -125,3 +127,26 @@ scan_sim: place
 .PHONY: xstate_sim
 xstate_sim:
 	scripts/xstate_sim.sh $(WORK_HOME)/xstate
+
+# stop and restart simulation of the RTL: 200 standby events at random clock phases (PLUSARGS="+seed=N" and others)
+.PHONY: restart_sim
+restart_sim: OUT ?= $(WORK_HOME)/restart_sim
+restart_sim:
+	scripts/restart_sim.sh $(OUT) $(PLUSARGS)
+
+# hand-off views of the final layout for chip integration
+# Each timing model is written in a session of its own, because with several corners loaded the fast model takes
+# the slow corner's clock-to-output. The constraints are written first, since the models are made from them.
+views_dir = $(WORK_HOME)/views
+views_session = RESULTS_DIR=$(results) VIEWS_DIR=$(views_dir) VIEWS_WORK=$(WORK_HOME)/objects/views \
+	MACRO_VIEWS=$(abspath $(MACRO_VIEWS)) openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/views.tcl
+
+.PHONY: views
+views: macros
+	rm -rf $(views_dir) $(WORK_HOME)/objects/views
+	mkdir -p $(views_dir) $(WORK_HOME)/objects/views
+	cp $(results)/6_final.gds $(views_dir)/kennet_dbe.gds
+	VIEWS_STEP=layout $(views_session)
+	for mode in func shift; do VIEWS_STEP=constraints VIEWS_MODE=$$mode $(views_session) || exit 1; done
+	for corner in ss tt ff; do VIEWS_STEP=timing VIEWS_CORNER=$$corner $(views_session) || exit 1; done
+	python3 scripts/check_views.py $(views_dir)
