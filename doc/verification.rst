@@ -101,6 +101,18 @@ Own checks
    * - floorplan and scan targets of the placed design and the flow's settings
      - ``make check_floorplan``
      - a copy of the placed database with u_table0 in R0, and the settings with met5 as the top routing layer
+   * - the same targets on the final layout, with the final utilization band of 47 to 58%
+     - ``make check_final``
+     - a copy of the final database with the out_valid net rerouted on met5
+   * - 200-event stop and restart simulation: tables, delay lines and gain kept, no output unknown, every restart
+       within 96 cycles
+     - ``make restart_sim``
+     - ``+flip=100`` (one table bit flipped in standby), ``+bound=60``, and the RTL before commit 228843b (delay
+       line 0 entry 0 changed at the group 0 edge)
+   * - hand-off views present and consistent with the netlist and the die
+     - ``make views``
+     - copies with one LEF pin deleted, the LEF height changed, one Liberty pin renamed, an empty SPEF, a missing
+       GDS, and a ``source`` line in an SDC
 
 Known weaknesses
 ----------------

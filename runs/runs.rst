@@ -53,3 +53,14 @@ at the fast corner.
      - 27,528 synthesized, 33,136 placed
      - 49.8% placed
      - run03_first_signoff.rst
+   * - 4
+     - a235294 (RTL of 2de66be)
+     - GDS and full sign-off from a clean checkout, recorded
+     - +0.754
+     - 0.00
+     - +0.055 func, +0.084 shift
+     - 0
+     - 0
+     - 27,528 synthesized, 33,497 placed
+     - 49.90% routed
+     - run04_full_signoff.rst
