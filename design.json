@@ -69,6 +69,7 @@
       "+test=reset_alone",
       "+test=reset_together",
       "+test=reset_transfer",
+      "+test=output",
       "+test=monitor +aon=fast",
       "+test=monitor +aon=slow",
       "+test=latency",

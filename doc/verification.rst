@@ -49,7 +49,8 @@ Runs
        outcome one that the interface allows
      - standby_ack_cycles, restart_latency_cycles
    * - +test=reset_alone
-     - each reset alone in mid-traffic, each followed at once by an access
+     - each reset alone in mid-traffic, each followed at once by an access; twice, a mod reset requested during a
+       standby, with clk_mod stopped or running at random, after which the gain has returned to 16384
      -
    * - +test=reset_together
      - every reset at its minimum length, together, from a random state
@@ -57,8 +58,16 @@ Runs
    * - +test=reset_transfer
      - resets in each cycle of a bridge access and of a FIFO transfer
      -
+   * - +test=output
+     - clk_out stopped four times in mid-traffic for 150 to 1,150 ns, so that the FIFO fills; the samples that leave
+       afterwards keep the order of computation and none leaves twice, while samples written into the full FIFO
+       may be lost
+     -
    * - +test=monitor +aon=fast, +test=monitor +aon=slow
-     - the clk_mod monitor with clk_aon 20% fast and 20% slow: no false stop, a real stop flagged
+     - the clk_mod monitor with clk_aon 20% fast and 20% slow: no false stop, a real stop flagged; twice, a table
+       write sent one clk_mod edge before clk_mod stops without a standby, then TABLE_ADDR moved to another table
+       before the clock returns: the write is reported refused, the written entry reads back either value, and
+       no other entry has changed
      -
    * - +test=latency
      - the dither applied by the modulator stand-in at latencies 0 and 7, against the model
@@ -69,19 +78,31 @@ Runs
        writes around the restart
      -
 
-The ten runs take about 6 s together on Verilator. Results, from ``signoff run signoff/kennet_dbe.toml --only
+Every run also checks that STATUS.out_reset is clear after por_n and within two clk_out and four clk_reg cycles of
+the end of each out reset, and that group 0 is captured at least seven clk_mod edges after the restart edge of every
+standby. The controller sees stby_req low two edges after the restart edge, opens the gate at the next edge and
+holds the datapath reset for four clocked cycles after that, so an earlier group 0 means a shorter reset.
+
+The eleven runs take about 5 s together on Verilator. Results, from ``signoff run signoff/kennet_dbe.toml --only
 lock,design,bench,mutants,coverage``, are in the README with the commit that gave them. A run that fails stays in
-and stands in tb/pending with its reason.
+and stands in tb/pending with its reason. Every run also passes with ``+seed=1`` to ``+seed=8``.
 
-Mutants and coverage pass their bars. These mutants survived the draw of that run and want better tests:
+Mutants and coverage pass their bars. With ``--only bench,mutants,coverage`` the draw caught 28 of 30 mutants over
+all modules (93.3%, two proved equivalent, one set aside) and 18 of 20 in control logic (90%), with 97.6% of lines
+and 96.2% of branches covered. The four survivors in the run's mutants/mutants.csv change nothing that the
+interface document lets a test see at the pins:
 
-- ``u_crc.u_out_reset.stage1`` inverted (the out reset synchronizer's first stage)
-- ``!full`` stuck at 1 in the FIFO's push (reachable only with clk_out stopped)
-- ``host_select`` stuck at 1 in lane 0's port 0 enable
-- the ``CLOSED`` case match stuck at 0 in the logic of ``u_crc.mod_reset``
-- ``u_crc.u_standby_sync.stage1`` never reset
-- ``u_regs.send`` inverted as the condition that loads ``cmd_table``
-- bit 2 of the clk_mod monitor's counter increment inverted
+- ``host_select`` stuck at 1 in lane 0's port 0 enable. Port 0 then also reads in slots without an update or host
+  access, and the read data of those slots are never used.
+- ``u_bridge.dp_reset_active`` inverted in the logic of ``bridge_ack``. The acknowledge rises one clk_mod cycle
+  early, but the register side takes the read data and the outcome at least eight clk_mod cycles after it, when
+  both have settled. The refusal of an access still pending at the datapath reset is left to the register side's
+  own time-out. Every access taken before a
+  drain completes within the drain, so that branch is never reached (the coverage report lists it uncovered).
+- ``u_crc.u_standby_sync.stage1`` never reset. Only the first restart after por_n with stby_req low changes, and it
+  comes one cycle earlier, which no stated bound detects.
+- bit 2 of the clk_mod monitor's counter increment inverted. Bit 4 still changes every 16 cycles, and only its
+  first change after por_n comes four cycles earlier.
 
 Own checks
 ----------
@@ -117,15 +138,15 @@ Own checks
 Known weaknesses
 ----------------
 
-- +test=reset_together passes with the seed that the testbench derives from the run's name, which is the one that
-  sign-off uses, but fails with ``+seed=1`` and ``+seed=4``: a GAIN read after the soft resets returns a value that
-  no allowed timing of the model explains. Whether the testbench or the RTL is at fault is not diagnosed yet.
-
 - In a two-state simulator the gated flops have had no clock edge before the first release, so their asynchronous
   reset has no edge to act on. mod_dither is therefore judged only from the first release on.
 - out_valid and out_data are checked for unknown values only in the four-state simulation, not in the testbench,
   which runs two-state.
 - The scan shift simulation uses unit delays and ideal clocks, so it cannot show whether a lockup latch is needed
   or correctly timed. That is left to the shift mode's timing on a built clock tree.
-- A clock stop without a standby request while a bridge request is in flight can leave a write performed and
-  reported refused (interface document, Accesses to clk_mod state). No run covers it.
+- A clock stop without a standby request while a bridge request is in flight is covered only for a table write to
+  an entry that no lookup uses, with adaptation off, and only with the request in the first synchronizer stage.
+- The interface document does not say what the output does when clk_out stops. +test=output holds it to the order
+  rule of the Output interface section and accepts any loss while the FIFO is full.
+- The restart check bounds group 0 only from below. The datapath reset's length after por_n and after a mod soft
+  reset is not measured.

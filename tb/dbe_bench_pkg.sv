@@ -13,10 +13,11 @@ package dbe_bench_pkg;
     DIMENSION_MOD_DRAIN,
     DIMENSION_TABLE_SLOT,
     DIMENSION_GAIN_EDGE,
+    DIMENSION_GAIN_READ_EDGE,
     DIMENSIONS
   } dimension_t;
 
-  localparam int DIMENSION_SIZE [DIMENSIONS] = '{16, 16, 16, 32, 64};
+  localparam int DIMENSION_SIZE [DIMENSIONS] = '{16, 16, 16, 32, 64, 64};
 
   typedef struct {
     int segment;
@@ -130,6 +131,7 @@ package dbe_bench_pkg;
       DIMENSION_MOD_DRAIN: return "mod reset drain start";
       DIMENSION_TABLE_SLOT: return "table host slot";
       DIMENSION_GAIN_EDGE: return "gain host edge";
+      DIMENSION_GAIN_READ_EDGE: return "gain read edge";
       default: return "?";
     endcase
   endfunction
@@ -142,7 +144,7 @@ package dbe_bench_pkg;
         stamp = first_stamp + value;
         if ((stamp % 2) == 0) stamp++;
       end
-      DIMENSION_GAIN_EDGE: begin
+      DIMENSION_GAIN_EDGE, DIMENSION_GAIN_READ_EDGE: begin
         if (value < 32) stamp = first_stamp + value;
         else begin
           stamp = first_stamp + value - 32;
@@ -281,6 +283,10 @@ package dbe_bench_pkg;
       next = $ceil(now / GRID) * GRID;
       return next - now;
     endfunction
+
+    bit      out_clock_running = 1;
+    bit      out_clock_idle = 0;
+    realtime out_resumed_at = 0;
 
     // start phases of the clocks, which the testbench module drives
     real mod_offset;
@@ -856,7 +862,10 @@ package dbe_bench_pkg;
           realtime written;
           entry = c.expected[0];
           written = write_time(entry);
-          if (written == FOREVER || moment - written <= OVERDUE_CYCLES * mod_period) break;
+          if (written == FOREVER) break;
+          // a sample held while clk_out was stopped is due from the restart of clk_out
+          if (written < out_resumed_at) written = out_resumed_at;
+          if (moment - written <= OVERDUE_CYCLES * mod_period) break;
           if (entry.optional) begin
             while (c.expected.size() > 0 && c.expected[0].segment == entry.segment) void'(c.expected.pop_front());
             continue;
@@ -975,7 +984,10 @@ package dbe_bench_pkg;
       access.registered = (segment_state != SEGMENT_IDLE);
       access.segment = segment_id;
       first = access.first_edge - segment_base;
-      dimension = access.gain ? DIMENSION_GAIN_EDGE : DIMENSION_TABLE_SLOT;
+      // The specification gives no edge for a gain read, and the design may sample the gain one edge after the
+      // edge at which a write lands, so gain reads keep an edge of their own. Table reads and writes share a slot.
+      if (access.gain) dimension = access.write ? DIMENSION_GAIN_EDGE : DIMENSION_GAIN_READ_EDGE;
+      else dimension = DIMENSION_TABLE_SLOT;
       foreach (candidates[i]) begin
         candidate c;
         c = candidates[i];
@@ -1210,6 +1222,8 @@ package dbe_bench_pkg;
             restart_reference = access.request_time + REG_PERIOD;
           end
           if (access.data[1] && !previous[1]) begin
+            // the out reset drops the samples by which the restart's first out_valid is timed
+            awaiting_first_output = 0;
             out_reset_set_time = access.request_time;
             gap_from.push_back(access.request_time - OVERDUE_CYCLES * mod_period);
             gap_to.push_back(FOREVER);
@@ -1359,6 +1373,7 @@ package dbe_bench_pkg;
     // stby_ack
 
     int      stby_request_edge = 0;
+    int      restart_edge = 0;
     realtime stby_request_time = 0;
     int      standby_ack_max = 0;
     int      standby_ack_limit = 16;
@@ -1429,12 +1444,15 @@ package dbe_bench_pkg;
     endtask
 
     task release_standby(bit wait_segment = 1);
+      bit requested;
       #(random_real() * mod_period);
+      requested = drive_stby_req;
       drive_stby_req = 0;
       ->pins_changed;
       disturb_times.push_back($realtime);
       @(posedge pins.clk_mod);
       restart_reference = $realtime;
+      restart_edge = mod_edge_count;
       if (soft_reset_value[0] == 1'b0) awaiting_first_output = 1;
       for (int i = 0; pins.stby_ack !== 1'b0; i++) begin
         if (i > 40) fail("stby_ack still high 40 clk_mod cycles after the restart edge");
@@ -1447,6 +1465,12 @@ package dbe_bench_pkg;
           @(posedge pins.clk_mod);
           #1.5;
         end
+
+      // The controller sees stby_req low two edges after the restart edge, opens the gate at the next edge and then
+      // holds the datapath reset for four clocked cycles, so group 0 is captured seven edges after it at the earliest.
+      if (requested && wait_segment && soft_reset_value[0] == 1'b0 && segment_base - restart_edge < 7)
+        flag($sformatf("group 0 captured %0d clk_mod edges after the restart edge, the datapath reset was held too briefly",
+                       segment_base - restart_edge));
     endtask
 
     task stop_mod_clock();
@@ -1454,6 +1478,18 @@ package dbe_bench_pkg;
       disturb_times.push_back($realtime);
       while (!mod_clock_idle) #(GRID);
       #1;
+    endtask
+
+    task stop_out_clock();
+      out_clock_running = 0;
+      while (!out_clock_idle) #(GRID);
+      #1;
+    endtask
+
+    task start_out_clock();
+      out_clock_running = 1;
+      @(posedge pins.clk_out);
+      out_resumed_at = $realtime;
     endtask
 
     task start_mod_clock();
@@ -1533,7 +1569,7 @@ package dbe_bench_pkg;
       reg_expect(ADDRESS_STANDBY_COUNT, 32'(standby_count_expected));
       reg_expect(8'h0B + 8'(random_range(0, 200)), 32'd0);
       reg_read(ADDRESS_STATUS, status);
-      if (status[0] !== 1'b0) fail($sformatf("STATUS %h after por_n", status));
+      if (status[0] !== 1'b0 || status[4] !== 1'b0) fail($sformatf("STATUS %h after por_n", status));
     endtask
 
     int low_entries = 0;
@@ -1960,11 +1996,14 @@ package dbe_bench_pkg;
       wait_mod_cycles(200);
     endtask
 
+    // STATUS.out_reset follows the out domain's release, two clk_out edges and the status synchronizer later
     task out_reset(int hold_cycles);
+      real elapsed;
       reg_write(ADDRESS_SOFT_RESET, 32'h2, HOOK_SOFT_RESET);
       expect_status(4, 1'b1, "out_reset");
       repeat (hold_cycles) reg_cycle();
       reg_write(ADDRESS_SOFT_RESET, 32'h0, HOOK_SOFT_RESET);
+      poll_status(4, 1'b0, 2 * OUT_PERIOD + 4 * REG_PERIOD, "out_reset", elapsed);
     endtask
 
     task mod_reset(int hold_cycles, bit access_after);
@@ -2002,6 +2041,34 @@ package dbe_bench_pkg;
       mod_reset(4, 1);
       wait_mod_cycles(300);
       read_back(48, range_low(), range_high());
+
+      // mod, requested in standby and sometimes with clk_mod stopped: the gain returns to 16384
+      repeat (2) begin
+        bit stopped;
+        real elapsed;
+        gain_write(random_range(9000, 15000), refused);
+        if (refused) fail("GAIN write refused while the datapath ran");
+        wait_mod_cycles(random_range(20, 60));
+        request_standby();
+        stopped = random_range(0, 1);
+        if (stopped) stop_clock_checked();
+        reg_write(ADDRESS_SOFT_RESET, 32'h1, HOOK_SOFT_RESET);
+        if (stopped) begin
+          wait_time(200.0 + random_real() * 400.0);
+          start_clock_checked();
+        end
+        poll_status(3, 1'b1, 2000.0, "mod_reset", elapsed);
+        repeat (4) reg_cycle();
+        reg_write(ADDRESS_SOFT_RESET, 32'h0, HOOK_SOFT_RESET);
+        wait_mod_cycles(random_range(0, 20));
+        release_standby();
+        poll_status(2, 1'b0, 2000.0, "standby", elapsed);
+        poll_status(3, 1'b0, 2000.0, "mod_reset", elapsed);
+        wait_mod_cycles(8);
+        gain_read(refused);
+        if (refused) fail("GAIN read refused after the restart");
+        wait_mod_cycles(200);
+      end
 
       // reg, with STATUS.refused left set and adaptation off
       request_standby();
@@ -2217,8 +2284,55 @@ package dbe_bench_pkg;
 
     // the clk_mod monitor against clk_aon
 
+    // A table write is sent and clk_mod stops without a standby one edge later, while the request is in the clk_mod
+    // side's synchronizer. The register side reports it refused, and the clk_mod side may still perform it, on the
+    // entry it was sent for, when the clock returns.
+    task stop_during_write();
+      bit refused;
+      int entry;
+      logic [31:0] written;
+      logic [31:0] previous_word;
+      logic [31:0] seen;
+      logic [31:0] data;
+      entry = random_range(0, low_entries - 1);
+      previous_word = model_entry(1, entry);
+      written = ~previous_word ^ 32'(random_range(0, 65535));
+      reg_write(ADDRESS_TABLE_ADDR, {22'd0, 2'd1, 8'(entry)});
+      fork
+        bridge_access(0, 1, 1, entry, written, refused, data, 0);
+        begin
+          @(posedge pins.clk_reg);
+          @(posedge pins.clk_mod);
+          stop_mod_clock();
+        end
+      join
+      if (!refused) fail("a table write sent just before clk_mod stopped was reported done");
+      check_table_address(1, entry);
+
+      // the host moves on to another table while the clock is stopped
+      reg_write(ADDRESS_TABLE_ADDR, {22'd0, 2'd2, 8'(low_entries)});
+      wait_time(100.0 + random_real() * 400.0);
+      start_clock_checked();
+      wait_mod_cycles(40);
+
+      // the host reads back what it wrote, and nothing else has changed
+      reg_write(ADDRESS_TABLE_ADDR, {22'd0, 2'd1, 8'(entry)});
+      reg_read(ADDRESS_TABLE_DATA, seen);
+      if (seen !== previous_word && seen !== written)
+        fail($sformatf("table 1 entry %0d reads %h after the clock stop, neither %h nor the refused write %h", entry, seen,
+                       previous_word, written));
+      if (verbose)
+        $display("note: the refused write of table 1 entry %0d was %s", entry, (seen === written) ? "performed" : "not performed");
+      foreach (candidates[i]) candidates[i].model.load_entry(1, entry, seen);
+      expect_status(0, 1'b0, "refused");
+      for (int k = 0; k < 4; k++) if (k != 1) table_read(k, entry, refused);
+      table_read(1, entry, refused);
+      if (refused) fail("table read refused after clk_mod restarted");
+    endtask
+
     task test_monitor();
       bit refused;
+      low_entries = 8;
       constant_lanes = 4'b1111;
       constant_step = '{101, 133, 97, 140};
       profile_span = 0;
@@ -2243,6 +2357,30 @@ package dbe_bench_pkg;
         gain_read(refused);
         if (refused) fail("GAIN read refused after clk_mod restarted");
       end
+      repeat (2) begin
+        wait_mod_cycles(random_range(20, 80));
+        stop_during_write();
+      end
+    endtask
+
+    // clk_out stopped long enough to fill the FIFO: what leaves afterwards keeps the order of computation and no
+    // sample leaves twice, while samples written into a full FIFO may be lost
+
+    task test_output();
+      signal_step = 0.043;
+      traffic_with_adaptation(8, 6, 5, 3, 1);
+      for (int round = 0; round < 4; round++) begin
+        realtime stopped_at;
+        wait_mod_cycles(random_range(60, 200));
+        stop_out_clock();
+        stopped_at = $realtime;
+        wait_time(150.0 + random_real() * 1000.0);
+        gap_from.push_back(stopped_at - OVERDUE_CYCLES * mod_period);
+        gap_to.push_back($realtime + 8 * OUT_PERIOD);
+        start_out_clock();
+      end
+      wait_mod_cycles(200);
+      read_back(16, range_low(), range_high());
     endtask
 
     // dither applied by the modulator at two latencies
@@ -2400,6 +2538,7 @@ package dbe_bench_pkg;
         "reset_together": test_reset_together();
         "reset_transfer": test_reset_transfer();
         "monitor": test_monitor();
+        "output": test_output();
         "latency": test_latency();
         "review": test_review();
         default: fail({"unknown test ", test_name});

@@ -55,7 +55,7 @@ module kennet_dbe_tb;
     end
   end
 
-  // clocks, on the bench's phases; clk_mod stops and restarts when the bench asks
+  // clocks, on the bench's phases; clk_mod and clk_out stop and restart when the bench asks
   initial begin
     #0.001;
     #(bench.mod_offset - 0.001);
@@ -79,6 +79,11 @@ module kennet_dbe_tb;
     #0.001;
     #(bench.out_offset - 0.001);
     forever begin
+      if (!bench.out_clock_running) begin
+        bench.out_clock_idle = 1;
+        while (!bench.out_clock_running) #(GRID);
+        bench.out_clock_idle = 0;
+      end
       pins.clk_out = 1;
       #(OUT_PERIOD / 2);
       pins.clk_out = 0;

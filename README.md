@@ -47,7 +47,9 @@ asynchronous reset pin, func mode, ss and ff).
 ## Status
 
 Closed: the specification and interface, the design review table, the full RTL at full size, the reference model,
-the self-checking testbench, mutants and coverage (lines 96.9%, branches 95.8%, run 4; in CI), the constraints for
+the self-checking testbench (eleven runs, each also passing with seeds 1 to 8), mutants and coverage (lines 97.6%,
+branches 96.2%, mutants 93.3% of all and 90% of control logic, from `signoff run --only
+lock,design,bench,mutants,coverage` on the testbench commit after b43de00; in CI), the constraints for
 both modes, the flow to GDS with scan stitching, the crossing entries, the floorplan and final-layout check
 (`make check_floorplan`, `make check_final`), the four-state simulation, the scan shift simulation, the clock-tree
 check, the 200-event stop and restart simulation, DRC and LVS. The hand-off views target (`make views`) was run once,
@@ -57,8 +59,8 @@ on a copy of a routed database of the same flow and RTL as run 4, and its own ch
 Open:
 - the full flow and sign-off of commit 228843b, the RTL after the delay-line fix, and its recorded row; RTL freeze is
   therefore not declared yet, and the intended freeze point is 228843b;
-- seven surviving mutants want better tests (doc/verification.rst);
-- a failure of the reset_together run with two other testbench seeds (doc/verification.rst, Known weaknesses);
+- four mutants survive the draw of commit 228843b's testbench run, each argued in doc/verification.rst as invisible at
+  the pins; no better test for them is written;
 - the stop and restart simulation does not compare with the reference model after the first update, which does not
   compile in Icarus, and its standby requests come only after the previous restart's first output.
 
