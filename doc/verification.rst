@@ -21,7 +21,7 @@ Alignment
 The testbench cannot see the datapath reset. After every datapath reset it finds group 0 from the first change of
 mod_dither, as the specification provides. Where the specification leaves a timing to the implementation (the
 clk_mod edge at which a CTRL change takes effect, the start of a drain, the slot of a host table access, the edge of
-a host gain access), the testbench keeps one model for each value that the specification allows, prunes them by
+a host gain write and, separately, the edge at which a gain read samples the gain), the testbench keeps one model for each value that the specification allows, prunes them by
 what the pins and the read-back show, and fails when none is left or when more than 400 stay open. TAPS is found
 the same way among the legal lengths, and the runs check that it is 47.
 
