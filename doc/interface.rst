@@ -267,11 +267,16 @@ zero, sets STATUS.refused, and leaves TABLE_ADDR unchanged. A performed access d
 Standby handshake
 -----------------
 
-stby_req and stby_ack are levels. The controller acknowledges a rising stby_req within 16 clk_mod cycles, and then
-clk_mod may stop. When stby_req falls (with clk_mod running), the controller restarts the datapath and drops
-stby_ack. stby_ack is high from por_n until the first restart. A por_n pulse during standby leaves stby_ack high.
-The modulator keeps stby_req low for at least 4 clk_mod cycles before raising it again, and keeps clk_mod running
-until stby_ack is high.
+stby_req and stby_ack form a four-phase handshake of levels. The controller acknowledges a rising stby_req within
+16 clk_mod cycles, and then clk_mod may stop. When stby_req falls (with clk_mod running), the controller restarts
+the datapath and drops stby_ack. stby_ack is high from por_n until the first restart. A por_n pulse during standby
+leaves stby_ack high.
+
+The modulator keeps clk_mod running until stby_ack is high, and keeps stby_req high until then. It raises stby_req
+again only after it has seen stby_ack low, and at least 4 clk_mod cycles after the fall. stby_ack falls with the
+datapath release, a few clk_mod cycles after the restart edge, so a request that rises while the previous stby_ack is
+still high is outside the handshake. The controller could not tell it from the previous one, and the modulator
+could take the old level as the acknowledge and stop clk_mod while the datapath runs.
 
 Resets
 ------

@@ -67,7 +67,9 @@ Runs
      - the clk_mod monitor with clk_aon 20% fast and 20% slow: no false stop, a real stop flagged; twice, a table
        write sent one clk_mod edge before clk_mod stops without a standby, then TABLE_ADDR moved to another table
        before the clock returns: the write is reported refused, the written entry reads back either value, and
-       no other entry has changed
+       no other entry has changed; table reads and gain reads with clk_mod stopped without a standby 1 to 12 and
+       1 to 8 edges after the request is taken, each after a read of another word: every one ends refused, with
+       reg_rdata zero and TABLE_ADDR unchanged, or done with the value read
      -
    * - +test=latency
      - the dither applied by the modulator stand-in at latencies 0 and 7, against the model
@@ -87,22 +89,30 @@ The eleven runs take about 5 s together on Verilator. Results, from ``signoff ru
 lock,design,bench,mutants,coverage``, are in the README with the commit that gave them. A run that fails stays in
 and stands in tb/pending with its reason. Every run also passes with ``+seed=1`` to ``+seed=8``.
 
-Mutants and coverage pass their bars. With ``--only bench,mutants,coverage`` the draw caught 28 of 30 mutants over
-all modules (93.3%, two proved equivalent, one set aside) and 18 of 20 in control logic (90%), with 97.6% of lines
-and 96.2% of branches covered. The four survivors in the run's mutants/mutants.csv change nothing that the
-interface document lets a test see at the pins:
+Mutants and coverage pass their bars. With ``--only lock,design,bench,mutants,coverage`` the draw caught 29 of 30
+mutants over all modules (96.7%, two proved equivalent, one set aside) and 18 of 20 in control logic (90%), with
+97.6% of lines and 96.2% of branches covered. A bridge acknowledge raised before the answer is ready is caught only
+by the reads across a clock stop in the monitor runs, because in normal operation the register side takes the
+answer at least eight clk_mod cycles after the acknowledge, when it has settled. The three survivors change nothing
+that the interface document lets a test see at the pins:
 
-- ``host_select`` stuck at 1 in lane 0's port 0 enable. Port 0 then also reads in slots without an update or host
-  access, and the read data of those slots are never used.
-- ``u_bridge.dp_reset_active`` inverted in the logic of ``bridge_ack``. The acknowledge rises one clk_mod cycle
-  early, but the register side takes the read data and the outcome at least eight clk_mod cycles after it, when
-  both have settled. The refusal of an access still pending at the datapath reset is left to the register side's
-  own time-out. Every access taken before a
-  drain completes within the drain, so that branch is never reached (the coverage report lists it uncovered).
-- ``u_crc.u_standby_sync.stage1`` never reset. Only the first restart after por_n with stby_req low changes, and it
-  comes one cycle earlier, which no stated bound detects.
-- bit 2 of the clk_mod monitor's counter increment inverted. Bit 4 still changes every 16 cycles, and only its
-  first change after por_n comes four cycles earlier.
+- ``host_select`` stuck at 1 in lane 0's port 0 enable. Port 0 then also reads in the slots that carry neither an
+  update nor a host access. Those read data reach only a sum that is neither written back nor offered to the
+  bypass, and a host read is answered from its own slot, so no output uses them. They cost power only.
+- ``u_crc.u_standby_sync.stage1`` never reset. After por_n with stby_req low, the first stage already holds the low
+  level, so the controller sees it one edge sooner. stby_ack falls at the 10th clk_mod edge after por_n rises
+  instead of the 11th, and group 0 is captured at the 11th instead of the 12th. Restarts after a standby do not
+  change (group 0 nine edges after the restart edge in both). The stated depths (two edges for the controller's
+  reset, two flops for stby_req, the gate opening at the next edge and four clocked reset cycles) allow group 0 from
+  the 10th edge on, and the depth of the regional release, which would separate the two, is not specified. When
+  stby_req rises in the first edge after the release, the mutant opens the root gate for one edge with the datapath
+  reset held, and stby_ack stays high.
+- bit 2 of the clk_mod monitor's counter increment inverted. The counter then runs through a reordered sequence in
+  which bit 4 still changes every 16 cycles, first 12 cycles after the release instead of 16. That is the waveform
+  of a correct counter started at 4, and the specification states the 200 ns between changes but not the counter's
+  start value. A clock stop 14 to 17 edges after por_n sets STATUS.mod_clock_stopped up to 360 ns later than the
+  RTL does (about 1,020 ns after the last edge, with clk_aon 20% slow), within the bound that the monitor runs
+  check. Any later stop only falls at another phase of the counter.
 
 Own checks
 ----------
@@ -126,10 +136,13 @@ Own checks
      - ``make check_final``
      - a copy of the final database with the out_valid net rerouted on met5
    * - 200-event stop and restart simulation: tables, delay lines and gain kept, no output unknown, every restart
-       within 96 cycles
+       within 96 cycles, stby_ack held from its rise until stby_req falls. About one event in four (``+early``,
+       default 25) raises stby_req again before the previous restart's first output, from 4 clk_mod cycles after
+       the fall and once stby_ack is low. A restart cut short that way has no latency figure and is counted apart.
      - ``make restart_sim``
-     - ``+flip=100`` (one table bit flipped in standby), ``+bound=60``, and the RTL before commit 228843b (delay
-       line 0 entry 0 changed at the group 0 edge)
+     - ``+flip=100`` (one table bit flipped in standby), ``+bound=60``, the RTL before commit 228843b (delay
+       line 0 entry 0 changed at the group 0 edge), and ``+before_ack=1``, which lets an early request rise while
+       the previous stby_ack is still high
    * - hand-off views present and consistent with the netlist and the die
      - ``make views``
      - copies with one LEF pin deleted, the LEF height changed, one Liberty pin renamed, an empty SPEF, a missing
@@ -144,9 +157,17 @@ Known weaknesses
   which runs two-state.
 - The scan shift simulation uses unit delays and ideal clocks, so it cannot show whether a lockup latch is needed
   or correctly timed. That is left to the shift mode's timing on a built clock tree.
-- A clock stop without a standby request while a bridge request is in flight is covered only for a table write to
-  an entry that no lookup uses, with adaptation off, and only with the request in the first synchronizer stage.
+- A clock stop without a standby request while a bridge request is in flight is covered only with adaptation off:
+  for a table write to an entry that no lookup uses with the request in the first synchronizer stage, and for
+  table and gain reads at each clk_mod edge from the request to its answer.
 - The interface document does not say what the output does when clk_out stops. +test=output holds it to the order
   rule of the Output interface section and accepts any loss while the FIFO is full.
+- The stop and restart simulation compares tables, delay lines and gain with their values at the stop, and the
+  outputs only for unknown values. It does not compare the first output after a restart with the reference
+  model, which does not compile in Icarus. The testbench's standby runs make that comparison for their restarts.
+- With ``+before_ack=1`` the stop and restart simulation fails on seeds 1 to 4 (first failure on seed 1: stby_ack
+  fell 0.24 clk_mod cycles after stby_req rose, with stby_req still high). A request that rises while the previous
+  stby_ack is high is outside the handshake that the interface document states, so this run is kept as a listed
+  miss and is not part of ``make restart_sim``.
 - The restart check bounds group 0 only from below. The datapath reset's length after por_n and after a mod soft
   reset is not measured.

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # stop and restart simulation of the RTL in a four-state simulator
-# usage: scripts/restart_sim.sh OUT_DIR [PLUSARG ...]    for example +seed=7, +bound=60, +flip=12
+# usage: scripts/restart_sim.sh OUT_DIR [PLUSARG ...]    for example +seed=7, +bound=60, +flip=12, +early=0, +before_ack=1
 set -uo pipefail
 out=${1:?output folder}
 shift
@@ -69,6 +69,6 @@ case "$verdict" in
   "RESTART FAIL") ;;
   *) finish "the report ends without a verdict" ;;
 esac
-grep -E "^(restart latency|standby acknowledge|standby kinds|table and gain|distinct gains|failures)" "$report"
+grep -E "^(restart latency|standby acknowledge|early requests:|restarts cut short|standby kinds|table and gain|distinct gains|failures)" "$report"
 echo "$verdict"
 [ "$verdict" = "RESTART PASS" ]

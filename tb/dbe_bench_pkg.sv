@@ -2330,6 +2330,39 @@ package dbe_bench_pkg;
       if (refused) fail("table read refused after clk_mod restarted");
     endtask
 
+    // A read is sent and clk_mod stops without a standby a given number of edges after the request is taken, before
+    // or after the clk_mod side has answered. It may end refused (reg_rdata zero, TABLE_ADDR unchanged) or done with
+    // the value read. The read before it returns another word, so that an answer with stale data shows.
+    task stop_during_read(bit gain, int edges);
+      bit refused;
+      int entry;
+      logic [31:0] earlier;
+      logic [31:0] data;
+      logic [31:0] expected;
+      entry = random_range(0, low_entries - 1);
+      bridge_access(0, 0, 2, (entry + 3) % low_entries, 0, refused, earlier);
+      if (refused) fail("table read refused while clk_mod runs");
+      expected = gain ? 32'(candidates[0].model.gain) : model_entry(1, entry);
+      if (earlier === expected) fail("the read before a clock stop returned the value under test");
+      if (!gain) reg_write(ADDRESS_TABLE_ADDR, {22'd0, 2'd1, 8'(entry)});
+      fork
+        bridge_access(gain, 0, 1, entry, 0, refused, data, 0);
+        begin
+          @(posedge pins.clk_reg);
+          repeat (edges) @(posedge pins.clk_mod);
+          stop_mod_clock();
+        end
+      join
+      if (!refused && data !== expected)
+        fail($sformatf("%s read with clk_mod stopped %0d edges after its request was done with %h, not %h",
+                       gain ? "GAIN" : "TABLE_DATA", edges, data, expected));
+      if (!gain) check_table_address(1, refused ? entry : (entry + 1) % 256);
+      if (verbose) $display("note: read with clk_mod stopped %0d edges after its request %s", edges, refused ? "refused" : "done");
+      wait_time(100.0 + random_real() * 300.0);
+      start_clock_checked();
+      wait_mod_cycles(40);
+    endtask
+
     task test_monitor();
       bit refused;
       low_entries = 8;
@@ -2361,6 +2394,8 @@ package dbe_bench_pkg;
         wait_mod_cycles(random_range(20, 80));
         stop_during_write();
       end
+      for (int edges = 1; edges <= 12; edges++) stop_during_read(0, edges);
+      for (int edges = 1; edges <= 8; edges++) stop_during_read(1, edges);
     endtask
 
     // clk_out stopped long enough to fill the FIFO: what leaves afterwards keeps the order of computation and no

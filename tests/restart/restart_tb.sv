@@ -82,6 +82,8 @@ module restart_tb;
   integer events;
   integer bound;
   integer flip_event;
+  integer early_percent;
+  integer before_ack;
   integer report;
   reg [1023:0] report_path;
 
@@ -90,6 +92,8 @@ module restart_tb;
     if (!$value$plusargs("events=%d", events)) events = 200;
     if (!$value$plusargs("bound=%d", bound)) bound = 96;
     if (!$value$plusargs("flip=%d", flip_event)) flip_event = -1;
+    if (!$value$plusargs("early=%d", early_percent)) early_percent = 25;
+    if (!$value$plusargs("before_ack=%d", before_ack)) before_ack = 0;
     if (!$value$plusargs("report=%s", report_path)) report_path = "restart_report.txt";
   end
 
@@ -123,14 +127,15 @@ module restart_tb;
   // failures
   integer failures = 0;
   integer event_failures = 0;
+  integer current_event = 0;
   string first_failure = "";
 
   task automatic fail(input string reason);
     begin
       failures = failures + 1;
       event_failures = event_failures + 1;
-      if (failures <= 40) $display("FAIL at %0.3f ns: %0s", $realtime, reason);
-      if (failures == 1) first_failure = reason;
+      if (failures <= 40) $display("FAIL at %0.3f ns, event %0d: %0s", $realtime, current_event, reason);
+      if (failures == 1) first_failure = $sformatf("at %0.3f ns, event %0d: %0s", $realtime, current_event, reason);
     end
   endtask
 
@@ -616,14 +621,36 @@ module restart_tb;
   realtime ack_time;
   real     ack_cycles;
   real     ack_cycles_max = 0;
+  bit      request_open = 0;
+  bit      ack_lost = 0;
+  bit      ack_late_seen = 0;
+  integer  ack_rises = 0;
+  integer  ack_drops = 0;
+  integer  ack_held_at_request = 0;
 
-  task automatic request_standby();
+  // clk_mod cycles since a time, leaving out a clock stop in between
+  function automatic real running_cycles(input realtime since);
+    realtime stopped;
+    begin
+      stopped = 0;
+      if (mod_stopped_at > since) stopped = (mod_stopped ? $realtime : mod_resumed_at) - mod_stopped_at;
+      running_cycles = ($realtime - since - stopped) / MOD_PERIOD;
+    end
+  endfunction
+
+  task automatic request_standby(input bit at_once);
     integer cycles;
     begin
-      @(posedge clk_mod);
-      #(sub_cycle());
+      if (!at_once) begin
+        @(posedge clk_mod);
+        #(sub_cycle());
+      end
+      if (stby_ack === 1'b1) ack_held_at_request = ack_held_at_request + 1;
       stby_req = 1'b1;
       request_time = $realtime;
+      request_open = 1;
+      ack_lost = 0;
+      ack_late_seen = 0;
       out_phase = request_time - out_rise;
       reg_phase = request_time - reg_rise;
       aon_phase = request_time - aon_rise;
@@ -643,10 +670,45 @@ module restart_tb;
     end
   endtask
 
+  // acknowledge held until the release
+  // An early request can find stby_ack still high from the previous standby. The modulator may take that as the
+  // acknowledge and stop clk_mod, so from then on stby_ack must stay high until stby_req falls. A later rise in the
+  // same request is taken as the acknowledge for the bound and the quiet window.
+  logic ack_previous = 1'bx;
+
+  always @(stby_ack) begin
+    if (stby_ack === 1'b1 && ack_previous === 1'b0) begin
+      ack_rises = ack_rises + 1;
+      if (request_open && stby_req === 1'b1 && ack_lost) begin
+        ack_lost = 0;
+        ack_time = $realtime;
+        ack_cycles = running_cycles(request_time);
+        if (ack_cycles > ack_cycles_max) ack_cycles_max = ack_cycles;
+        if (ack_cycles > 16.0) fail($sformatf("stby_ack back %0.2f clk_mod cycles after stby_req", ack_cycles));
+        quiet_from = ack_time + 30 * MOD_PERIOD;
+      end
+    end
+    if (stby_ack !== 1'b1 && ack_previous === 1'b1 && stby_req === 1'b1 && request_open) begin
+      ack_drops = ack_drops + 1;
+      ack_lost = 1;
+      fail($sformatf("stby_ack fell %0.2f clk_mod cycles after stby_req rose, with stby_req still high",
+                     running_cycles(request_time)));
+    end
+    ack_previous = stby_ack;
+  end
+
+  always @(posedge clk_mod) begin
+    #0.1;
+    if (ack_lost && !ack_late_seen && stby_req === 1'b1 && stby_ack !== 1'b1 && running_cycles(request_time) > 16.0) begin
+      ack_late_seen = 1;
+      fail("stby_ack not back within 16 clk_mod cycles of stby_req");
+    end
+  end
+
   real release_offset;
+  bit  release_watch = 0;
 
   task automatic release_standby();
-    integer cycles;
     begin
       @(posedge clk_mod);
       release_offset = sub_cycle();
@@ -655,19 +717,26 @@ module restart_tb;
       restart_pending = 1;
       awaiting_output = 1;
       first_output_time = NEVER;
+      request_open = 0;
       stby_req = 1'b0;
       @(posedge clk_mod);
       #0.1;
       quiet_to = restart_edge_time + 40 * MOD_PERIOD;
-      cycles = 0;
-      while (stby_ack !== 1'b0 && cycles < 40) begin
-        @(posedge clk_mod);
-        #0.1;
-        cycles = cycles + 1;
-      end
-      if (stby_ack !== 1'b0) fail("stby_ack still high 40 clk_mod cycles after the restart edge");
+      release_watch = 1;
     end
   endtask
+
+  // stby_ack must fall within 40 clk_mod cycles of the restart edge unless stby_req rises again first
+  always @(posedge clk_mod) begin
+    #0.1;
+    if (release_watch) begin
+      if (stby_req !== 1'b0 || stby_ack === 1'b0) release_watch = 0;
+      else if (mod_edges - restart_edge_index >= 40) begin
+        release_watch = 0;
+        fail("stby_ack still high 40 clk_mod cycles after the restart edge");
+      end
+    end
+  end
 
   // waits for the first output of the restart and returns its latency in clk_mod cycles, counted from the
   // restart edge to the clk_out edge that raises out_valid
@@ -685,6 +754,38 @@ module restart_tb;
         if (cycles > bound) fail($sformatf("first out_valid %0d clk_mod cycles after the restart edge, bound %0d", cycles, bound));
       end
       if (awaiting_group0 || awaiting_quiet) fail("the restart did not reach its quiet point");
+    end
+  endtask
+
+  // early request
+  // Called right after release_standby, one edge after the edge before the fall. The request rises the given number
+  // of edges after that edge plus the phase. A restart whose first output has not come by then is cut short and has
+  // no latency (-1).
+  integer cut_short = 0;
+
+  task automatic await_early_request(input integer edges, input real phase, output real elapsed, output integer cycles);
+    begin
+      repeat (edges - 1) @(posedge clk_mod);
+      #(phase);
+
+      // The handshake is four-phase, so the modulator raises stby_req only once it has seen stby_ack low. With
+      // +before_ack=1 the request may rise while the previous stby_ack is still high, outside the interface.
+      if (!before_ack && stby_ack === 1'b1) begin
+        @(negedge stby_ack);
+        #(sub_cycle());
+      end
+      if (awaiting_output) begin
+        awaiting_output = 0;
+        awaiting_group0 = 0;
+        elapsed = -1.0;
+        cycles = -1;
+        cut_short = cut_short + 1;
+      end else begin
+        elapsed = (first_output_time - restart_edge_time) / MOD_PERIOD;
+        cycles = $rtoi($ceil(elapsed));
+        if (cycles > bound) fail($sformatf("first out_valid %0d clk_mod cycles after the restart edge, bound %0d", cycles, bound));
+        if (awaiting_group0 || awaiting_quiet) fail("the restart did not reach its quiet point");
+      end
     end
   endtask
 
@@ -741,6 +842,14 @@ module restart_tb;
   bit      adapting;
   bit      readback_event;
   bit      access_event;
+  bit      early_event;
+  bit      early_next;
+  integer  early_count = 0;
+  integer  early_edges;
+  real     early_phase;
+  integer  expected_cycles;
+  string   rise_text;
+  string   latency_text;
   reg [31:0] value;
   string   kind_name;
 
@@ -783,19 +892,30 @@ module restart_tb;
     $fdisplay(report, "LMS_STEP %h, DL_DELAY %0d, MOD_LATENCY %0d, table and gain adaptation in the traffic of events %0d to %0d",
               LMS_STEP, DL_DELAY, MOD_LATENCY, ADAPT_ON_EVENT + 1, ADAPT_OFF_EVENT);
     $fdisplay(report, "first release after por_n: first out_valid %0d clk_mod cycles after the restart edge (%0.2f)", latency_cycles, latency);
+    expected_cycles = (latency_cycles > 4 && latency_cycles <= 300) ? latency_cycles : bound;
+    if (early_percent < 0 || early_percent > 100) fail($sformatf("+early=%0d is not a percentage", early_percent));
+    $fdisplay(report, "early requests in about %0d%% of events, rising from 4 clk_mod cycles after the fall of stby_req up to %0d cycles after the restart edge",
+              early_percent, expected_cycles);
+    if (before_ack) $fdisplay(report, "early requests may rise while the previous stby_ack is still high (+before_ack=1, outside the interface)");
+    else $fdisplay(report, "an early request that finds stby_ack still high waits for it to fall, as the four-phase handshake requires");
     read_back();
     $fdisplay(report, "");
-    $fdisplay(report, "Traffic is the clk_mod cycles run after the first output and any read-back. The phases are the times from the last");
+    $fdisplay(report, "Traffic is the clk_mod cycles run after the first output and any read-back. An early request (rise) comes instead of");
+    $fdisplay(report, "the traffic, the given number of clk_mod cycles after the previous restart edge. The phases are the times from the last");
     $fdisplay(report, "rising edge of clk_out, clk_reg and clk_aon to stby_req, and the offsets of stby_req's rise and fall from the clk_mod edge");
-    $fdisplay(report, "before them. ack is in clk_mod cycles from stby_req, standby runs from stby_ack to the restart edge, changed counts");
-    $fdisplay(report, "the table words that differ from the previous stop, and latency is from the restart edge to the first out_valid.");
+    $fdisplay(report, "before them. ack is in clk_mod cycles from stby_req (zero when stby_ack is still high), standby runs from stby_ack to the");
+    $fdisplay(report, "restart edge, changed counts the table words that differ from the previous stop, and latency is from the restart edge");
+    $fdisplay(report, "to the first out_valid, or cut where the next event's early request came first.");
     $fdisplay(report, "");
-    $fdisplay(report, "event  traffic  phase out/reg/aon/req/rel (ns)       ack    standby    kind     stopped(ns)  adapt  changed  gain   latency  elapsed  result");
+    $fdisplay(report, "event  traffic    rise  phase out/reg/aon/req/rel (ns)       ack    standby    kind     stopped(ns)  adapt  changed  gain   latency  elapsed  result");
 
+    early_next = 0;
     for (number = 1; number <= events; number = number + 1) begin
       event_failures = 0;
+      current_event = number;
+      early_event = early_next;
       adapting = (number > ADAPT_ON_EVENT && number <= ADAPT_OFF_EVENT);
-      readback_event = !adapting && (number % 4 == 0);
+      readback_event = !adapting && (number % 4 == 0) && !early_event;
 
       // new phases of the asynchronous clocks against clk_mod
       out_stretch = random_range(1, 19999) / 1000.0;
@@ -803,17 +923,24 @@ module restart_tb;
       aon_stretch = random_range(1, 99999) / 1000.0;
       reg_input_delay = random_range(1000, 20000) / 1000.0;
 
-      // traffic
-      if (readback_event) read_back();
-      case (random_range(0, 2))
-        0: traffic = random_range(0, 30);
-        1: traffic = random_range(30, 400);
-        default: traffic = random_range(400, 1500);
-      endcase
-      repeat (traffic) @(posedge clk_mod);
+      // traffic, or an early request at once
+      traffic = 0;
+      rise_text = "-";
+      if (early_event) begin
+        early_count = early_count + 1;
+        rise_text = $sformatf("%0.2f", ($realtime - restart_edge_time) / MOD_PERIOD);
+      end else begin
+        if (readback_event) read_back();
+        case (random_range(0, 2))
+          0: traffic = random_range(0, 30);
+          1: traffic = random_range(30, 400);
+          default: traffic = random_range(400, 1500);
+        endcase
+        repeat (traffic) @(posedge clk_mod);
+      end
 
       // stop
-      request_standby();
+      request_standby(early_event);
       take_snapshot();
       note_gain(gain_stop);
       standby_from = $realtime;
@@ -843,6 +970,12 @@ module restart_tb;
         default: begin
           kind_name = "stopped";
           repeat (random_range(0, 8)) @(posedge clk_mod);
+          // clk_mod stops only while stby_ack is high, which is sampled clear of the edge that may change it
+          #0.1;
+          while (stby_ack !== 1'b1 && running_cycles(request_time) < 40.0) begin
+            @(posedge clk_mod);
+            #0.1;
+          end
           mod_running = 0;
           wait (mod_stopped);
           // stops shorter than the clk_mod monitor's five clk_aon cycles are left without register accesses
@@ -871,10 +1004,20 @@ module restart_tb;
       if (number == ADAPT_ON_EVENT) reg_write(ADDRESS_CTRL, 32'h3);
       if (number == ADAPT_OFF_EVENT) reg_write(ADDRESS_CTRL, 32'h0);
 
-      // restart
+      // restart, and the draw for an early request of the next event
+      // The draw takes no random number at +early=0, so that run repeats the draw of the runs without early requests.
       release_standby();
       standby_ns = restart_edge_time - ack_time;
-      first_output(latency, latency_cycles);
+      early_next = 0;
+      if (early_percent > 0 && number < events) early_next = (random_range(0, 99) < early_percent);
+      if (early_next) begin
+        early_edges = random_range(4, expected_cycles);
+        if (early_edges == 4) early_phase = random_range($rtoi($ceil(release_offset * 1000.0)), 12499) / 1000.0;
+        else early_phase = sub_cycle();
+        await_early_request(early_edges, early_phase, latency, latency_cycles);
+      end else begin
+        first_output(latency, latency_cycles);
+      end
       if (latency >= 0.0) begin
         latency_count = latency_count + 1;
         latency_sum = latency_sum + latency;
@@ -883,21 +1026,26 @@ module restart_tb;
         if (latency_cycles > cycles_max) cycles_max = latency_cycles;
       end
 
-      $fdisplay(report, "%5d  %7d  %6.3f %6.3f %7.3f %6.3f %6.3f   %5.2f  %9.1f  %-7s  %11.1f  %5s  %7d  %5d  %7d  %7.2f  %0s",
-                number, traffic, out_phase, reg_phase, aon_phase, request_phase,
+      if (latency_cycles == -1) latency_text = "    cut        -";
+      else latency_text = $sformatf("%7d  %7.2f", latency_cycles, latency);
+      $fdisplay(report, "%5d  %7d  %6s  %6.3f %6.3f %7.3f %6.3f %6.3f   %5.2f  %9.1f  %-7s  %11.1f  %5s  %7d  %5d  %0s  %0s",
+                number, traffic, rise_text, out_phase, reg_phase, aon_phase, request_phase,
                 release_offset, ack_cycles, standby_ns, kind_name, stop_ns,
-                adapting ? "on" : "off", changed_since_previous(), $signed(gain_stop), latency_cycles, latency,
+                adapting ? "on" : "off", changed_since_previous(), $signed(gain_stop), latency_text,
                 (event_failures == 0) ? "pass" : "FAIL");
     end
 
     // end of run: a last read-back and the standby count
-    request_standby();
+    current_event = events + 1;
+    request_standby(0);
     take_snapshot();
+    // a run that ends inside the adaptation window stops it here, so that the read-back finds the gain of the stop
+    if (events >= ADAPT_ON_EVENT && events < ADAPT_OFF_EVENT) reg_write(ADDRESS_CTRL, 32'h0);
     release_standby();
     first_output(latency, latency_cycles);
     read_back();
     reg_read(ADDRESS_STANDBY_COUNT, value);
-    if (value[15:0] !== events + 1) fail($sformatf("STANDBY_COUNT %0d, %0d standby entries made", value[15:0], events + 1));
+    if (value[15:0] !== ack_rises[15:0]) fail($sformatf("STANDBY_COUNT %0d, %0d rises of stby_ack seen", value[15:0], ack_rises));
 
     $fdisplay(report, "");
     $fdisplay(report, "standby kinds: %0d short, %0d long with clk_mod running, %0d with clk_mod stopped (%0d of them long enough to be flagged)",
@@ -906,12 +1054,16 @@ module restart_tb;
               compare_count, readbacks, refusals);
     $fdisplay(report, "distinct gains at the stops %0d, output samples %0d, output samples checked for unknowns %0d (%0d unknown)",
               gain_values, samples, x_samples, x_faults);
-    $fdisplay(report, "standby acknowledge: largest %0.2f clk_mod cycles from stby_req", ack_cycles_max);
+    $fdisplay(report, "standby acknowledge: largest %0.2f clk_mod cycles from stby_req, %0d rises of stby_ack, %0d falls with stby_req high",
+              ack_cycles_max, ack_rises, ack_drops);
+    $fdisplay(report, "early requests: %0d of %0d events, %0d of them with stby_ack still high at the rise",
+              early_count, events, ack_held_at_request);
+    $fdisplay(report, "restarts cut short by an early request before their first output: %0d", cut_short);
     if (latency_count > 0)
       $fdisplay(report, "restart latency over %0d restarts: min %0.2f, mean %0.2f, max %0.2f clk_mod cycles (largest whole count %0d, bound %0d)",
                 latency_count, latency_min, latency_sum / latency_count, latency_max, cycles_max, bound);
     $fdisplay(report, "FIGURE restart_latency_cycles %0d", cycles_max);
-    if (failures == 0 && latency_count == events) $fdisplay(report, "RESTART PASS");
+    if (failures == 0 && latency_count + cut_short == events) $fdisplay(report, "RESTART PASS");
     else begin
       $fdisplay(report, "failures %0d, the first: %0s", failures, first_failure);
       $fdisplay(report, "RESTART FAIL");
