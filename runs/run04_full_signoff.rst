@@ -64,7 +64,9 @@ no locked copy beside it.
      - +12.058 ns
 
 Recovery and removal are the worst slack over the sign-off timing report's recovery and removal rows of each mode
-and corner. The shift mode has no removal row. Other figures: 27,528 cells synthesized, 33,497 placed, utilization
+and corner. The shift mode has no removal row. The func hold row above is the sign-off figure hold_slack, which
+takes the removal rows too. The hold rows alone give +0.421 ns (ss), +0.174 ns (tt) and +0.084 ns (ff), read again
+from this run's sta.tsv files for the run 5 record. Other figures: 27,528 cells synthesized, 33,497 placed, utilization
 49.90%, wire length 1.39 m, 217,942 vias, DRC 0, LVS clean (the SRAMs as black boxes), IR drop 0.24% (4.34 mV),
 power 86.6 mW on the workload (estimates, resting on the SRAMs' typical view and 3 mW each).
 

@@ -58,9 +58,31 @@ at the fast corner.
      - GDS and full sign-off from a clean checkout, recorded
      - +0.754
      - 0.00
-     - +0.055 func, +0.084 shift
+     - +0.084 func, +0.084 shift
      - 0
      - 0
      - 27,528 synthesized, 33,497 placed
      - 49.90% routed
      - run04_full_signoff.rst
+   * - 5
+     - 0924b36 (RTL of 228843b)
+     - GDS and full sign-off from a clean checkout; crossings and electrical fail
+     - +0.673
+     - 0.00
+     - +0.093 func, +0.045 shift
+     - 0
+     - 0
+     - 27,714 synthesized, 34,186 placed
+     - 49.97% routed
+     - run05_freeze_signoff.rst
+   * - 6
+     - 34887fe (RTL of 228843b, frozen)
+     - GDS and full sign-off from a clean checkout, recorded: SIGNOFF PASS
+     - +0.730
+     - 0.00
+     - +0.092 func, +0.043 shift
+     - 0
+     - 0
+     - 27,714 synthesized, 34,172 placed
+     - 50.04% routed
+     - run06_freeze_signoff.rst
