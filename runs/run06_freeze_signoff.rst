@@ -25,7 +25,9 @@ Sign-off
     SIGNOFF PASS kennet_dbe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 frozen, rebuilt, levels and faults have nothing to judge (no [frozen] table, no rebuilt view, a flat design, no
-fault list), and record only wrote runs/signoff.csv. The worst SRAM input slew is now 0.649 ns at
+fault list), and record only wrote runs/signoff.csv. With that file committed (4843aac), ``signoff run
+signoff/kennet_dbe.toml -D work=<this run's build>/flow`` from the repository ended in ``SIGNOFF PASS kennet_dbe: 30
+passed; not applicable: frozen, rebuilt, levels, faults``, with ``PASS  record  19 of 19 items passed``. The worst SRAM input slew is now 0.649 ns at
 u_table3 addr0[7] (limit 0.75 ns), where run 5 had 0.90 ns at u_table3 addr1[5]. The router's antenna loop again
 put 11 diodes on one net three times running (43 violations, then 1, 1 and 1), and with the stronger driver that
 no longer breaks the slew limit.

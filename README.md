@@ -13,7 +13,9 @@ scan shift mode.
 Run 6 (a clean checkout of commit 34887fe, `make signoff`) ends in **SIGNOFF PASS**: all 29 sign-off checks that
 apply pass in both modes, lock included, and every own check passes. frozen, rebuilt, levels and faults have nothing
 to judge, and record wrote runs/signoff.csv. `signoff/pending` is empty. Every figure below comes from run 6 unless
-its row names another source.
+its row names another source. `signoff run signoff/kennet_dbe.toml -D work=<run 6 build>/flow`, run again from
+commit 4843aac (the run 6 figures committed), also ends in SIGNOFF PASS, with 30 checks passing and record within 2%
+of runs/signoff.csv on all 19 figures.
 
 ## RTL freeze
 
