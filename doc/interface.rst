@@ -339,6 +339,7 @@ Scan
 
 In shift mode (test_mode = 1, scan_en = 1) the test clock enters on clk_mod and reaches every register: the root
 gate is held open and the other clock roots select it. Eight chains run from scan_in[i] to scan_out[i]. A chain
-crosses a clock domain only through a lockup latch, and never ends on a synchronizer's first stage. Every
-asynchronous reset is held inactive in shift mode. In functional mode scan_out is driven by the last register of
-each chain and carries no function.
+crosses a clock domain only through a lockup latch, and never ends on a synchronizer's first stage. The registers
+of the other clock domains come first in the chains and the gated clk_mod registers last, so every chain ends on a
+clk_mod register. Every asynchronous reset is held inactive in shift mode. In functional mode scan_out is driven by
+the last register of each chain, a clk_mod output that carries no function.

@@ -75,17 +75,22 @@ proc serpentine {insts stripe bottom} {
   return $order
 }
 
-# domains follow one another from west to east, by the mean x of their flops
+# domains follow one another from west to east, by the mean x of their flops, and the gated clk_mod domain comes
+# last. Every chain then ends on a clk_mod register, so that each scan_out is a clk_mod output in functional mode,
+# as its port budget has it.
 set placed {}
 dict for {domain insts} $domains {
+  if {$domain eq "clk_mod"} continue
   set sum 0
   foreach inst $insts {
     incr sum [lindex [$inst getLocation] 0]
   }
   lappend placed [list [expr {$sum / [llength $insts]}] $domain]
 }
+set placed [lsort -integer -index 0 $placed]
+lappend placed [list 0 clk_mod]
 set sequence {}
-foreach entry [lsort -integer -index 0 $placed] {
+foreach entry $placed {
   set domain [lindex $entry 1]
   foreach inst [serpentine [dict get $domains $domain] $stripe $core_bottom] {
     lappend sequence [list $domain $inst]

@@ -52,9 +52,18 @@ module dbe_out_fifo (
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_pointer <= '0;
-      write_gray <= '0;
     end else if (push) begin
       write_pointer <= write_pointer_next;
+    end
+  end
+
+  // The Gray pointer's top bit equals the binary pointer's, and synthesis would keep one flop for both under the
+  // binary name. The Gray register is kept whole, so that the crossing leaves from the register that it names.
+  (* keep *)
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_gray <= '0;
+    end else if (push) begin
       write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
     end
   end
@@ -89,7 +98,6 @@ module dbe_out_fifo (
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_pointer <= '0;
-      read_gray <= '0;
       out_valid <= 1'b0;
       out_data <= '0;
     end else begin
@@ -99,8 +107,17 @@ module dbe_out_fifo (
       end else begin
         out_data <= words[read_pointer[2:0]];
         read_pointer <= read_pointer_next;
-        read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
       end
+    end
+  end
+
+  // kept whole, as the write pointer
+  (* keep *)
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_gray <= '0;
+    end else if (!empty) begin
+      read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
     end
   end
 

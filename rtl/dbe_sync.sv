@@ -10,6 +10,9 @@ module dbe_sync #(
 
   logic [WIDTH-1:0] stage1;
 
+  // Both stages keep their own flops and names. Two synchronizers of one signal on one clock would otherwise be
+  // merged, and the crossing would then end at a register that the design does not name.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1 <= RESET_VALUE;

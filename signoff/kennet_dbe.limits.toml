@@ -90,3 +90,8 @@ max = 16
 [[goal]]
 figure = "bench_restart_latency_cycles"
 max = 96
+
+# outline at RTL freeze: 48% starting utilization in a 1.34:1 rectangle, die 2,010.66 x 1,506.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 3030000

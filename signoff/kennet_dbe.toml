@@ -79,8 +79,8 @@ reason = "single-bit levels and handshakes: bridge request and acknowledge, adap
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_out_fifo.write_gray", "u_out_fifo.write_pointer[3]", "u_out_fifo.read_gray", "u_crc.standby_count_gray"]
-reason = "Gray-coded counts: output FIFO pointers and the standby event count. The top bit of a Gray pointer equals the top bit of its binary pointer, so synthesis keeps one flop for the two, here write_pointer[3] and read_gray[3]"
+from = ["u_out_fifo.write_gray", "u_out_fifo.read_gray", "u_crc.standby_count_gray"]
+reason = "Gray-coded counts: output FIFO pointers and the standby event count. The RTL keeps each Gray register whole, so synthesis cannot fold its top bit into the binary pointer's flop"
 
 [[crossing]]
 scheme = "reset"
@@ -107,12 +107,6 @@ reason = "adaptation settings, written only while both adapt bits are clear and 
 scheme = "qualified"
 from = ["u_out_fifo.words"]
 reason = "output FIFO words, read only after the write pointer that covers them has crossed"
-
-[[crossing]]
-scheme = "other"
-from = ["u_out_fifo.out_data[9]"]
-to = ["scan_out"]
-reason = "the last register of the last scan chain is a clk_out register, and which one follows from placement; in functional mode its scan_out port is not read, and in shift mode scan_clk times it"
 
 # The chip's grid feeds the block at the west and east ends of the met5 straps (straps 1.6 um wide, the points
 # 0.8 um inside each end), VDD at y = 38.08 + 27.2 k um and VSS at y = 24.48 + 27.2 k um.
