@@ -50,6 +50,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw
 # OpenSTA takes no slew limit on pins, so one limit holds the whole design. It stands in for the 0.04 ns that the
 # kit's Liberty sets on the SRAM address and mask pins, which no cell meets and which the flow's copy leaves out.
 set_max_transition 0.75 [current_design]
+# The clock trees have a tighter limit of their own, derived in the specification (Clocking, clock-path slew).
+set_max_transition -clock_path 0.5 [all_clocks]
 
 # west: modulator, timed at the pins
 set modulator_inputs [get_ports {mod_code[*] mod_phase[*]}]

@@ -158,9 +158,33 @@ foreach region [lsort -real -index 0 $regions] {
   incr index
 }
 
+# repeaters along a clock trunk
+# A single clkbuf_16 driving two millimetres of trunk gave 0.59 ns at its tap at ss (run 6). The trunk runs along
+# its own row of the band and then north or south to the tap, with repeaters at equal steps along that way so that
+# no net spans more than trunk_span um. Each repeater costs about 0.4 ns at ss, so the span is the longest at which
+# a clkbuf_16 still meets the clock-path slew limit: repeaters every 600 um put the latest tap 0.54 ns later.
+set trunk_span 1100
+proc repeat_trunk {name net from_x from_y to_x to_y span} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set horizontal [expr {abs($to_x - $from_x)}]
+  set length [expr {$horizontal + abs($to_y - $from_y)}]
+  set count [expr {int(ceil($length / double($span * $dbu))) - 1}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set along [expr {$length * $i / ($count + 1)}]
+    if {$along <= $horizontal} {
+      set x [expr {$from_x + ($to_x > $from_x ? $along : -$along)}]
+      set y $from_y
+    } else {
+      set x $to_x
+      set y [expr {$from_y + ($to_y > $from_y ? 1 : -1) * ($along - $horizontal)}]
+    }
+    set repeater [clock_buffer ${name}_$i $x $y $net]
+    set net [[$repeater findITerm X] getNet]
+  }
+  return $net
+}
+
 # root and trunk buffers beside the gate, one trunk for each tap
-# A trunk to an outer channel runs around the SRAMs and took fifty antenna diodes, which broke its slew limit,
-# so it is repeated halfway along the band.
 set roots {}
 for {set i 0} {$i < $root_count} {incr i} {
   set y [expr {$gate_y + ($i - $root_count / 2) * $row_height}]
@@ -173,18 +197,15 @@ foreach tap [lsort -integer -index 0 $taps] {
   set y [expr {$gate_y + ($index % 30 - 15) * $row_height}]
   set trunk [clock_buffer clk_mod_trunk_$index $x $y [[$root findITerm X] getNet]]
   lassign [[lindex $tap 1] getLocation] tap_x tap_y
-  if {$tap_y < $south_centre || $tap_y > $north_centre} {
-    set trunk [clock_buffer clk_mod_repeater_$index [expr {($gate_x + $tap_x) / 2}] $gate_y \
-      [[$trunk findITerm X] getNet]]
-  }
-  [[lindex $tap 1] findITerm A] connect [[$trunk findITerm X] getNet]
+  set net [repeat_trunk clk_mod_repeater_$index [[$trunk findITerm X] getNet] $x $y $tap_x $tap_y $trunk_span]
+  [[lindex $tap 1] findITerm A] connect $net
   incr index
 }
 
 # ungated branch
 # A root buffer stands in for the gate, then a branch buffer for the root buffers, a trunk buffer, a tap and
-# leaves as on the gated side. The clock muxes' test inputs, which shift mode alone uses, take a branch of their
-# own from the root buffer, repeated halfway.
+# leaves as on the gated side, with the trunk repeated in the same way. The clock muxes' test inputs, which shift
+# mode alone uses, take a branch of their own from the root buffer.
 set registers {}
 set muxes {}
 foreach iterm [$port_net getITerms] {
@@ -201,7 +222,10 @@ set free_root [clock_buffer clk_mod_free_root [expr {$gate_x + 5 * $dbu}] $y $po
 set free_branch [clock_buffer clk_mod_free_branch [expr {$gate_x + 10 * $dbu}] $y [[$free_root findITerm X] getNet]]
 set free_trunk [clock_buffer clk_mod_free_trunk [expr {$gate_x + 15 * $dbu}] $y [[$free_branch findITerm X] getNet]]
 lassign [lindex [clusters $registers 1] 0] x y
-set free_tap [clock_buffer clk_mod_free_tap $x $y [[$free_trunk findITerm X] getNet]]
+set free_tap [clock_buffer clk_mod_free_tap $x $y ""]
+lassign [$free_trunk getLocation] trunk_x trunk_y
+[$free_tap findITerm A] connect [repeat_trunk clk_mod_free_repeater [[$free_trunk findITerm X] getNet] \
+  $trunk_x $trunk_y {*}[$free_tap getLocation] $trunk_span]
 foreach leaf [clusters $registers [expr {int(ceil([llength $registers] / double($sinks_per_leaf)))}]] {
   lassign $leaf leaf_x leaf_y members
   set inst [clock_buffer clk_mod_leaf_$leaf_index $leaf_x $leaf_y [[$free_tap findITerm X] getNet]]
@@ -211,9 +235,10 @@ foreach leaf [clusters $registers [expr {int(ceil([llength $registers] / double(
   incr leaf_index
 }
 lassign [lindex [clusters $muxes 1] 0] x y members
-set test_root [clock_buffer clk_mod_test_root [expr {($gate_x + $x) / 2}] [expr {($gate_y + $y) / 2}] \
-  [[$free_root findITerm X] getNet]]
-set test [clock_buffer clk_mod_test $x $y [[$test_root findITerm X] getNet]]
+lassign [$free_root getLocation] root_x root_y
+set test [clock_buffer clk_mod_test $x $y ""]
+[$test findITerm A] connect [repeat_trunk clk_mod_test_repeater [[$free_root findITerm X] getNet] \
+  $root_x $root_y $x $y $trunk_span]
 foreach iterm $members {
   $iterm connect [[$test findITerm X] getNet]
 }

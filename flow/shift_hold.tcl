@@ -37,7 +37,10 @@ report_worst_slack -min
 
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-repair_timing -hold -hold_margin 0.1 -match_cell_footprint
+# Later repairs and routing can take back part of the margin: in run 6, u_regs.u_count_sync.stage1[7] was
+# repaired to 0.100 ns here at ff and signed off at 0.043 ns, because its launching flop was later resized to
+# sdfrtp_2 (32 ps faster) and the routed clock branches shared 14 ps less common path. The margin covers such a loss.
+repair_timing -hold -hold_margin 0.16 -match_cell_footprint
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,6 +1,6 @@
 # usage: CLOCK_CHECK_ODB=FILE MACRO_VIEWS=DIR openroad -no_init -no_splash -exit scripts/clock_tree_check.tcl
 #
-# optional: CLOCK_CHECK_SPEF_SS and CLOCK_CHECK_SPEF_FF (else each corner is extracted with its own rules),
+# optional: CLOCK_CHECK_SPEF_SS, CLOCK_CHECK_SPEF_TT and CLOCK_CHECK_SPEF_FF (else each corner is extracted with its own rules),
 # CLOCK_CHECK_PARASITICS=placement (for a database before routing), CLOCK_CHECK_DIR (work folder),
 # INSERTION_LIMIT and SKEW_LIMIT (ns), CLOCK_CHECK_EXTRA_SDC (read after each mode's constraints)
 
@@ -23,6 +23,7 @@ set kit_lib [file join $::env(PDK_ROOT) sky130A libs.ref sky130_fd_sc_hd lib]
 set rules [file join $::env(PDK_ROOT) sky130A libs.tech openlane]
 set corners [dict create \
   ss [list [file join $kit_lib sky130_fd_sc_hd__ss_100C_1v60.lib] max] \
+  tt [list [file join $kit_lib sky130_fd_sc_hd__tt_025C_1v80.lib] nom] \
   ff [list [file join $kit_lib sky130_fd_sc_hd__ff_n40C_1v95.lib] min]]
 set sram sky130_sram_1kbyte_1rw1r_32x256_8
 
@@ -357,9 +358,9 @@ foreach clock [lsort $clock_names] {
       puts "      $line"
     }
   } else {
-    puts [format "note  %-3s %-6s %-30s no clock-path limit in the constraints, worst %.3f ns at %s" \
-      $corner $mode "$clock clock slew" {*}$worst]
+    report 0 "$clock clock slew" [format "no clock-path limit in the constraints, worst %.3f ns at %s" {*}$worst]
   }
+  puts [format "FIGURE %s_clock_slew_%s_%s_ns %.3f" $clock $mode $corner [lindex $worst 0]]
 }
 
 puts "END $corner $mode"
