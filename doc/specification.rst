@@ -204,6 +204,12 @@ is sampled from issue+2 on returns the updated entry, through a bypass that comp
 sums. update_latency_cycles, as measured by the testbench, is the count from issue to the level register of the
 first lookup that returns the new entry, and must be at most 4.
 
+Port 0 of table k serves only these accesses. It is enabled at issue+1 of a slot that carries an update of lane k
+or a host access to table k, to read the entry, and at issue+4 of a slot that carried an update of lane k or a host
+write to table k, to write the sum back to the same entry. A host read is not written back. At every other edge
+port 0 is disabled, so an idle slot, and a slot whose accesses are all to other tables, leave the table untouched.
+A drain lets every write-back finish before the gate closes, and only por_n can cut one short.
+
 Pipeline
 ~~~~~~~~
 
@@ -302,6 +308,13 @@ controller opens the root gate with the datapath reset held for 4 more cycles, r
 flops and drops stby_ack in the same cycle. If the mod domain is in soft reset when stby_req rises, nothing is in
 flight, and the controller acknowledges within 4 cycles.
 
+The controller leaves por_n in standby. Its own reset synchronizer releases at the second clk_mod edge after the
+rise of por_n, counting the first edge after the rise as edge 1, and both flops of the stby_req synchronizer are
+reset to the standby level. If stby_req is low from the rise of por_n on, edge 3 therefore acts as the restart
+edge: the gate opens at edge 5, the datapath reset is released at edge 9 and reaches the regional flops at edge 11,
+stby_ack falls at edge 11, and group 0 is captured at edge 12. If stby_req is high, the controller stays in
+standby until it falls.
+
 clk_mod monitor
 ~~~~~~~~~~~~~~~
 
@@ -309,6 +322,10 @@ The clk_aon domain samples bit 4 of a free-running counter on clk_mod_free (a ch
 synchronizer and sets STATUS.mod_clock_stopped after five clk_aon cycles without a change. It clears the flag at
 the next change. A toggle flop sampled directly would alias, since 80 MHz is an even multiple of 10 MHz. With
 clk_aon up to 20% fast or slow, five clk_aon cycles last 417 to 625 ns, more than the 200 ns between changes.
+
+The counter is cleared by por_n alone, through the controller's reset synchronizer, and starts at zero. It counts
+every clk_mod edge from the third after the rise of por_n, so bit 4 first rises at edge 18 (edge 1 being the first
+edge after the rise) and changes again every 16 edges (edges 34, 50 and so on). An aon reset does not clear it.
 
 Floorplan
 ---------
@@ -376,6 +393,22 @@ sign-off, so the budget before derate is 3.33 ns: port buffer and root gate 0.65
 ns, 0.18 ns left. Skew stays within 0.6 ns over every clk_mod sink, SRAM clock pins included. The west inputs may
 change at the clock edge at the pins, so their hold margin comes from delay cells sized from the fast corner's
 measured insertion.
+
+Every net of the clock trees is driven by a clkbuf_8 or clkbuf_16, and the trees have a transition limit of their
+own, 0.5 ns at every corner, against 0.75 ns for data. The limit follows from the trunk. A clkbuf_16 drives at most
+1,100 um of trunk on met3 or met4, about 0.24 pF with the next buffer's input, for which the slow corner's Liberty
+gives an output transition of about 0.38 ns, and the wire adds a few tens of ps at its far end. Leaf nets carry at
+most 16 registers and tap nets the leaves of one region, which stay below that. The limit also bounds the timing
+error of a slow edge: between 0.22 and 0.63 ns of input transition, the delay of clkbuf_16 and the clock-to-output
+of the flops grow by about 0.4 ns per ns at ss, so a sink at the limit is about 0.1 ns later than one fed at 0.25
+ns, which fits in the 0.18 ns left of the insertion budget.
+
+A trunk longer than 1,100 um gets clkbuf_16 repeaters at equal steps. Each repeater costs about 0.4 ns at ss, so the
+span is as long as the limit allows. Single trunks of up to 2 mm gave 0.59 ns at their taps at ss in run 6, and
+repeaters every 600 um put the latest tap 0.54 ns later in run 7's first trial. Every trunk net ends on a clkbuf_16
+or clkbuf_8 tap input, and a tap that sees the clock early is delayed by cells in front of its trunk, beside the
+gate. A net that ends on a delay cell's small input at the far end of a long trunk took up to 23 antenna diodes in
+run 6.
 
 The grid uses met1 rails, met4 vertical and met5 horizontal straps, with each macro's met4 supply pins joined to the
 met5 straps that cross it. Signals use met1 to met4 only. The chip's grid joins the block at the west and east ends

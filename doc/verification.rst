@@ -69,7 +69,10 @@ Runs
        before the clock returns: the write is reported refused, the written entry reads back either value, and
        no other entry has changed; table reads and gain reads with clk_mod stopped without a standby 1 to 12 and
        1 to 8 edges after the request is taken, each after a read of another word: every one ends refused, with
-       reg_rdata zero and TABLE_ADDR unchanged, or done with the value read
+       reg_rdata zero and TABLE_ADDR unchanged, or done with the value read. After the model's checks, por_n in
+       standby with clk_mod stopped, then clk_mod in bursts, each once the flag has set: STATUS.mod_clock_stopped
+       stays set through edges 14 to 17 and 19 to 33 after the rise of por_n and clears after edges 18 and 34,
+       where bit 4 of the monitor counter changes
      -
    * - +test=latency
      - the dither applied by the modulator stand-in at latencies 0 and 7, against the model
@@ -77,7 +80,9 @@ Runs
    * - +test=review
      - the remaining design-review cases: standby with SOFT_RESET.mod held, por_n in standby with clk_mod stopped,
        a write completed around the drain start reported done exactly when it took effect, short standbys with
-       writes around the restart
+       writes around the restart. After the model's checks, por_n with stby_req low and clk_mod running: stby_ack
+       is high through edge 10 after the rise of por_n and low from edge 11, and mod_dither holds 4'hD through
+       edge 11 and follows the dither sequence from group 0 at edge 12
      -
 
 Every run also checks that STATUS.out_reset is clear after por_n and within two clk_out and four clk_reg cycles of
@@ -89,30 +94,28 @@ The eleven runs take about 5 s together on Verilator. Results, from ``signoff ru
 lock,design,bench,mutants,coverage``, are in the README with the commit that gave them. A run that fails stays in
 and stands in tb/pending with its reason. Every run also passes with ``+seed=1`` to ``+seed=8``.
 
-Mutants and coverage pass their bars. With ``--only lock,design,bench,mutants,coverage`` the draw caught 29 of 30
-mutants over all modules (96.7%, two proved equivalent, one set aside) and 18 of 20 in control logic (90%), with
-97.6% of lines and 96.2% of branches covered. A bridge acknowledge raised before the answer is ready is caught only
-by the reads across a clock stop in the monitor runs, because in normal operation the register side takes the
-answer at least eight clk_mod cycles after the acknowledge, when it has settled. The three survivors change nothing
-that the interface document lets a test see at the pins:
+Mutants and coverage pass their bars. With ``signoff run signoff/kennet_dbe.toml --only
+lock,design,bench,mutants,coverage`` the draw caught 30 of 30 mutants over all modules (100%, two proved
+equivalent, one set aside) and 20 of 20 in control logic (100%), with 97.6% of lines and 96.3% of branches covered.
+A bridge acknowledge raised before the answer is ready is caught only by the reads across a clock stop in the
+monitor runs, because in normal operation the register side takes the answer at least eight clk_mod cycles after
+the acknowledge, when it has settled. Two mutants change only timings after por_n. The specification states them
+(Standby and restart, clk_mod monitor), and the checks at the end of the review and monitor runs hold the pins to
+those edges:
 
-- ``host_select`` stuck at 1 in lane 0's port 0 enable. Port 0 then also reads in the slots that carry neither an
-  update nor a host access. Those read data reach only a sum that is neither written back nor offered to the
-  bypass, and a host read is answered from its own slot, so no output uses them. They cost power only.
-- ``u_crc.u_standby_sync.stage1`` never reset. After por_n with stby_req low, the first stage already holds the low
-  level, so the controller sees it one edge sooner. stby_ack falls at the 10th clk_mod edge after por_n rises
-  instead of the 11th, and group 0 is captured at the 11th instead of the 12th. Restarts after a standby do not
-  change (group 0 nine edges after the restart edge in both). The stated depths (two edges for the controller's
-  reset, two flops for stby_req, the gate opening at the next edge and four clocked reset cycles) allow group 0 from
-  the 10th edge on, and the depth of the regional release, which would separate the two, is not specified. When
-  stby_req rises in the first edge after the release, the mutant opens the root gate for one edge with the datapath
-  reset held, and stby_ack stays high.
-- bit 2 of the clk_mod monitor's counter increment inverted. The counter then runs through a reordered sequence in
-  which bit 4 still changes every 16 cycles, first 12 cycles after the release instead of 16. That is the waveform
-  of a correct counter started at 4, and the specification states the 200 ns between changes but not the counter's
-  start value. A clock stop 14 to 17 edges after por_n sets STATUS.mod_clock_stopped up to 360 ns later than the
-  RTL does (about 1,020 ns after the last edge, with clk_aon 20% slow), within the bound that the monitor runs
-  check. Any later stop only falls at another phase of the counter.
+- ``u_crc.u_standby_sync.stage1`` never reset. With stby_req low while por_n is low, the first stage already holds
+  the low level, so stby_ack falls at the 10th clk_mod edge after the rise of por_n instead of the 11th, and
+  +test=review fails at edge 10.
+- bit 2 of the clk_mod monitor's counter increment inverted. Bit 4 of the counter then first changes at the 14th
+  edge after the rise of por_n instead of the 18th, STATUS.mod_clock_stopped clears after edges 14 to 17, and both
+  monitor runs fail.
+
+``host_select`` stuck at 1 in lane 0's port 0 enable makes port 0 of ``u_table0`` also read in the slots that
+carry neither an update nor a host access. Those read data reach only a sum that is neither written back nor
+offered to the bypass, so no output uses them. The specification states when port 0 is enabled (Adaptation timing),
+and the SRAM model (model/sky130_sram_1kbyte_1rw1r_32x256_8.v) checks it at the macro's port 0 enable of every
+table, because the sign-off bench may not reach inside the design and the model stands in every RTL, mutant and
+netlist run. Its limit is listed under Known weaknesses.
 
 Own checks
 ----------
@@ -123,9 +126,10 @@ Own checks
    * - Check
      - Command
      - Seen to fail on
-   * - four-state simulation: no control output unknown after por_n
-     - ``make xstate_sim``
-     - a copy of the RTL with reg_ack's reset removed (313 of 1,491 samples unknown)
+   * - four-state simulation: no control output unknown after por_n, on the RTL and on a netlist
+     - ``make xstate_sim``, ``make xstate_gate``
+     - a copy of the RTL with reg_ack's reset removed (313 of 1,491 samples unknown), and a copy of the routed
+       netlist of run 6 with RESET_B of reg_ack's flop tied high (314 of 1,499)
    * - scan shift through every chain of the placed netlist
      - ``make scan_sim``
      - a copy of the netlist with one SCD tied low (chain 3 fails), and a chain length one short
@@ -139,14 +143,41 @@ Own checks
        within 96 cycles, stby_ack held from its rise until stby_req falls. About one event in four (``+early``,
        default 25) raises stby_req again before the previous restart's first output, from 4 clk_mod cycles after
        the fall and once stby_ack is low. A restart cut short that way has no latency figure and is counted apart.
+       Three por_n pulses of 400 to 800 ns with stby_req low and four mod soft resets (SOFT_RESET.mod set for 4
+       to 12 clk_reg cycles) come in the traffic of fixed events. After every release group 0 must be captured
+       no earlier than a datapath reset of 4 clocked cycles allows, no later than the specified sequence gives (9
+       clk_mod edges after the restart edge, 11 after the first edge after the rise of por_n), and at the edge
+       after the fall of stby_ack. A mod soft reset's restart edge is the first clk_mod edge after reg_ack rises
+       for the write that clears SOFT_RESET.mod. On the RTL the controller's datapath reset source must also see
+       at least 4 gated edges. The gain is read through the register port after every restart and compared with
+       the gain at the stop. The first 16 outputs of every restart are compared with the reference model, which
+       replays a record of the run on Verilator because it does not compile in Icarus.
      - ``make restart_sim``
      - ``+flip=100`` (one table bit flipped in standby), ``+bound=60``, the RTL before commit 228843b (delay
        line 0 entry 0 changed at the group 0 edge), and ``+before_ack=1``, which lets an early request rise while
-       the previous stby_ack is still high
+       the previous stby_ack is still high. ``+output_flip=5`` (bit 0 of one recorded output flipped), and
+       copies of the RTL with the datapath reset held for 1 and for 5 cycles, with stby_ack falling one edge
+       before the release, and with 16383 as the gain's reset value
    * - hand-off views present and consistent with the netlist and the die
      - ``make views``
      - copies with one LEF pin deleted, the LEF height changed, one Liberty pin renamed, an empty SPEF, a missing
        GDS, and a ``source`` line in an SDC
+
+The four-state and the stop and restart simulations also run on a netlist (``make xstate_gate`` and ``make
+restart_gate``, with ``NETLIST`` by default the hand-off netlist that ``make views`` writes), with the kit's cell models in their functional
+form and the SRAM model. Cells switch with zero delay and flops 1 ns after their clock, so that the zero-delay
+clock tree cannot race them. These runs check function and reset sequencing after synthesis, scan insertion and
+repair, not timing. No SDF is annotated, so setup, hold, recovery, removal and the timing of the crossings are left
+to sign-off. The stop and restart draw is cut to 50 events (``GATE_EVENTS``) to keep a run under about ten
+minutes, because the netlist runs about ten times slower than the RTL. On the routed netlist of run 6 the 50
+events took 7 minutes 46 seconds, against 2 minutes 40 seconds for 200 events on the RTL. The por_n pulses, the mod soft resets and the adaptation window are
+placed in proportion to the event count, so the cut draw keeps all of them. The testbench reads the SRAM contents
+by instance name, which the flat netlist keeps as escaped names, and reads the gain only through the register port.
+On a netlist the gain read after a restart is compared with the gain at the stop only where no gain update can have
+come between them, a restart whose gain at the release is not known is left out of the model comparison and
+counted in the report, and the datapath reset is judged at the pins only. scan_out is not judged on a netlist,
+because the last register of each chain has no reset and holds an unknown value until its clock has run. The
+report counts those samples (1,217, up to 4.3 us after por_n on run 6's netlist).
 
 Known weaknesses
 ----------------
@@ -162,12 +193,23 @@ Known weaknesses
   table and gain reads at each clk_mod edge from the request to its answer.
 - The interface document does not say what the output does when clk_out stops. +test=output holds it to the order
   rule of the Output interface section and accepts any loss while the FIFO is full.
-- The stop and restart simulation compares tables, delay lines and gain with their values at the stop, and the
-  outputs only for unknown values. It does not compare the first output after a restart with the reference
-  model, which does not compile in Icarus. The testbench's standby runs make that comparison for their restarts.
+- The stop and restart simulation compares only the first 16 outputs of each restart with the reference model, with
+  the halfband at 47 taps. After a clock stop with gain adaptation on, the gain read through the register port is
+  skipped (33 times on the RTL in the default draw). por_n pulses are drawn only outside the adaptation window,
+  because por_n clears CTRL.
+- On a netlist the gain is compared with its value at the stop only after traffic with gain adaptation off, and
+  scan_out is not judged: the last register of each chain has no reset, so scan_out is unknown after por_n until
+  clk_mod has run (1,217 samples, up to 4.3 us, on run 6's netlist). The requirement that no output is unknown is
+  therefore met on the RTL and on every netlist output except scan_out.
 - With ``+before_ack=1`` the stop and restart simulation fails on seeds 1 to 4 (first failure on seed 1: stby_ack
   fell 0.24 clk_mod cycles after stby_req rose, with stby_req still high). A request that rises while the previous
   stby_ack is high is outside the handshake that the interface document states, so this run is kept as a listed
   miss and is not part of ``make restart_sim``.
-- The restart check bounds group 0 only from below. The datapath reset's length after por_n and after a mod soft
-  reset is not measured.
+- The interface document does not state the clk_reg edge at which a write to SOFT_RESET.mod takes effect, nor the
+  edge from which the 96-cycle bound after a mod soft reset counts. The stop and restart simulation counts from the
+  first clk_mod edge after reg_ack rises for the write that clears SOFT_RESET.mod. No first-output bound is stated
+  after a por_n in traffic, so that latency (81.2 to 82.8 cycles in the default draw) is reported, not checked.
+- The check on port 0 of the table SRAMs sits in the SRAM model, because the sign-off bench may not reach inside
+  the design. It matches each write to a read of the same word three edges before, and requires reads without a
+  write-back to lie at least 16 edges apart. A read without a write-back that comes 16 or more edges after the
+  previous one passes, whatever slot it falls in.

@@ -6,6 +6,12 @@ package dbe_reference_pkg;
   localparam logic [14:0] LFSR_SEED = 15'h4A3D;
   localparam logic [3:0] RESET_DITHER = 4'hD;
 
+  // clk_mod edges after the rise of por_n, the first edge after the rise being edge 1
+  localparam int POWER_ACK_FALL_EDGE = 11;
+  localparam int POWER_GROUP0_EDGE = 12;
+  localparam int MONITOR_FIRST_CHANGE_EDGE = 18;
+  localparam int MONITOR_CHANGE_EDGES = 16;
+
   typedef enum int {TABLE_ADD, TABLE_WRITE, TABLE_READ} table_kind_t;
   typedef enum int {GAIN_UPDATE, GAIN_WRITE, GAIN_READ} gain_kind_t;
 

@@ -1720,9 +1720,103 @@ package dbe_bench_pkg;
                            candidates[i].expected[k].segment));
       $display("reference candidates left %0d, most open %0d; %s", candidates.size(), candidate_peak, candidates[0].describe());
       $display("output samples %0d, releases %0d, standby entries %0d", samples_seen, segments_started, standby_events);
+      if (test_name == "review") power_release_edges();
+      if (test_name == "monitor") monitor_counter_start();
       if (faults > 0) fail($sformatf("%0d checks failed, the first: %s", faults, first_fault));
       else if (!failed) $display("BENCH PASS");
       $finish;
+    endtask
+
+    // edges after a por_n release, checked after the model's checks have ended
+
+    task power_down();
+      if (pins.stby_ack !== 1'b1) request_standby();
+      checks_armed = 0;
+      drive_por_n = 0;
+      ->pins_changed;
+    endtask
+
+    task mod_edges(int count);
+      mod_clock_running = 1;
+      repeat (count) @(posedge pins.clk_mod);
+      mod_clock_running = 0;
+      while (!mod_clock_idle) #(GRID);
+      #1;
+    endtask
+
+    // with stby_req low and clk_mod running, stby_ack falls and group 0 is captured on fixed edges after por_n
+    task power_release_edges();
+      logic [14:0] lfsr;
+      logic [3:0]  dither;
+      power_down();
+      wait_time(100.0);
+      drive_stby_req = 0;
+      ->pins_changed;
+      wait_time(300.0);
+      @(posedge pins.clk_mod);
+      #3.0;
+      drive_por_n = 1;
+      ->pins_changed;
+      lfsr = LFSR_SEED;
+      for (int edge_number = 1; edge_number <= POWER_GROUP0_EDGE + 4; edge_number++) begin
+        @(posedge pins.clk_mod);
+        #1.5;
+        if (pins.stby_ack !== (edge_number < POWER_ACK_FALL_EDGE))
+          fail($sformatf("stby_ack %b after clk_mod edge %0d after por_n, expected to fall at edge %0d", pins.stby_ack,
+                         edge_number, POWER_ACK_FALL_EDGE));
+        if (edge_number >= POWER_GROUP0_EDGE) lfsr = lfsr_advance(lfsr);
+        dither = (edge_number < POWER_GROUP0_EDGE) ? RESET_DITHER : lfsr[3:0];
+        if (pins.mod_dither !== dither)
+          fail($sformatf("mod_dither %h after clk_mod edge %0d after por_n, expected %h (group 0 at edge %0d)",
+                         pins.mod_dither, edge_number, dither, POWER_GROUP0_EDGE));
+      end
+      $display("por_n release: stby_ack fell at edge %0d, group 0 at edge %0d", POWER_ACK_FALL_EDGE, POWER_GROUP0_EDGE);
+    endtask
+
+    // The monitor counter starts at zero after por_n, so bit 4 changes on fixed edges. clk_mod is given in
+    // bursts with the flag set in between: the flag must stay set over the edges before each change and clear
+    // after it.
+    task monitor_counter_start();
+      logic [31:0] status;
+      realtime     start;
+      real         elapsed;
+      int          last_edge;
+      power_down();
+      wait_time(400.0);
+      stop_mod_clock();
+      drive_por_n = 1;
+      ->pins_changed;
+      repeat (4) @(posedge pins.clk_reg);
+      #(reg_input_delay);
+      last_edge = MONITOR_FIRST_CHANGE_EDGE - 5;
+      mod_edges(last_edge);
+      poll_status(1, 1'b1, 3000.0, "mod_clock_stopped", elapsed);
+
+      for (int change = MONITOR_FIRST_CHANGE_EDGE; change <= MONITOR_FIRST_CHANGE_EDGE + MONITOR_CHANGE_EDGES;
+           change += MONITOR_CHANGE_EDGES) begin
+        mod_edges(change - 1 - last_edge);
+        start = $realtime;
+        while ($realtime - start < 1200.0) begin
+          reg_read(ADDRESS_STATUS, status);
+          if (status[1] !== 1'b1)
+            fail($sformatf("STATUS.mod_clock_stopped cleared after clk_mod edges %0d to %0d after por_n, bit 4 of the monitor counter changes at edge %0d",
+                           last_edge + 1, change - 1, change));
+        end
+
+        mod_edges(1);
+        last_edge = change;
+        start = $realtime;
+        forever begin
+          reg_read(ADDRESS_STATUS, status);
+          if (status[1] === 1'b0) break;
+          if ($realtime - start > 1500.0)
+            fail($sformatf("STATUS.mod_clock_stopped still set 1500 ns after clk_mod edge %0d after por_n, where bit 4 of the monitor counter changes",
+                           change));
+        end
+        $display("clk_mod monitor: bit 4 changed at edge %0d after por_n, flag cleared %0.0f ns later", change,
+                 $realtime - start);
+        poll_status(1, 1'b1, 3000.0, "mod_clock_stopped", elapsed);
+      end
     endtask
 
     // checks shared by the runs

@@ -1,5 +1,22 @@
 `timescale 1ns/1ps
 
+// SRAM contents by instance name; a flat netlist keeps the instance paths as escaped names
+`ifdef NETLIST
+`define TABLE0 dut.\u_linearize.u_table0.u_macro .mem
+`define TABLE1 dut.\u_linearize.u_table1.u_macro .mem
+`define TABLE2 dut.\u_linearize.u_table2.u_macro .mem
+`define TABLE3 dut.\u_linearize.u_table3.u_macro .mem
+`define DELAY0 dut.\u_lms.u_delay0.u_macro .mem
+`define DELAY1 dut.\u_lms.u_delay1.u_macro .mem
+`else
+`define TABLE0 dut.u_linearize.u_table0.u_macro.mem
+`define TABLE1 dut.u_linearize.u_table1.u_macro.mem
+`define TABLE2 dut.u_linearize.u_table2.u_macro.mem
+`define TABLE3 dut.u_linearize.u_table3.u_macro.mem
+`define DELAY0 dut.u_lms.u_delay0.u_macro.mem
+`define DELAY1 dut.u_lms.u_delay1.u_macro.mem
+`endif
+
 module restart_tb;
 
   localparam real MOD_PERIOD = 12.5;
@@ -7,9 +24,12 @@ module restart_tb;
   localparam real REG_PERIOD = 50.0;
   localparam real AON_PERIOD = 100.0;
   localparam real NEVER = 1.0e15;
+  // outputs are sampled this long after an edge, since the netlist's flops switch 1 ns after their clock
+  localparam real SETTLE = 2.0;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_CTRL = 8'h01;
+  localparam logic [7:0] ADDRESS_SOFT_RESET = 8'h02;
   localparam logic [7:0] ADDRESS_STATUS = 8'h03;
   localparam logic [7:0] ADDRESS_LMS_STEP = 8'h04;
   localparam logic [7:0] ADDRESS_DL_DELAY = 8'h05;
@@ -86,6 +106,8 @@ module restart_tb;
   integer before_ack;
   integer report;
   reg [1023:0] report_path;
+  reg [1023:0] record_path;
+  integer output_flip;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -95,6 +117,8 @@ module restart_tb;
     if (!$value$plusargs("early=%d", early_percent)) early_percent = 25;
     if (!$value$plusargs("before_ack=%d", before_ack)) before_ack = 0;
     if (!$value$plusargs("report=%s", report_path)) report_path = "restart_report.txt";
+    if (!$value$plusargs("record=%s", record_path)) record_path = "restart_record.txt";
+    if (!$value$plusargs("output_flip=%d", output_flip)) output_flip = -1;
   end
 
   // random numbers, the same in every simulator for one seed
@@ -138,6 +162,42 @@ module restart_tb;
       if (failures == 1) first_failure = $sformatf("at %0.3f ns, event %0d: %0s", $realtime, current_event, reason);
     end
   endtask
+
+  // reset kinds
+  localparam int KIND_STANDBY = 0;
+  localparam int KIND_POWER_UP = 1;
+  localparam int KIND_POR = 2;
+  localparam int KIND_MOD = 3;
+  localparam int MIN_RESET_CYCLES = 4;
+
+  integer restart_kind = KIND_POWER_UP;
+
+  // model record
+  localparam int HALFBAND_TAPS = 47;
+  localparam int RECORD_GROUPS = 80;
+  localparam int RECORD_OUTPUTS = 16;
+
+  integer    record = 0;
+  bit        segment_open = 0;
+  bit        segment_recording = 0;
+  integer    segment_kind = 0;
+  integer    segment_event = 0;
+  integer    segment_groups = 0;
+  integer    segment_outputs = 0;
+  reg [15:0] segment_code [0:RECORD_GROUPS - 1];
+  reg [31:0] segment_phase [0:RECORD_GROUPS - 1];
+  reg [15:0] segment_output [0:RECORD_OUTPUTS - 1];
+  reg [31:0] segment_table [0:1023];
+  reg [31:0] segment_lms_step;
+  integer    segment_dl_delay;
+  integer    segment_mod_latency;
+  reg [1:0]  segment_ctrl;
+  reg [15:0] segment_gain;
+  bit        segment_gain_known;
+  integer    recorded_segments = 0;
+  integer    recorded_outputs = 0;
+  integer    unrecorded_segments = 0;
+  integer    unrecorded_outputs = 0;
 
   // clocks
   // The asynchronous clocks take a one-off stretch of their low phase when an event asks for a new phase. clk_mod
@@ -217,9 +277,15 @@ module restart_tb;
   realtime reg_rise = 0;
   realtime aon_rise = 0;
 
+  reg [15:0] captured_code [0:255];
+  reg [31:0] captured_phase [0:255];
+
   always @(posedge clk_mod) begin
     mod_edges = mod_edges + 1;
     mod_rise = $realtime;
+    captured_code[mod_edges % 256] = mod_code;
+    captured_phase[mod_edges % 256] = mod_phase;
+    record_group(mod_edges);
   end
   always @(posedge clk_out) out_rise = $realtime;
   always @(posedge clk_reg) reg_rise = $realtime;
@@ -230,10 +296,22 @@ module restart_tb;
   integer x_samples = 0;
   integer x_faults = 0;
 
+  // The netlist drives scan_out from the last register of each chain, which has no reset, so it is counted apart.
+  integer  scan_unknown = 0;
+  realtime scan_unknown_last = 0;
+
   task automatic check_known(input string clock_name);
     begin
       x_samples = x_samples + 1;
+`ifdef NETLIST
+      if ((^scan_out) === 1'bx) begin
+        scan_unknown = scan_unknown + 1;
+        scan_unknown_last = $realtime;
+      end
+      if ((^{mod_dither, out_data, out_valid, reg_ack, reg_rdata, stby_ack}) === 1'bx) begin
+`else
       if ((^{mod_dither, out_data, out_valid, reg_ack, reg_rdata, stby_ack, scan_out}) === 1'bx) begin
+`endif
         x_faults = x_faults + 1;
         if (x_faults <= 10)
           fail($sformatf("unknown output at a %0s edge: mod_dither %b out_valid %b out_data %b reg_ack %b reg_rdata %h stby_ack %b scan_out %b",
@@ -299,7 +377,7 @@ module restart_tb;
     logic [31:0] phases;
     integer      lane;
     integer      i;
-    #1;
+    #(SETTLE);
     for (i = 15; i > 0; i = i - 1) dither_history[i] = dither_history[i - 1];
     dither_history[0] = mod_dither;
     applied = dither_history[MOD_LATENCY];
@@ -316,29 +394,31 @@ module restart_tb;
   reg [31:0] table_stop [0:1023];
   reg [31:0] table_previous [0:1023];
   reg [31:0] delay_stop [0:511];
-  reg [15:0] gain_stop;
+  reg [15:0] gain_stop = 16'd16384;
   reg [15:0] gain_previous;
+  bit        gain_stop_known = 1;
+  bit        adapting = 0;
 
   function automatic [31:0] table_word(input integer lane, input integer entry);
     case (lane)
-      0: table_word = dut.u_linearize.u_table0.u_macro.mem[entry];
-      1: table_word = dut.u_linearize.u_table1.u_macro.mem[entry];
-      2: table_word = dut.u_linearize.u_table2.u_macro.mem[entry];
-      default: table_word = dut.u_linearize.u_table3.u_macro.mem[entry];
+      0: table_word = `TABLE0[entry];
+      1: table_word = `TABLE1[entry];
+      2: table_word = `TABLE2[entry];
+      default: table_word = `TABLE3[entry];
     endcase
   endfunction
 
   function automatic [31:0] delay_word(input integer line, input integer entry);
-    if (line == 0) delay_word = dut.u_lms.u_delay0.u_macro.mem[entry];
-    else delay_word = dut.u_lms.u_delay1.u_macro.mem[entry];
+    if (line == 0) delay_word = `DELAY0[entry];
+    else delay_word = `DELAY1[entry];
   endfunction
 
   task automatic load_table(input integer lane, input integer entry, input [31:0] word);
     case (lane)
-      0: dut.u_linearize.u_table0.u_macro.mem[entry] = word;
-      1: dut.u_linearize.u_table1.u_macro.mem[entry] = word;
-      2: dut.u_linearize.u_table2.u_macro.mem[entry] = word;
-      default: dut.u_linearize.u_table3.u_macro.mem[entry] = word;
+      0: `TABLE0[entry] = word;
+      1: `TABLE1[entry] = word;
+      2: `TABLE2[entry] = word;
+      default: `TABLE3[entry] = word;
     endcase
   endtask
 
@@ -361,7 +441,11 @@ module restart_tb;
       end
       for (i = 0; i < 512; i = i + 1) delay_stop[i] = delay_word(i / 256, i % 256);
       gain_previous = gain_stop;
+`ifdef NETLIST
+      if (adapting) gain_stop_known = 0;
+`else
       gain_stop = dut.u_lms.gain;
+`endif
     end
   endtask
 
@@ -383,8 +467,10 @@ module restart_tb;
         end
       end
       if (differing > 3) fail($sformatf("%0s: %0d table words differ from the stop", where, differing));
+`ifndef NETLIST
       if (dut.u_lms.gain !== gain_stop)
         fail($sformatf("%0s: gain %h, %h at the stop", where, dut.u_lms.gain, gain_stop));
+`endif
       differing = 0;
       if (with_delay_lines)
         for (i = 0; i < 512; i = i + 1) begin
@@ -429,6 +515,8 @@ module restart_tb;
       restart_pending = 0;
       restart_edge_time = $realtime;
       restart_edge_index = mod_edges;
+      group0_time = NEVER;
+      flush_segment();
       compare_state("restart edge", 1);
       awaiting_group0 = 1;
     end
@@ -436,12 +524,14 @@ module restart_tb;
 
   // the first change of mod_dither after the datapath reset marks the capture edge of group 0
   always @(posedge clk_mod) begin
-    #0.5;
+    #(SETTLE);
     if (awaiting_group0) begin
       if (mod_dither !== RESET_DITHER) begin
         awaiting_group0 = 0;
         group0_index = mod_edges;
         group0_time = mod_rise;
+        measure_reset();
+        open_segment();
         dither_lfsr = lfsr_advance(LFSR_SEED);
         if (mod_dither !== dither_lfsr[3:0]) fail($sformatf("mod_dither %h at group 0, %h expected", mod_dither, dither_lfsr[3:0]));
         dither_tracking = 1;
@@ -481,11 +571,15 @@ module restart_tb;
   integer  samples = 0;
 
   always @(posedge clk_out) begin
-    #0.5;
+    #(SETTLE);
     if (out_valid === 1'b1) begin
       samples = samples + 1;
       if (out_rise >= quiet_from && out_rise < quiet_to)
         fail($sformatf("out_valid at %0.3f ns, between the stop and the first output of the restart", out_rise));
+      if (segment_open && out_rise >= restart_edge_time + 40 * MOD_PERIOD && segment_outputs < RECORD_OUTPUTS) begin
+        segment_output[segment_outputs] = out_data;
+        segment_outputs = segment_outputs + 1;
+      end
       if (awaiting_output && out_rise >= restart_edge_time + 40 * MOD_PERIOD) begin
         awaiting_output = 0;
         first_output_time = out_rise;
@@ -509,26 +603,47 @@ module restart_tb;
       rdata = 32'h0;
       while (reg_ack !== 1'b1 && cycles < 64) begin
         @(posedge clk_reg);
-        #1;
+        #(SETTLE);
         cycles = cycles + 1;
       end
       if (reg_ack !== 1'b1) fail($sformatf("no reg_ack for address %h", address));
       rdata = reg_rdata;
-      #(reg_input_delay - 1.0);
+      if (reg_input_delay > SETTLE) #(reg_input_delay - SETTLE);
       reg_req = 1'b0;
       cycles = 0;
       while (reg_ack !== 1'b0 && cycles < 64) begin
         @(posedge clk_reg);
-        #1;
+        #(SETTLE);
         cycles = cycles + 1;
       end
       if (reg_ack !== 1'b0) fail($sformatf("reg_ack stays high for address %h", address));
     end
   endtask
 
+  reg [31:0] setting_lms_step = 32'h888;
+  integer    setting_dl_delay = 2;
+  integer    setting_mod_latency = 0;
+  reg [1:0]  setting_ctrl = 2'b00;
+
   task automatic reg_write(input [7:0] address, input [31:0] data);
     reg [31:0] ignored;
-    reg_access(1'b1, address, data, ignored);
+    begin
+      reg_access(1'b1, address, data, ignored);
+      case (address)
+        ADDRESS_LMS_STEP: setting_lms_step = data;
+        ADDRESS_DL_DELAY: setting_dl_delay = (data[7:0] < 2) ? 2 : data[7:0];
+        ADDRESS_MOD_LATENCY: setting_mod_latency = data[3:0];
+        ADDRESS_CTRL: setting_ctrl = data[1:0];
+        default: ;
+      endcase
+    end
+  endtask
+
+  task automatic default_settings();
+    setting_lms_step = 32'h888;
+    setting_dl_delay = 2;
+    setting_mod_latency = 0;
+    setting_ctrl = 2'b00;
   endtask
 
   task automatic reg_read(input [7:0] address, output [31:0] data);
@@ -569,7 +684,8 @@ module restart_tb;
       end
       reg_read(ADDRESS_GAIN, value);
       readbacks = readbacks + 1;
-      if (value !== {{16{gain_stop[15]}}, gain_stop}) fail($sformatf("register read of GAIN: %h, %h at the stop", value, gain_stop));
+      if (gain_stop_known && value !== {{16{gain_stop[15]}}, gain_stop})
+        fail($sformatf("register read of GAIN: %h, %h at the stop", value, gain_stop));
       read_refused(refused);
       if (refused) fail("a read-back in traffic was refused");
     end
@@ -627,6 +743,8 @@ module restart_tb;
   integer  ack_rises = 0;
   integer  ack_drops = 0;
   integer  ack_held_at_request = 0;
+  integer  ack_fall_index = 0;
+  realtime ack_fall_time = 0;
 
   // clk_mod cycles since a time, leaving out a clock stop in between
   function automatic real running_cycles(input realtime since);
@@ -687,6 +805,10 @@ module restart_tb;
         if (ack_cycles > 16.0) fail($sformatf("stby_ack back %0.2f clk_mod cycles after stby_req", ack_cycles));
         quiet_from = ack_time + 30 * MOD_PERIOD;
       end
+    end
+    if (stby_ack === 1'b0 && ack_previous === 1'b1) begin
+      ack_fall_index = mod_edges;
+      ack_fall_time = $realtime;
     end
     if (stby_ack !== 1'b1 && ack_previous === 1'b1 && stby_req === 1'b1 && request_open) begin
       ack_drops = ack_drops + 1;
@@ -751,7 +873,8 @@ module restart_tb;
       end else begin
         elapsed = (first_output_time - restart_edge_time) / MOD_PERIOD;
         cycles = $rtoi($ceil(elapsed));
-        if (cycles > bound) fail($sformatf("first out_valid %0d clk_mod cycles after the restart edge, bound %0d", cycles, bound));
+        if (cycles > bound && restart_kind != KIND_POR)
+          fail($sformatf("first out_valid %0d clk_mod cycles after the restart edge, bound %0d", cycles, bound));
       end
       if (awaiting_group0 || awaiting_quiet) fail("the restart did not reach its quiet point");
     end
@@ -806,6 +929,327 @@ module restart_tb;
     end
   endtask
 
+  // datapath reset length
+  // Group 0 is captured at the first active edge after the release. Before the reset can count clocked cycles,
+  // stby_req or SOFT_RESET.mod passes its two-flop synchronizer and the gate opens at the next edge; after por_n the
+  // controller's own reset synchronizer adds two edges. The edges from the reference edge to group 0, less that
+  // depth, are therefore the most clocked cycles that the reset can have lasted.
+  integer kind_releases [0:3];
+  integer kind_edges_min [0:3];
+  integer kind_edges_max [0:3];
+  integer kind_held_count [0:3];
+  integer kind_held_min [0:3];
+  integer kind_held_max [0:3];
+  integer kind_latency_count [0:3];
+  real    kind_latency_min [0:3];
+  real    kind_latency_max [0:3];
+  integer group0_bounded = 0;
+  integer kind_index;
+
+  initial for (kind_index = 0; kind_index < 4; kind_index = kind_index + 1) begin
+    kind_releases[kind_index] = 0;
+    kind_edges_min[kind_index] = 1 << 30;
+    kind_edges_max[kind_index] = 0;
+    kind_held_count[kind_index] = 0;
+    kind_held_min[kind_index] = 1 << 30;
+    kind_held_max[kind_index] = 0;
+    kind_latency_count[kind_index] = 0;
+    kind_latency_min[kind_index] = 1.0e9;
+    kind_latency_max[kind_index] = 0.0;
+  end
+
+  function automatic string kind_label(input integer kind);
+    case (kind)
+      KIND_STANDBY: kind_label = "standby";
+      KIND_POWER_UP: kind_label = "por_n with stby_req high";
+      KIND_POR: kind_label = "por_n in traffic";
+      default: kind_label = "SOFT_RESET.mod";
+    endcase
+  endfunction
+
+  function automatic integer reset_depth(input integer kind);
+    reset_depth = (kind == KIND_POR) ? 5 : 3;
+  endfunction
+
+  // the regional flops release two edges after the source, which the specification states for the restart after
+  // por_n, where group 0 comes at edge 12 with edge 3 acting as the restart edge
+  localparam int REGIONAL_EDGES = 2;
+
+  task automatic measure_reset();
+    integer edges;
+    begin
+      edges = group0_index - restart_edge_index;
+      kind_releases[restart_kind] = kind_releases[restart_kind] + 1;
+      if (edges < kind_edges_min[restart_kind]) kind_edges_min[restart_kind] = edges;
+      if (edges > kind_edges_max[restart_kind]) kind_edges_max[restart_kind] = edges;
+      if (edges - reset_depth(restart_kind) < MIN_RESET_CYCLES)
+        fail($sformatf("%0s: group 0 captured %0d clk_mod edges after the reference edge, so the datapath reset lasted at most %0d clocked cycles, fewer than %0d",
+                       kind_label(restart_kind), edges, edges - reset_depth(restart_kind), MIN_RESET_CYCLES));
+      if (edges > reset_depth(restart_kind) + MIN_RESET_CYCLES + REGIONAL_EDGES)
+        fail($sformatf("%0s: group 0 captured %0d clk_mod edges after the reference edge, later than the %0d of the specified sequence",
+                       kind_label(restart_kind), edges, reset_depth(restart_kind) + MIN_RESET_CYCLES + REGIONAL_EDGES));
+      // the release and the fall of stby_ack share a cycle, so group 0 comes at the next edge
+      if (restart_kind != KIND_MOD) begin
+        if (ack_fall_time < restart_edge_time)
+          fail($sformatf("%0s: group 0 captured while stby_ack is still high", kind_label(restart_kind)));
+        else if (group0_index != ack_fall_index + 1)
+          fail($sformatf("%0s: group 0 captured %0d clk_mod edges after the fall of stby_ack, not at the next edge",
+                         kind_label(restart_kind), group0_index - ack_fall_index));
+        else group0_bounded = group0_bounded + 1;
+      end
+    end
+  endtask
+
+`ifndef NETLIST
+  // clocked cycles at the controller's datapath reset source, on the RTL only
+  integer source_held = 0;
+
+  always @(posedge dut.clk_mod_gated) if (dut.dp_rst_n_src === 1'b0) source_held = source_held + 1;
+  always @(negedge dut.dp_rst_n_src) source_held = 0;
+  always @(posedge dut.dp_rst_n_src) begin
+    kind_held_count[restart_kind] = kind_held_count[restart_kind] + 1;
+    if (source_held < kind_held_min[restart_kind]) kind_held_min[restart_kind] = source_held;
+    if (source_held > kind_held_max[restart_kind]) kind_held_max[restart_kind] = source_held;
+    if (source_held < MIN_RESET_CYCLES)
+      fail($sformatf("%0s: datapath reset source released after %0d clocked cycles, fewer than %0d",
+                     kind_label(restart_kind), source_held, MIN_RESET_CYCLES));
+  end
+`endif
+
+  task automatic note_reset_latency(input integer kind, input real elapsed);
+    if (elapsed >= 0.0) begin
+      kind_latency_count[kind] = kind_latency_count[kind] + 1;
+      if (elapsed < kind_latency_min[kind]) kind_latency_min[kind] = elapsed;
+      if (elapsed > kind_latency_max[kind]) kind_latency_max[kind] = elapsed;
+    end
+  endtask
+
+  // record of each restart for the reference model
+  // The samples captured from group 0 on, the tables and gain at the release, the settings and the first outputs go
+  // to a file that the model replays after the run, since the model does not compile in this simulator.
+
+  task automatic open_segment();
+    integer i;
+    begin
+      segment_open = 1;
+      segment_recording = 1;
+      segment_kind = restart_kind;
+      segment_event = current_event;
+      segment_code[0] = captured_code[group0_index % 256];
+      segment_phase[0] = captured_phase[group0_index % 256];
+      segment_groups = 1;
+      segment_outputs = 0;
+      for (i = 0; i < 1024; i = i + 1) segment_table[i] = table_stop[i];
+      segment_lms_step = setting_lms_step;
+      segment_dl_delay = setting_dl_delay;
+      segment_mod_latency = setting_mod_latency;
+      segment_ctrl = setting_ctrl;
+      segment_gain = gain_stop;
+      segment_gain_known = gain_stop_known;
+    end
+  endtask
+
+  task automatic record_group(input integer index);
+    if (segment_recording) begin
+      if (stby_req === 1'b1 || segment_groups >= RECORD_GROUPS) segment_recording = 0;
+      else begin
+        segment_code[segment_groups] = captured_code[index % 256];
+        segment_phase[segment_groups] = captured_phase[index % 256];
+        segment_groups = segment_groups + 1;
+      end
+    end
+  endtask
+
+  task automatic flush_segment();
+    integer i;
+    integer lane;
+    reg [15:0] value;
+    begin
+      if (segment_open) begin
+        segment_open = 0;
+        segment_recording = 0;
+        if (!segment_gain_known) begin
+          unrecorded_segments = unrecorded_segments + 1;
+          unrecorded_outputs = unrecorded_outputs + segment_outputs;
+        end else if (segment_outputs > 0 && record != 0) begin
+          $fdisplay(record, "segment %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", recorded_segments, segment_event, segment_kind,
+                    segment_lms_step[3:0], segment_lms_step[7:4], segment_lms_step[11:8], segment_dl_delay, segment_mod_latency,
+                    segment_ctrl[0], segment_ctrl[1], $signed(segment_gain));
+          for (lane = 0; lane < 4; lane = lane + 1) begin
+            $fwrite(record, "table %0d", lane);
+            for (i = 0; i < 256; i = i + 1) $fwrite(record, " %h", segment_table[lane * 256 + i]);
+            $fwrite(record, "\n");
+          end
+          for (i = 0; i < segment_groups; i = i + 1) $fdisplay(record, "group %0d %h %h", i, segment_code[i], segment_phase[i]);
+          for (i = 0; i < segment_outputs; i = i + 1) begin
+            value = segment_output[i];
+            if (recorded_outputs + i == output_flip) begin
+              value[0] = ~value[0];
+              $display("note: recorded output %0d (segment %0d, output %0d) has bit 0 flipped", output_flip, recorded_segments, i);
+            end
+            if ((^value) === 1'bx) $fdisplay(record, "output %0d unknown", i);
+            else $fdisplay(record, "output %0d %h", i, value);
+          end
+          $fdisplay(record, "end %0d %0d %0d", recorded_segments, segment_groups, segment_outputs);
+          recorded_segments = recorded_segments + 1;
+          recorded_outputs = recorded_outputs + segment_outputs;
+        end
+      end
+    end
+  endtask
+
+  // gain through the register port after each restart
+  // The read is sent 160 ns after group 0, once the register side can no longer see the standby, so that the
+  // bridge takes it by edge 25 of the segment, before the first gain update at edge 32.
+  localparam real GAIN_READ_DELAY = 160.0;
+
+  // After a clock stop the register side refuses bridge accesses until STATUS.mod_clock_stopped has cleared: up to
+  // 16 edges for the monitor's bit 4 to change, three clk_aon cycles to see it and three clk_reg cycles to cross.
+  localparam real MONITOR_CLEAR = 800.0;
+
+  integer gain_port_reads = 0;
+  integer gain_port_compares = 0;
+  integer gain_port_skipped = 0;
+
+  task automatic gain_after_restart();
+    reg [31:0] value;
+    bit refused;
+    begin
+      while (awaiting_group0) @(posedge clk_mod);
+      // with gain adaptation on, a read that waits for the monitor would come after the first gain update
+      if (group0_time < NEVER && group0_time + GAIN_READ_DELAY < mod_resumed_at + MONITOR_CLEAR && setting_ctrl[1])
+        gain_port_skipped = gain_port_skipped + 1;
+      else if (group0_time < NEVER) begin
+        if ($realtime < group0_time + GAIN_READ_DELAY) #(group0_time + GAIN_READ_DELAY - $realtime);
+        if ($realtime < mod_resumed_at + MONITOR_CLEAR) #(mod_resumed_at + MONITOR_CLEAR - $realtime);
+        reg_read(ADDRESS_GAIN, value);
+        read_refused(refused);
+        gain_port_reads = gain_port_reads + 1;
+        if (refused) fail("the GAIN read after the restart was refused");
+        else begin
+          if (gain_stop_known) begin
+            gain_port_compares = gain_port_compares + 1;
+            if (value !== {{16{gain_stop[15]}}, gain_stop})
+              fail($sformatf("GAIN read after the restart: %h, %h at the stop", value, gain_stop));
+          end
+          if (segment_open && !segment_gain_known) begin
+            segment_gain = value[15:0];
+            segment_gain_known = 1;
+          end
+          gain_stop = value[15:0];
+          gain_stop_known = 1;
+        end
+      end
+    end
+  endtask
+
+  real    restart_elapsed;
+  integer restart_cycles;
+
+  task restart_outputs();
+    fork
+      first_output(restart_elapsed, restart_cycles);
+      gain_after_restart();
+    join
+  endtask
+
+  // resets in traffic, at fixed points of the run in 200ths of the event count
+  integer mod_resets = 0;
+  integer por_pulses = 0;
+  integer standby_count_base = 0;
+  bit     clear_pending = 0;
+  realtime ack_rise_time = 0;
+
+  function automatic bit reset_due(input integer number, input integer kind);
+    integer k;
+    integer at;
+    begin
+      reset_due = 0;
+      for (k = 0; k < 4; k = k + 1) begin
+        if (kind == KIND_POR) at = (k == 0) ? 12 : (k == 1) ? 30 : (k == 2) ? 185 : -1;
+        else at = (k == 0) ? 25 : (k == 1) ? 80 : (k == 2) ? 125 : 170;
+        if (at >= 0 && number == (events * at + 100) / 200) reset_due = 1;
+      end
+    end
+  endfunction
+
+  // the restart after a mod soft reset counts from the first clk_mod edge after the clearing write is acknowledged
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+    if (clear_pending) begin
+      clear_pending = 0;
+      restart_pending = 1;
+    end
+  end
+
+  task automatic mod_reset_event();
+    integer hold;
+    begin
+      mod_resets = mod_resets + 1;
+      segment_recording = 0;
+      dither_tracking = 0;
+      restart_kind = KIND_MOD;
+      reg_write(ADDRESS_SOFT_RESET, 32'h1);
+      quiet_from = $realtime + 30 * MOD_PERIOD;
+      quiet_to = NEVER;
+      hold = random_range(4, 12);
+      while ($realtime < ack_rise_time + hold * REG_PERIOD) @(posedge clk_reg);
+      take_snapshot();
+      gain_stop = 16'd16384;
+      gain_stop_known = 1;
+      restart_edge_time = NEVER;
+      awaiting_output = 1;
+      first_output_time = NEVER;
+      clear_pending = 1;
+      reg_write(ADDRESS_SOFT_RESET, 32'h0);
+      quiet_to = restart_edge_time + 40 * MOD_PERIOD;
+      restart_outputs();
+      note_reset_latency(KIND_MOD, restart_elapsed);
+    end
+  endtask
+
+  // por_n in traffic with stby_req low, after which the controller restarts at once with the reset settings
+  task automatic por_event();
+    integer i;
+    real length;
+    begin
+      por_pulses = por_pulses + 1;
+      segment_recording = 0;
+      dither_tracking = 0;
+      restart_kind = KIND_POR;
+      @(posedge clk_mod);
+      #(sub_cycle());
+      restart_edge_time = NEVER;
+      awaiting_output = 1;
+      first_output_time = NEVER;
+      // in the netlist models the asynchronous assertion passes several flops, each 1 ns late, so out_valid may
+      // stay high for a few ns
+      quiet_from = $realtime + 5.0;
+      quiet_to = NEVER;
+      por_n = 1'b0;
+      length = random_range(400, 800) + random_real();
+      #100;
+      for (i = 0; i < 1024; i = i + 1) load_table(i / 256, i % 256, initial_word(i / 256, i % 256));
+      take_snapshot();
+      gain_stop = 16'd16384;
+      gain_stop_known = 1;
+      default_settings();
+      #(length - 100.0);
+      restart_pending = 1;
+      por_n = 1'b1;
+      standby_count_base = ack_rises;
+      @(posedge clk_mod);
+      #0.1;
+      quiet_to = restart_edge_time + 40 * MOD_PERIOD;
+      release_watch = 1;
+      restart_outputs();
+      note_reset_latency(KIND_POR, restart_elapsed);
+      reg_write(ADDRESS_LMS_STEP, LMS_STEP);
+      reg_write(ADDRESS_DL_DELAY, DL_DELAY);
+      reg_write(ADDRESS_MOD_LATENCY, MOD_LATENCY);
+    end
+  endtask
+
   // the run
   real    latency_min = 1.0e9;
   real    latency_max = 0.0;
@@ -831,6 +1275,8 @@ module restart_tb;
   endtask
 
   integer  number;
+  integer  adapt_on;
+  integer  adapt_off;
   integer  kind;
   integer  traffic;
   integer  length;
@@ -839,7 +1285,6 @@ module restart_tb;
   realtime standby_from;
   real     standby_ns;
   real     stop_ns;
-  bit      adapting;
   bit      readback_event;
   bit      access_event;
   bit      early_event;
@@ -865,6 +1310,15 @@ module restart_tb;
       $display("RESTART FAIL: cannot open the report %0s", report_path);
       $finish;
     end
+    record = $fopen(record_path, "w");
+    if (record == 0) begin
+      $display("RESTART FAIL: cannot open the model record %0s", record_path);
+      $fdisplay(report, "RESTART FAIL");
+      $finish;
+    end
+    $fdisplay(record, "record kennet_dbe seed %0d events %0d taps %0d", seed, events, HALFBAND_TAPS);
+    adapt_on = (events * ADAPT_ON_EVENT + 100) / 200;
+    adapt_off = (events * ADAPT_OFF_EVENT + 100) / 200;
 
     // por_n. The tables are loaded straight into the SRAM models, in place of the host's 1,024 writes, to save
     // simulation time.
@@ -887,10 +1341,13 @@ module restart_tb;
 
     // the first release after por_n
     release_standby();
-    first_output(latency, latency_cycles);
+    restart_outputs();
+    latency = restart_elapsed;
+    latency_cycles = restart_cycles;
+    note_reset_latency(KIND_POWER_UP, latency);
     $fdisplay(report, "stop and restart simulation of kennet_dbe, seed %0d, %0d events, bound %0d clk_mod cycles", seed, events, bound);
     $fdisplay(report, "LMS_STEP %h, DL_DELAY %0d, MOD_LATENCY %0d, table and gain adaptation in the traffic of events %0d to %0d",
-              LMS_STEP, DL_DELAY, MOD_LATENCY, ADAPT_ON_EVENT + 1, ADAPT_OFF_EVENT);
+              LMS_STEP, DL_DELAY, MOD_LATENCY, adapt_on + 1, adapt_off);
     $fdisplay(report, "first release after por_n: first out_valid %0d clk_mod cycles after the restart edge (%0.2f)", latency_cycles, latency);
     expected_cycles = (latency_cycles > 4 && latency_cycles <= 300) ? latency_cycles : bound;
     if (early_percent < 0 || early_percent > 100) fail($sformatf("+early=%0d is not a percentage", early_percent));
@@ -914,7 +1371,7 @@ module restart_tb;
       event_failures = 0;
       current_event = number;
       early_event = early_next;
-      adapting = (number > ADAPT_ON_EVENT && number <= ADAPT_OFF_EVENT);
+      adapting = (number > adapt_on && number <= adapt_off);
       readback_event = !adapting && (number % 4 == 0) && !early_event;
 
       // new phases of the asynchronous clocks against clk_mod
@@ -937,6 +1394,14 @@ module restart_tb;
           default: traffic = random_range(400, 1500);
         endcase
         repeat (traffic) @(posedge clk_mod);
+        if (reset_due(number, KIND_MOD)) begin
+          mod_reset_event();
+          repeat (random_range(20, 200)) @(posedge clk_mod);
+        end
+        if (reset_due(number, KIND_POR)) begin
+          por_event();
+          repeat (random_range(20, 200)) @(posedge clk_mod);
+        end
       end
 
       // stop
@@ -1001,22 +1466,27 @@ module restart_tb;
       endcase
 
       // adaptation starts or stops with this restart; CTRL is a clk_reg register, written in standby
-      if (number == ADAPT_ON_EVENT) reg_write(ADDRESS_CTRL, 32'h3);
-      if (number == ADAPT_OFF_EVENT) reg_write(ADDRESS_CTRL, 32'h0);
+      if (number == adapt_on) reg_write(ADDRESS_CTRL, 32'h3);
+      if (number == adapt_off) reg_write(ADDRESS_CTRL, 32'h0);
 
       // restart, and the draw for an early request of the next event
       // The draw takes no random number at +early=0, so that run repeats the draw of the runs without early requests.
+      restart_kind = KIND_STANDBY;
       release_standby();
       standby_ns = restart_edge_time - ack_time;
       early_next = 0;
       if (early_percent > 0 && number < events) early_next = (random_range(0, 99) < early_percent);
+      // an event with a reset in its traffic needs its traffic
+      if (reset_due(number + 1, KIND_MOD) || reset_due(number + 1, KIND_POR)) early_next = 0;
       if (early_next) begin
         early_edges = random_range(4, expected_cycles);
         if (early_edges == 4) early_phase = random_range($rtoi($ceil(release_offset * 1000.0)), 12499) / 1000.0;
         else early_phase = sub_cycle();
         await_early_request(early_edges, early_phase, latency, latency_cycles);
       end else begin
-        first_output(latency, latency_cycles);
+        restart_outputs();
+        latency = restart_elapsed;
+        latency_cycles = restart_cycles;
       end
       if (latency >= 0.0) begin
         latency_count = latency_count + 1;
@@ -1040,12 +1510,17 @@ module restart_tb;
     request_standby(0);
     take_snapshot();
     // a run that ends inside the adaptation window stops it here, so that the read-back finds the gain of the stop
-    if (events >= ADAPT_ON_EVENT && events < ADAPT_OFF_EVENT) reg_write(ADDRESS_CTRL, 32'h0);
+    if (events >= adapt_on && events < adapt_off) reg_write(ADDRESS_CTRL, 32'h0);
+    restart_kind = KIND_STANDBY;
     release_standby();
-    first_output(latency, latency_cycles);
+    restart_outputs();
     read_back();
     reg_read(ADDRESS_STANDBY_COUNT, value);
-    if (value[15:0] !== ack_rises[15:0]) fail($sformatf("STANDBY_COUNT %0d, %0d rises of stby_ack seen", value[15:0], ack_rises));
+    if (value[15:0] !== ack_rises[15:0] - standby_count_base[15:0])
+      fail($sformatf("STANDBY_COUNT %0d, %0d rises of stby_ack seen since the last por_n", value[15:0], ack_rises - standby_count_base));
+    flush_segment();
+    $fdisplay(record, "records %0d outputs %0d", recorded_segments, recorded_outputs);
+    $fclose(record);
 
     $fdisplay(report, "");
     $fdisplay(report, "standby kinds: %0d short, %0d long with clk_mod running, %0d with clk_mod stopped (%0d of them long enough to be flagged)",
@@ -1054,6 +1529,9 @@ module restart_tb;
               compare_count, readbacks, refusals);
     $fdisplay(report, "distinct gains at the stops %0d, output samples %0d, output samples checked for unknowns %0d (%0d unknown)",
               gain_values, samples, x_samples, x_faults);
+`ifdef NETLIST
+    $fdisplay(report, "scan_out, not judged: %0d samples unknown, the last at %0.3f ns", scan_unknown, scan_unknown_last);
+`endif
     $fdisplay(report, "standby acknowledge: largest %0.2f clk_mod cycles from stby_req, %0d rises of stby_ack, %0d falls with stby_req high",
               ack_cycles_max, ack_rises, ack_drops);
     $fdisplay(report, "early requests: %0d of %0d events, %0d of them with stby_ack still high at the rise",
@@ -1062,6 +1540,28 @@ module restart_tb;
     if (latency_count > 0)
       $fdisplay(report, "restart latency over %0d restarts: min %0.2f, mean %0.2f, max %0.2f clk_mod cycles (largest whole count %0d, bound %0d)",
                 latency_count, latency_min, latency_sum / latency_count, latency_max, cycles_max, bound);
+    $fdisplay(report, "resets in traffic: %0d por_n pulses with stby_req low, %0d mod soft resets", por_pulses, mod_resets);
+    for (kind_index = 0; kind_index < 4; kind_index = kind_index + 1) begin
+      if (kind_releases[kind_index] > 0)
+        $fdisplay(report, "datapath reset after %0s: %0d releases, group 0 %0d to %0d clk_mod edges after the reference edge (latest %0d), at most %0d to %0d clocked cycles in reset (minimum %0d)",
+                  kind_label(kind_index), kind_releases[kind_index], kind_edges_min[kind_index], kind_edges_max[kind_index],
+                  reset_depth(kind_index) + MIN_RESET_CYCLES + REGIONAL_EDGES,
+                  kind_edges_min[kind_index] - reset_depth(kind_index), kind_edges_max[kind_index] - reset_depth(kind_index), MIN_RESET_CYCLES);
+      if (kind_held_count[kind_index] > 0)
+        $fdisplay(report, "datapath reset source after %0s: %0d releases, held %0d to %0d clocked cycles",
+                  kind_label(kind_index), kind_held_count[kind_index], kind_held_min[kind_index], kind_held_max[kind_index]);
+      if (kind_index != KIND_STANDBY && kind_latency_count[kind_index] > 0)
+        $fdisplay(report, "first out_valid after %0s: %0.2f to %0.2f clk_mod cycles after the reference edge, %0d restarts",
+                  kind_label(kind_index), kind_latency_min[kind_index], kind_latency_max[kind_index], kind_latency_count[kind_index]);
+    end
+`ifdef NETLIST
+    $fdisplay(report, "datapath reset source: not measured, the netlist is judged at the pins");
+`endif
+    $fdisplay(report, "group 0 at the first clk_mod edge after the fall of stby_ack: %0d releases", group0_bounded);
+    $fdisplay(report, "gain reads through the register port after a restart %0d, compared with the gain at the stop %0d, left out after a clock stop with gain adaptation on %0d",
+              gain_port_reads, gain_port_compares, gain_port_skipped);
+    $fdisplay(report, "model record: %0d restarts with %0d outputs, %0d restarts with %0d outputs left out because the gain at the release is not known",
+              recorded_segments, recorded_outputs, unrecorded_segments, unrecorded_outputs);
     $fdisplay(report, "FIGURE restart_latency_cycles %0d", cycles_max);
     if (failures == 0 && latency_count + cut_short == events) $fdisplay(report, "RESTART PASS");
     else begin
