@@ -60,7 +60,7 @@ final: route $(fill_lyt)
 # Sign-off of the final layout in both modes, then the project's own checks. Every step runs even when an
 # earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-own_checks = clock_check check_final scan_sim xstate_sim restart_sim views
+own_checks = clock_check check_final scan_sim xstate_sim restart_sim views abstract_check xstate_gate restart_gate
 
 signoff: final
 	status=0; \
@@ -101,6 +101,13 @@ picture:
 	PLACED_ODB=$(PICTURE_ODB) BOXES=$(WORK_HOME)/boxes.txt openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(WORK_HOME)/boxes.txt -rd png=$(PICTURE)
 
+# the pin table of the integration notes, generated from the hand-off LEF
+LEF ?= $(WORK_HOME)/views/kennet_dbe.lef
+
+.PHONY: pin_table
+pin_table:
+	python3 scripts/pin_table.py $(LEF) doc/pin_table.rst
+
 # landing checks: lock, design, bench, mutants and coverage, the flow through placement with the
 # floorplan check, and the early sign-off on the placed database
 SIGNOFF_CONFIG = signoff/kennet_dbe.toml
@@ -134,6 +141,18 @@ restart_sim: OUT ?= $(WORK_HOME)/restart_sim
 restart_sim:
 	scripts/restart_sim.sh $(OUT) $(PLUSARGS)
 
+# the same two simulations on a netlist, zero delay; the stop and restart draw is cut to GATE_EVENTS events
+NETLIST ?= $(WORK_HOME)/views/kennet_dbe.v
+GATE_EVENTS ?= 50
+
+.PHONY: xstate_gate restart_gate
+xstate_gate:
+	scripts/xstate_sim.sh $(WORK_HOME)/xstate_gate --netlist $(NETLIST)
+
+restart_gate: OUT ?= $(WORK_HOME)/restart_gate
+restart_gate:
+	scripts/restart_sim.sh $(OUT) --netlist $(NETLIST) +events=$(GATE_EVENTS) $(PLUSARGS)
+
 # hand-off views of the final layout for chip integration
 # Each timing model is written in a session of its own, because with several corners loaded the fast model takes
 # the slow corner's clock-to-output. The constraints are written first, since the models are made from them.
@@ -148,5 +167,28 @@ views: macros
 	cp $(results)/6_final.gds $(views_dir)/kennet_dbe.gds
 	VIEWS_STEP=layout $(views_session)
 	for mode in func shift; do VIEWS_STEP=constraints VIEWS_MODE=$$mode $(views_session) || exit 1; done
-	for corner in ss tt ff; do VIEWS_STEP=timing VIEWS_CORNER=$$corner $(views_session) || exit 1; done
+	for mode in func shift; do for corner in ss tt ff; do \
+		VIEWS_STEP=timing VIEWS_MODE=$$mode VIEWS_CORNER=$$corner $(views_session) || exit 1; \
+	done; done
 	python3 scripts/check_views.py $(views_dir)
+
+# timing models against the flat routed block, port by port, in each mode at ss and ff, each session with one
+# corner loaded (ABSTRACT_MODEL=LIB swaps in another model)
+abstract_work = $(WORK_HOME)/objects/abstract_check
+abstract_session = RESULTS_DIR=$(results) VIEWS_DIR=$(views_dir) ABSTRACT_WORK=$(abstract_work) \
+	MACRO_VIEWS=$(abspath $(MACRO_VIEWS)) ABSTRACT_MODE=$$mode ABSTRACT_CORNER=$$corner
+
+.PHONY: abstract_check
+abstract_check: macros
+	rm -rf $(abstract_work)
+	mkdir -p $(abstract_work)
+	status=0; \
+	for mode in func shift; do for corner in ss ff; do \
+		$(abstract_session) ABSTRACT_ROLE=reference \
+			openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/abstract_check.tcl && \
+		$(abstract_session) ABSTRACT_ROLE=block \
+			openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/abstract_check.tcl && \
+		$(abstract_session) ABSTRACT_ROLE=model \
+			sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/abstract_check.tcl || status=1; \
+	done; done; \
+	exit $$status

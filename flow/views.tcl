@@ -77,19 +77,21 @@ switch $::env(VIEWS_STEP) {
   }
 
   timing {
+    set mode $::env(VIEWS_MODE)
     set corner $::env(VIEWS_CORNER)
     load_corner $corner
 
-    # timing model from the written functional constraints
+    # timing model from the mode's written constraints
     # The model counts an input's driving cell into every arc, so the constraints are read without it; the
-    # integrating level drives the ports itself.
-    set constraints [open $views/$design.func.sdc]
+    # integrating level drives the ports itself. The port delays are left out too: write_timing_model sets them
+    # aside anyway, and unset_input_delay below crashes the timer on a delay with a -reference_pin.
+    set constraints [open $views/$design.$mode.sdc]
     set text [read $constraints]
     close $constraints
-    set model_sdc $::env(VIEWS_WORK)/$design.func.$corner.sdc
+    set model_sdc $::env(VIEWS_WORK)/$design.$mode.$corner.sdc
     set undriven [open $model_sdc w]
     foreach line [split $text \n] {
-      if {![string match "set_driving_cell *" $line]} {
+      if {![regexp {^set_(driving_cell|input_delay|output_delay) } $line]} {
         puts $undriven $line
       }
     }
@@ -98,8 +100,84 @@ switch $::env(VIEWS_STEP) {
     set_propagated_clock [all_clocks]
     report_worst_slack -max
     report_worst_slack -min
-    set library $views/${design}_func_$corner.lib
-    write_timing_model -library_name ${design}_func_$corner -cell_name $design $library
+    set library $views/${design}_${mode}_$corner.lib
+    write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $library
+
+    # setup and hold arcs with on-chip variation
+    # write_timing_model sets the derates aside, so its input checks take the data and the clock tree at the same
+    # speed, which on run 6 made the ss model 0.4 ns optimistic on the modulator bus. Each input check is
+    # found again here with the derates in force, by the tool's own rule (data arrival less clock latency plus
+    # the check for setup, the reverse for hold, worst endpoint of each clock), and replaces the model's value.
+    # The clock-to-output arcs stay underated, since the integrating level's derates apply to them as cell delays.
+    set checks {}
+    set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+    set inputs [lmap port [all_inputs] {
+      expr {[get_full_name $port] in $clock_ports ? [continue] : $port}
+    }]
+    foreach clock [all_clocks] {
+      set clock_name [get_name $clock]
+      set clock_port [get_full_name [get_property $clock sources]]
+      set_input_delay 0 -clock $clock $inputs
+      foreach port $inputs {
+        foreach rf {rise fall} {
+          foreach side {max min} {
+            foreach path_end [find_timing_paths -${rf}_from $port -path_delay $side \
+                                -group_path_count 100000 -endpoint_path_count 1] {
+              set target [$path_end target_clk]
+              if {[$path_end is_unconstrained] || $target eq "NULL" || [get_name $target] ne $clock_name} {
+                continue
+              }
+              set data [$path_end data_arrival_time]
+              set latency [$path_end target_clk_delay]
+              set check [$path_end margin]
+              set value [expr {($side eq "max" ? $data - $latency + $check : $latency - $data + $check) * 1e9}]
+              set key [list [get_full_name $port] $clock_port [expr {$side eq "max" ? "setup" : "hold"}] $rf]
+              if {![dict exists $checks $key] || $value > [dict get $checks $key]} {
+                dict set checks $key $value
+              }
+            }
+          }
+        }
+      }
+      unset_input_delay -clock $clock $inputs
+    }
+
+    set model [open $library]
+    set lines [split [read $model] \n]
+    close $model
+    set replaced {}
+    set pin ""
+    set related ""
+    set type ""
+    set output {}
+    foreach line $lines {
+      if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set related ""
+        set type ""
+      } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+      } elseif {[regexp {^\s*timing_type\s*:\s*(\w+);} $line -> type]} {
+      } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> rf]} {
+        if {$type ni {setup_rising hold_rising}} {
+          error "$library: $pin has a $type arc, which is not rewritten"
+        }
+        set key [list $pin $related [expr {$type eq "setup_rising" ? "setup" : "hold"}] $rf]
+      } elseif {[regexp {^(\s*values\(")([-0-9.eE+]+)("\);)$} $line -> head old tail] && [string match *_rising $type]} {
+        if {![dict exists $checks $key]} {
+          error "$library: no derated value for [join $key { }]"
+        }
+        set line "$head[format %.5f [dict get $checks $key]]$tail"
+        dict set replaced $key 1
+      }
+      lappend output $line
+    }
+    if {[dict size $replaced] != [dict size $checks]} {
+      set missing [lmap key [dict keys $checks] {expr {[dict exists $replaced $key] ? [continue] : $key}}]
+      error "$library lacks arcs for [lrange $missing 0 3]"
+    }
+    set model [open $library w]
+    puts -nonewline $model [join $output \n]
+    close $model
+    puts "$library: [dict size $replaced] setup and hold values with derates"
 
     # supply pins
     # The model lists the block's supply ports as plain inputs. They are rewritten as pg_pins on the corner's

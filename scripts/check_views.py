@@ -16,6 +16,10 @@ CLOCKS = {
     "func": {"clk_mod", "clk_out", "clk_reg", "clk_aon"},
     "shift": {"scan_clk"},
 }
+CLOCK_PORTS = {
+    "func": {"clk_mod", "clk_out", "clk_reg", "clk_aon"},
+    "shift": {"clk_mod"},
+}
 CASE_VALUE = {"func": "0", "shift": "1"}
 CASE_PORTS = {"test_mode", "scan_en"}
 PROJECT = Path(__file__).resolve().parent.parent
@@ -113,6 +117,10 @@ def liberty_view(path):
             "direction": direction.group(1) if direction else None,
             "clock": bool(re.search(r"clock\s*:\s*true", body)),
             "arcs": len(re.findall(r"timing_type\s*:", body)),
+            "related": set(re.findall(r'related_pin\s*:\s*"?(\w+)"?', body)),
+            "clock_to_output": [float(value) for value in re.findall(
+                r'timing_type\s*:\s*rising_edge;.*?cell_rise\(\w+\)\s*\{.*?values\("([0-9.eE+-]+)',
+                body, re.S)],
         }
     pg_pins = dict(re.findall(r'pg_pin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^}]*pg_type\s*:\s*(\w+)', text))
     return (library.group(1) if library else None), cells, pins, pg_pins
@@ -161,7 +169,7 @@ def main():
     # presence
     expected = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}.pwr.v"]
     expected += [f"{DESIGN}_{corner}.spef" for corner in CORNERS]
-    expected += [f"{DESIGN}_func_{corner}.lib" for corner in CORNERS]
+    expected += [f"{DESIGN}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
     expected += [f"{DESIGN}.{mode}.sdc" for mode in MODES]
     for name in expected:
         path = views / name
@@ -234,41 +242,63 @@ def main():
         fail("two corners' SPEF files are identical")
 
     # timing models
-    for corner in CORNERS:
-        name = f"{DESIGN}_func_{corner}.lib"
-        library, cells, lib_pins, pg_pins = liberty_view(views / name)
-        if library != f"{DESIGN}_func_{corner}":
-            fail(f"{name}: library {library}")
-        if cells != [DESIGN]:
-            fail(f"{name}: cells {cells}")
-        if compare(f"{name} pins against the netlist", set(lib_pins), set(ports)):
-            for pin, entry in sorted(lib_pins.items()):
-                if entry["direction"] != ports[pin]:
-                    fail(f"{name}: {pin} is {entry['direction']}, the netlist's port {ports[pin]}")
-        compare(f"{name} pg_pins against {DESIGN}.pwr.v", set(pg_pins), set(supplies))
-        unmarked = sorted(clock for clock in CLOCKS["func"] if not lib_pins.get(clock, {}).get("clock"))
-        if unmarked:
-            fail(f"{name}: clock ports not marked as clocks: {unmarked}")
-        arcs = sum(entry["arcs"] for entry in lib_pins.values())
-        if not arcs:
-            fail(f"{name} has no timing arc")
-        print(f"{name}: {len(lib_pins)} pins, {arcs} arcs")
-    lib_digests = {digest(views / f"{DESIGN}_func_{corner}.lib") for corner in CORNERS}
-    if len(lib_digests) != len(CORNERS):
-        fail("two corners' timing models are identical")
+    clock_to_output = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            name = f"{DESIGN}_{mode}_{corner}.lib"
+            library, cells, lib_pins, pg_pins = liberty_view(views / name)
+            if library != f"{DESIGN}_{mode}_{corner}":
+                fail(f"{name}: library {library}")
+            if cells != [DESIGN]:
+                fail(f"{name}: cells {cells}")
+            if compare(f"{name} pins against the netlist", set(lib_pins), set(ports)):
+                for pin, entry in sorted(lib_pins.items()):
+                    if entry["direction"] != ports[pin]:
+                        fail(f"{name}: {pin} is {entry['direction']}, the netlist's port {ports[pin]}")
+            compare(f"{name} pg_pins against {DESIGN}.pwr.v", set(pg_pins), set(supplies))
+            compare(f"{name} clock pins", {pin for pin, entry in lib_pins.items() if entry["clock"]},
+                    CLOCK_PORTS[mode])
+            related = set().union(*(entry["related"] for entry in lib_pins.values()))
+            if not related <= CLOCK_PORTS[mode]:
+                fail(f"{name}: arcs related to {sorted(related - CLOCK_PORTS[mode])}, not a clock of {mode} mode")
+            untimed = sorted(pin for pin in lib_pins if pin.startswith(("scan_in", "scan_out"))
+                             and not lib_pins[pin]["arcs"])
+            if untimed:
+                fail(f"{name}: scan ports without a timing arc: {untimed}")
+            arcs = sum(entry["arcs"] for entry in lib_pins.values())
+            if not arcs:
+                fail(f"{name} has no timing arc")
+            clock_to_output[mode, corner] = max(
+                (value for entry in lib_pins.values() for value in entry["clock_to_output"]), default=None)
+            print(f"{name}: {len(lib_pins)} pins, {arcs} arcs, "
+                  f"longest clock-to-output {clock_to_output[mode, corner]} ns")
+        lib_digests = {digest(views / f"{DESIGN}_{mode}_{corner}.lib") for corner in CORNERS}
+        if len(lib_digests) != len(CORNERS):
+            fail(f"two corners' {mode} timing models are identical")
+
+        # A model written with several corners loaded takes the slow clock-to-output at every corner.
+        delays = [clock_to_output[mode, corner] for corner in CORNERS]
+        if None in delays:
+            fail(f"{mode} timing models: no clock-to-output arc at {[c for c, d in zip(CORNERS, delays) if d is None]}")
+        elif not delays[0] > delays[1] > delays[2]:
+            fail(f"{mode} timing models: longest clock-to-output {dict(zip(CORNERS, delays))} ns, "
+                 f"not falling from ss to ff")
 
     # the timing models must read back into a timer
-    script = "".join(f"read_liberty {views / f'{DESIGN}_func_{corner}.lib'}\n" for corner in CORNERS)
-    try:
-        result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit"], input=script, text=True,
-                                capture_output=True, timeout=300)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        fail(f"cannot run sta on the timing models: {error}")
-    else:
-        complaints = [line for line in (result.stdout + result.stderr).splitlines()
-                      if re.match(r"(Error|Warning)", line)]
-        if result.returncode or complaints:
-            fail(f"sta on the timing models: exit {result.returncode}, {complaints[:3]}")
+    # One session a mode, because the timer takes each further library with the same cell as another corner of
+    # the first, and the two modes' models differ in their clock arcs.
+    for mode in MODES:
+        script = "".join(f"read_liberty {views / f'{DESIGN}_{mode}_{corner}.lib'}\n" for corner in CORNERS)
+        try:
+            result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit"], input=script, text=True,
+                                    capture_output=True, timeout=300)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            fail(f"cannot run sta on the {mode} timing models: {error}")
+        else:
+            complaints = [line for line in (result.stdout + result.stderr).splitlines()
+                          if re.match(r"(Error|Warning)", line)]
+            if result.returncode or complaints:
+                fail(f"sta on the {mode} timing models: exit {result.returncode}, {complaints[:3]}")
 
     # constraints
     for mode in MODES:
