@@ -130,6 +130,13 @@ Own checks
      - ``make xstate_sim``, ``make xstate_gate``
      - a copy of the RTL with reg_ack's reset removed (313 of 1,491 samples unknown), and a copy of the routed
        netlist of run 6 with RESET_B of reg_ack's flop tied high (314 of 1,499)
+   * - clock trees on the final layout, at ss, tt and ff in both modes: clk_mod insertion under 3.5 ns and skew
+       within 0.6 ns over every sink, SRAM clock pins included, and the slew at every pin of every clock tree
+       (buffers, gates, muxes, diodes, register and SRAM clock pins) within the constraints' clock-path limit, with
+       the worst pin of each tree reported; a mode whose constraints set no clock-path limit fails
+     - ``make clock_check``
+     - run 6's final layout under the 0.5 ns clock-path limit (60 of 5,079 clk_mod tree pins over, worst 0.656 ns
+       at an antenna diode on clk_mod_trunk_43_out, at ss in both modes)
    * - scan shift through every chain of the placed netlist
      - ``make scan_sim``
      - a copy of the netlist with one SCD tied low (chain 3 fails), and a chain length one short
@@ -161,7 +168,12 @@ Own checks
    * - hand-off views present and consistent with the netlist and the die
      - ``make views``
      - copies with one LEF pin deleted, the LEF height changed, one Liberty pin renamed, an empty SPEF, a missing
-       GDS, and a ``source`` line in an SDC
+       GDS, and a ``source`` line in an SDC, and a fast model replaced by a renamed slow one
+   * - timing models against the flat routed block: worst setup and hold slack per port group in each mode at ss
+       and ff, within 0.10 ns (integration notes, Timing abstract comparison)
+     - ``make abstract_check``
+     - a copy of the func ss model with out_valid's rise table scaled by 1.2 (east setup differs by 0.541 ns), the
+       ss model read at ff, and a missing model
 
 The four-state and the stop and restart simulations also run on a netlist (``make xstate_gate`` and ``make
 restart_gate``, with ``NETLIST`` by default the hand-off netlist that ``make views`` writes), with the kit's cell models in their functional

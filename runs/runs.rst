@@ -86,3 +86,14 @@ at the fast corner.
      - 27,714 synthesized, 34,172 placed
      - 50.04% routed
      - run06_freeze_signoff.rst
+   * - 7
+     - working tree on 1757294 (trunk repeaters, cells at the trunk start, RTL keep attributes)
+     - detailed routing, not signed off; clock trees rebuilt to the tree stage three more times
+     - +0.041 at global route
+     - 0.00
+     - not read
+     - 0
+     - 0 (router)
+     - 27,869 synthesized
+     - 50% routed
+     - run07_clock_tree_trial.rst
