@@ -97,3 +97,14 @@ at the fast corner.
      - 27,869 synthesized
      - 50% routed
      - run07_clock_tree_trial.rst
+   * - 8
+     - 7bbf2cf
+     - GDS and full sign-off from a clean checkout: SIGNOFF FAIL on one SRAM input slew (0.783 ns)
+     - +0.992
+     - 0.00
+     - +0.091 func, +0.091 shift
+     - 0
+     - 0
+     - 27,869 synthesized
+     - 50.15% routed
+     - run08_clock_limit_signoff.rst
