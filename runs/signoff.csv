@@ -3,16 +3,16 @@ kennet_dbe,bench_restart_latency_cycles,81
 kennet_dbe,bench_samples_per_kcycle,500
 kennet_dbe,bench_standby_ack_cycles,10
 kennet_dbe,bench_update_latency_cycles,4
-kennet_dbe,cell_area_um2,306563
+kennet_dbe,cell_area_um2,312403
 kennet_dbe,core_area_um2,2.95601e+06
 kennet_dbe,die_area_um2,3.02982e+06
-kennet_dbe,excepted_endpoints,400
+kennet_dbe,excepted_endpoints,444
 kennet_dbe,exceptions,33
-kennet_dbe,hold_slack_ns,0.042955
+kennet_dbe,hold_slack_ns,0.082763
 kennet_dbe,max_delays_ns,87.5
 kennet_dbe,period_ns,12.5
-kennet_dbe,power_mw,86.951
-kennet_dbe,setup_slack_ns,0.730001
-kennet_dbe,synth_cells,27714
-kennet_dbe,timed_endpoints,21827
-kennet_dbe,wire_length_um,1.38774e+06
+kennet_dbe,power_mw,87.7159
+kennet_dbe,setup_slack_ns,0.993023
+kennet_dbe,synth_cells,27869
+kennet_dbe,timed_endpoints,21849
+kennet_dbe,wire_length_um,1.39595e+06
