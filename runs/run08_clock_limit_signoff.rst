@@ -48,7 +48,7 @@ views, abstract_check (every port group within 0.10 ns in both modes at ss and f
 on out_data[1] setup at func ss), xstate_gate (1,499 samples, none unknown) and restart_gate on the hand-off netlist (50
 events, 39 restarts measured at 79.29 to 80.74 cycles, 646 outputs compared with the model, no mismatch).
 
-The clock nets carry 24 antenna diodes on 20 nets, against 120 on 20 nets in run 6, at most two on one net.
+The clock nets carry 24 antenna diodes on 20 nets, against 120 on 20 nets in run 6, at most three on one net.
 
 Figures
 -------
@@ -63,7 +63,7 @@ Worst slack by kind, from the sign-off run's sta.tsv of each mode and corner (ho
      - Run 8, ss / tt / ff
    * - setup, func
      - +0.730 / +3.411 / +3.946 ns
-     - +0.992 / +3.755 / +4.366 ns
+     - +0.992 / +3.623 / +4.366 ns
    * - setup, shift
      - +2.029 / +3.411 / +3.946 ns
      - +3.260 / +4.054 / +4.377 ns

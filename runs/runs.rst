@@ -108,3 +108,14 @@ at the fast corner.
      - 27,869 synthesized
      - 50.15% routed
      - run08_clock_limit_signoff.rst
+   * - 9
+     - 24bcf5c (release 1.0)
+     - GDS and full sign-off from a clean checkout, recorded: SIGNOFF PASS, every own check passing
+     - +0.993
+     - 0.00
+     - +0.093 func, +0.093 shift
+     - 0
+     - 0
+     - 27,869 synthesized, 34,453 placed
+     - 50.24% routed
+     - run09_release_signoff.rst
