@@ -28,6 +28,14 @@ Sign-off
 The worst SRAM input slew is 0.559 ns at u_delay0 addr0[0] (limit 0.75 ns), where run 8 had 0.783 ns at u_table3
 addr0[4]. The die area is 3,029,823 um2 against the goal of at most 3,030,000 um2.
 
+The release bars were then run on this build from commit e4d55ff, which holds this run's runs/signoff.csv:
+``signoff run signoff/kennet_dbe.toml -D work=<run 9 build>/flow --release``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS kennet_dbe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Own checks
 ----------
 
