@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
+NUM_CORES ?= 10
 WORK_HOME ?= build/flow
 MACRO_VIEWS ?= $(WORK_HOME)/macros
 DESIGN_CONFIG ?= flow/config.mk
@@ -109,7 +109,8 @@ pin_table:
 	python3 scripts/pin_table.py $(LEF) doc/pin_table.rst
 
 # landing checks: lock, design, bench, mutants and coverage, the flow through placement with the
-# floorplan check, and the early sign-off on the placed database
+# floorplan check, the early sign-off on the placed database, and the same function checks on release 1.1's
+# patched copy
 SIGNOFF_CONFIG = signoff/kennet_dbe.toml
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
@@ -119,6 +120,7 @@ ci:
 	$(MAKE) --no-print-directory restart_sim
 	$(MAKE) --no-print-directory flow
 	signoff run $(SIGNOFF_CONFIG) --early $(results)/3_place.odb
+	$(MAKE) --no-print-directory eco_ci
 
 # scan shift simulation of the stitched netlist after detailed placement
 scan_netlist = $(results)/3_place.v
@@ -192,3 +194,5 @@ abstract_check: macros
 			sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/abstract_check.tcl || status=1; \
 	done; done; \
 	exit $$status
+
+include eco/eco.mk

@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors
 and mode changes, and the budgets. A second review of the plan added three cases (S1 to S3), and the implementation
-added its own (D1 to D5). Each row gives the failing case, its severity, the fix, and the testbench run or flow run
-that covers it. Testbench runs are named by their plusargs (doc/verification.rst).
+added its own (D1 to D5). The release 1.1 change (output overrun status, revision register and spare cells) was
+reviewed the same way against the requirements, the interface specification and its RTL patch (E1 to E9), and its
+testbench run added two cases (E10, E11). Each row gives the failing case, its severity, the fix, and the
+testbench run or flow run that covers it. Testbench runs are named by their plusargs (see the verification plan).
 
 Serious
 -------
@@ -137,3 +139,83 @@ Minor
      - The standby counter ignored the entry toggle for three clk_aon cycles after an aon reset, so a standby entry
        right after the reset was not counted (test=reset_alone read STANDBY_COUNT = 0).
      - The toggle's synchronizer and edge detector carry no reset and follow the toggle through an aon reset.
+
+Release 1.1
+-----------
+
+The review worked clk_out stopping between edges and during a pointer crossing, a clear meeting a drop, back-to-back
+clears, each reset alone during a stop and during the clear handshake, and a standby while clk_out is stopped. Those
+cases not listed below found no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - Serious. The write side acknowledges a clear, a standby closes the root gate with the acknowledge high, and a
+       reg reset follows. The clear written again right after the release is raised, seen as acknowledged by the
+       frozen acknowledge, and dropped before the write side can take it, so the flag stays set after the restart.
+     - The acknowledge's synchronizer resets to high, so the register side sends no clear until it has seen the
+       acknowledge low.
+     - test=overrun (reg reset during a stop with a clear pending)
+   * - E2
+     - Moderate. "A stop shorter than 16 clk_mod cycles drops nothing" is wrong: a gap of 140 ns between clk_out
+       edges dropped a sample at 189 of 320 phase pairs, because two samples may wait at the stop and the freed word
+       reaches the write side three clk_out and four clk_mod edges after the restart.
+     - The interface states that a gap of at most 100 ns (8 clk_mod cycles) drops nothing, with the derivation in
+       the specification.
+     - test=overrun (short stops)
+   * - E3
+     - Moderate. "While clk_mod runs, a read 12 cycles after the clear returns 0" fails in standby, where clk_mod may
+       run at the pin with the root gate closed.
+     - The bound is stated while the block runs (stby_ack low); during a standby the clear waits for the restart.
+     - test=overrun (standby during a stop)
+   * - E4
+     - Minor. A read served in the first cycle after a reg reset returns 0 in bit 5 with the flag set, and a clear
+       already in the clk_mod synchronizer at the reset is still performed, against "is lost".
+     - The interface states the first two cycles' reads and says that such a clear may be lost.
+     - test=overrun (reg reset during a stop)
+   * - E5
+     - Minor. After a restart of clk_out the kept samples do not always leave back to back: out_valid was low on the
+       first or second edge at 51 of 128 phase pairs.
+     - The interface allows one idle cycle among the first two after the restart; order is unchanged.
+     - test=overrun (model comparison of every kept sample)
+   * - E6
+     - Minor. "A drop shows in STATUS within 3 clk_reg cycles" fails when a pending clear takes effect just after the
+       drop.
+     - The statement excludes a clear that takes effect after the drop.
+     - test=overrun (clear against drops)
+   * - E7
+     - Minor. A standby with clk_out stopped was not described: the samples from before the standby leave first, and
+       new ones are dropped while clk_out stays stopped, so the restart latency holds only with an empty FIFO.
+     - The interface describes the case and bounds the restart latency to a running clk_out and an empty FIFO.
+     - test=overrun (standby during a stop)
+   * - E8
+     - Minor. A por_n, mod or out reset during a stop clears out_valid and out_data without a clk_out edge, against
+       "hold the values of the last edge", and samples lost in a FIFO reset do not set the flag, against "set when a
+       sample is dropped".
+     - Both statements are made exact.
+     - test=overrun (each reset alone during a stop)
+   * - E9
+     - Minor. The flow's tie-cell repair rebuilds every conb_1 beside its load under the load's name, so the
+       revision bits' tie cells would lose their RTL names in the layout.
+     - The ECO runs no tie repair; it keeps each bit's cell under its RTL name and marks it dont_touch.
+     - ECO change list (eco1 reports, changes.txt) and the equivalence check
+   * - E10
+     - Moderate. Found by the first version of test=overrun at 6 of 49 sweep points and once in the standby case:
+       after a restart of clk_out the read side pauses for the write pointer's synchronizer while the FIFO is still
+       full, and a sample written in that pause is dropped with clk_out running, against "while clk_out runs no
+       sample is lost".
+     - No RTL change: a dual-clock FIFO of this depth cannot avoid it without a deeper FIFO. The interface allows
+       further gaps among the first 16 samples after the restart, in order, each setting the flag.
+     - test=overrun (counts the samples dropped while the FIFO drains)
+   * - E11
+     - Moderate. Found by the first version of test=overrun: a clear written in standby still read 1 with clk_mod
+       running at the pin, because the flag is on the gated clock; the interface text then in force said that the
+       clear takes effect once clk_mod runs.
+     - The interface states that a clear written during a standby waits for the restart (row E3).
+     - test=overrun (standby with clk_mod running and with clk_mod stopped)

@@ -2,7 +2,7 @@ Kennet-DBE interface
 ====================
 
 This is what the modulator, the output formatter, the chip's SPI slave and the power controller see of Kennet-DBE at
-its ports and registers. The arithmetic behind out_data is in the specification (doc/specification.rst).
+its ports and registers. The arithmetic behind out_data is in the Kennet-DBE specification.
 
 Ports
 -----
@@ -134,10 +134,31 @@ Output interface
 ----------------
 
 out_valid is high for one clk_out cycle with each output sample on out_data, both registered on clk_out. The block
-delivers exactly one sample per two clk_mod cycles in steady state, and the output side reads faster than that, so
-the FIFO never fills and the formatter cannot stall the output. Samples leave in the order in which they were
+delivers exactly one sample per two clk_mod cycles in steady state, and while clk_out runs the output side reads
+faster than that, so the FIFO does not fill and no sample is lost, except while it drains after a stop of clk_out. Samples leave in the order in which they were
 computed. While the out domain or the mod domain is in reset, no sample is written, out_valid is low and out_data
 is zero. After a standby, the first out_valid comes within 96 clk_mod cycles of the restart edge.
+
+The output formatter may stop clk_out, for its own reset or to reconfigure the chip's output path. out_valid and
+out_data then hold the values of the last clk_out edge, and the first edge after the restart takes them as at any
+other edge. The 8-word FIFO goes on taking samples until it is full, so it keeps the 8 oldest samples that the
+output register has not yet shown. Every later sample is dropped, for as long as the FIFO stays full, and sets
+STATUS.overrun. When clk_out runs again, the kept samples leave first, oldest first, and the first sample taken
+after the FIFO has room follows them. The write side sees each freed word through the read pointer's synchronizer,
+so out_valid may be low for one of the first two clk_out cycles after the restart. The FIFO is still full then, and
+a sample that the write side delivers during such a pause is dropped as well, so a further gap can appear among the
+first 16 samples after the restart, before the FIFO has drained. The samples dropped leave gaps in the sequence and
+are not marked in the data, and every sample that leaves does so in order.
+
+Up to two samples can be waiting in the FIFO when clk_out stops, and the write side sees the first word freed after
+the restart only three clk_out edges and four clk_mod edges later. A stop that leaves at most 100 ns between two
+clk_out edges (8 clk_mod cycles, 4 samples) therefore drops nothing, and a longer one may drop.
+
+A standby while clk_out is stopped leaves the FIFO and its samples as they are. When clk_out returns, the samples
+from before the standby leave first. While clk_out stays stopped after the restart, the new samples are dropped and
+set the flag, and the first out_valid after the restart comes within 96 clk_mod cycles only if clk_out runs and the
+FIFO is empty at the restart. A por_n, mod or out reset during a stop clears out_valid and out_data at once, without
+a clk_out edge, and the sample that they held is not delivered.
 
 Register port
 -------------
@@ -176,7 +197,8 @@ takes about 4 to 7 clk_reg cycles.
      - STATUS
      - R, W1C
      - 0
-     - [0] refused (sticky, write 1 to clear), [1] mod_clock_stopped, [2] standby, [3] mod_reset, [4] out_reset
+     - [0] refused (sticky, write 1 to clear), [1] mod_clock_stopped, [2] standby, [3] mod_reset, [4] out_reset,
+       [5] overrun (sticky, write 1 to clear; from release 1.1)
    * - 0x04
      - LMS_STEP
      - RW
@@ -212,6 +234,11 @@ takes about 4 to 7 clk_reg cycles.
      - R
      - 0
      - [15:0] standby entries (rising edges of stby_ack) since the aon domain's reset
+   * - 0x0B
+     - REVISION
+     - R
+     - 0x0101
+     - [15:8] major, [7:0] minor release number; from release 1.1 (release 1.0 reads 0)
 
 Other addresses read as zero and ignore writes, and are acknowledged like clk_reg registers. The fields of CTRL,
 LMS_STEP, DL_DELAY and MOD_LATENCY are taken by the clk_mod domain while both adapt bits are clear there, and held
@@ -264,6 +291,44 @@ zero, sets STATUS.refused, and leaves TABLE_ADDR unchanged. A performed access d
    * - host accesses to different tables, or to a table and the gain
      - each is performed in its own slot; the order between them is free because they share no state
 
+Output overrun status
+~~~~~~~~~~~~~~~~~~~~~
+
+STATUS.overrun is set when the FIFO drops a full-FIFO sample and stays set until the host writes 1 to it. Samples
+lost while the FIFO is held in reset (out or mod reset) do not set it. The flag is held in the FIFO's write domain
+(the gated clk_mod) and reaches the register port through a synchronizer, so a read served 3 or more clk_reg cycles
+after a drop returns 1 in bit 5, unless a clear has taken effect after the drop. A clear crosses to the clk_mod
+domain as a four-phase request. While the block runs (stby_ack low), a read served 12 or more clk_reg cycles after
+the reg_ack of the clearing write returns 0 in bit 5, unless a sample was dropped after the clear took effect. A
+write of 1 to bit 5 is acknowledged like any clk_reg register and does not wait for the clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a sample is dropped on the clk_mod edge that takes the clear
+     - the flag stays set, so a drop is never lost to a clear that meets it
+   * - a second clear is written before the first has completed its handshake
+     - it is performed after the first, so a drop that came between them is cleared too
+   * - a clear is written during a standby, or while a mod soft reset waits for the clock
+     - it waits for the gated clk_mod, and takes effect after the restart; until then bit 5 reads the flag as it was
+   * - por_n, a mod reset or an out reset
+     - the flag is cleared with the FIFO; if clk_out is still stopped after the release, the FIFO fills again and
+       the next drop sets the flag
+   * - a reg reset alone
+     - the flag keeps its value, but reads served in the first two clk_reg cycles after the release return 0 in
+       bit 5; a clear not yet taken by the clk_mod domain may be lost and must be written again, and the register
+       side sends no clear until it has seen the previous acknowledge low
+   * - a standby (the datapath reset) or an aon reset
+     - no effect on the flag or the FIFO; during a standby no sample is written or dropped
+
+Revision
+~~~~~~~~
+
+REVISION reads the release number, 0x0101 for release 1.1. Each of its 16 bits is driven by a tie cell of its own,
+so a later metal-only change can set any bit to either value and the register then tells that layout apart.
+
 Standby handshake
 -----------------
 
@@ -297,12 +362,12 @@ Resets
    * - mod
      - por_n, SOFT_RESET.mod
      - SOFT_RESET.mod set for 4 clk_reg cycles
-     - datapath pipelines, LMS working state, gain (to 16384), output FIFO both sides
+     - datapath pipelines, LMS working state, gain (to 16384), output FIFO both sides, STATUS.overrun
      - tables and delay-line contents, controller, bridge, register file, clk_out and clk_aon logic
    * - out
      - por_n, SOFT_RESET.out
      - SOFT_RESET.out set for 4 clk_reg cycles
-     - output register, output FIFO both sides
+     - output register, output FIFO both sides, STATUS.overrun
      - the datapath runs on and its outputs are dropped while the FIFO is in reset
    * - reg
      - por_n, pulse from SOFT_RESET.reg

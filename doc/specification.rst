@@ -414,3 +414,102 @@ The grid uses met1 rails, met4 vertical and met5 horizontal straps, with each ma
 met5 straps that cross it. Signals use met1 to met4 only. The chip's grid joins the block at the west and east ends
 of the met5 straps, and those points are the feed points for the IR-drop analysis. The limit is 3% per rail with 3
 mW added for each SRAM.
+
+Release 1.1
+-----------
+
+Release 1.1 adds output overrun status, a revision register and spare cells to release 1.0. It is built as an
+engineering change on release 1.0's routed layout, so the floorplan, pins, clock trees and every unchanged cell
+stay where release 1.0 put them. The behaviour at the ports and registers is in the interface specification
+(Output interface, Output overrun status, Revision).
+
+Overrun flag
+~~~~~~~~~~~~
+
+The output FIFO already refused a write while full, so a stopped clk_out leaves the 8 oldest samples in the FIFO
+and loses the later ones. Release 1.1 keeps that behaviour and reports it. A sample that meets a full FIFO sets the
+flop ``overrun`` in the FIFO's write side, on the gated clk_mod and reset with the write side (por_n, mod and out
+resets). The clear comes from the register port as a four-phase handshake of levels:
+
+- The register side raises ``overrun_clear_request`` for a write of 1 to STATUS[5] when the request and the
+  synchronized acknowledge are both low. A clear written while the handshake is busy sets ``clear_again``, which
+  sends the request once the handshake is idle, because the first clear may already have taken effect before a
+  later drop.
+- The write side takes the request through a two-flop synchronizer and copies it into ``overrun_clear_ack`` one
+  edge later. The flag is cleared on the edge where the synchronized request is high and the acknowledge still low,
+  unless a sample is dropped on that edge.
+- The register side drops the request once it sees the acknowledge high.
+
+The flag and the acknowledge reach clk_reg through two-flop synchronizers (``u_overrun_sync`` and
+``u_clear_ack_sync``). The acknowledge's synchronizer leaves reset showing high, as the bridge's does, so the
+register side sends no clear after a reg reset until it has seen the write side's acknowledge low. Without that, an
+acknowledge held high by the closed root gate during a standby would end a new request before the write side could
+take it, and the clear would be lost. A reset on either side leaves the handshake in a state from which it
+completes: a reg reset drops the request and the write side follows once clk_mod runs, and a write-side reset
+clears the flag and the acknowledge, after which a pending request gives one more clear of a flag that is already
+clear.
+
+The interface's bounds follow from the synchronizer depths. A flag set at a clk_mod edge is in the second stage of
+the clk_reg synchronizer after at most two clk_reg edges and is read at the next, so it shows within three clk_reg
+cycles. The request rises at the edge that acknowledges the clearing write, and the write side clears the flag at
+most three clk_mod edges (37.5 ns) later, so an idle handshake shows the cleared flag within three clk_reg cycles of
+the acknowledge. A busy one first takes up to three cycles for the previous acknowledge to return, one for the
+request to fall, up to three for the acknowledge to fall and one to raise the request again, so 12 clk_reg cycles
+bound every case.
+
+The three new crossings are synchronizer entries of the sign-off configuration: the flag and the acknowledge into
+clk_reg, and the request into the gated clk_mod domain. A stop of clk_out drops nothing while the FIFO has room: at
+most two samples wait in the FIFO at the stop, and after the restart the first freed word reaches the write side
+three clk_out edges and four clk_mod edges later, so a gap of up to 100 ns between clk_out edges (4 samples) is
+absorbed. The new flops are not on the scan chains, because release
+1.0's chains and their order are kept (see Engineering changes).
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+REVISION (0x0B) is read from ``dbe_revision``, in which each of the 16 bits comes from its own ``dbe_tie`` wrapper
+around a ``sky130_fd_sc_hd__conb_1``. The wrapper keeps the cell through synthesis, so the read multiplexer sees a
+signal and not a constant. The bit's net leaves from the cell's HI or LO pin, and a metal-only change moves it to
+the other pin of the same cell.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.0 has 312,400 um2 of standard cells (run 9, fill, taps and decap aside). Spares of about 1% of that area
+are 3,120 um2. A group holds two inverters (inv_2), two NAND2 and two NOR2 (size 2), a mux2_2, a buf_4 and a
+dfrtp_2, with every input tied by the group's own conb_1 (RESET_B high, the rest low), about 81 um2. Two-input
+NAND and NOR with inverters build any small function, the mux changes a select, the buffer repairs a slow or long
+net and the flop adds a state bit. The groups stand on a square grid of 200 um pitch over the core, at every point
+that is at least 20 um clear of a macro, which gives about 38 groups (about 3,100 um2, 1% of the cell area). Every
+point of the logic band and of the channels between the macros is then within about 140 um of a group, a short
+route on met2 to met4 for a metal-only fix. The spares are placed after the patch, marked dont_touch, and their
+outputs are left open.
+
+Engineering changes
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's RTL and scripts stay as they are, so ``make signoff`` still builds and signs off release 1.0. A
+change is a set of patches in ``eco/`` that make applies to a copy of the sources, and a scripted stage on release
+1.0's routed database:
+
+1. The patched copy is synthesized with release 1.0's settings.
+2. Both RTL versions are mapped to Yosys's own gates without ABC, and a register changes where the cone of one of
+   its inputs differs there, or where the released RTL lacks it. ABC restructures the whole mapped netlist after any
+   edit (27,875 cells before and 27,670 after the 1.1 patch, with the cones of 1,549 registers differing), so only
+   the unoptimized netlists can tell a changed register from a restructured one.
+3. The changed registers' fan-in cones are copied from the patched netlist into the database, down to registers,
+   macros and ports, which are matched by the names of their output nets. Released registers keep their cells and
+   take the new cone on their data input. New flops join the clock tree at the leaf of the nearest released flop of
+   their clock.
+4. Cells whose outputs no longer reach a load are removed, with their antenna diodes.
+5. New cells are placed at the mean of their neighbours and legalized with every released cell locked. The repairs
+   that follow (slew, capacitance, setup and hold, with the flow's margins) may change only nets that carry a new
+   cell.
+6. The design is routed again by the flow's own global and detailed routing stages, with release 1.0's settings
+   and every cell where the patch left it, followed by antenna repair, filler cells, metal fill, the final report
+   and the GDS. Routing only the nets whose pins changed, around release 1.0's wires, did not converge in the
+   detailed router (run 10), so the routing of release 1.1 is new throughout, while its cells stay in place.
+
+The sign-off configuration of release 1.1 holds the same limits as release 1.0, starts its frozen comparison from
+release 1.0's final database, keeps its ports, pins, pin order, outline and clock trees, and bounds the cells that
+the change may add, remove, resize and move.

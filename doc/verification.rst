@@ -191,6 +191,65 @@ counted in the report, and the datapath reset is judged at the pins only. scan_o
 because the last register of each chain has no reset and holds an unknown value until its clock has run. The
 report counts those samples (1,217, up to 4.3 us after por_n on run 6's netlist).
 
+Release 1.1
+-----------
+
+Release 1.1's bench adds one run, +test=overrun, written from the interface specification (Output interface,
+Output overrun status, Revision), and tightens two checks of every run: REVISION reads 0x0101 and STATUS[5] reads 0
+after por_n, and out_valid and out_data hold while clk_out is stopped (a reset may only clear them).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of +test=overrun
+     - What it checks
+   * - stop and restart of clk_out
+     - three short stops drop nothing and leave the flag clear; long stops in traffic: STATUS[5] reads 0 before the
+       first drop and 1 from 3 clk_reg cycles after it; after the restart the 8 oldest unshown samples leave in
+       order and equal to the model, then the first sample taken after the FIFO had room, with any further gap only
+       among the first 16 samples (counted); W1C acknowledged at once, bit 5 reads 0 from 12 clk_reg cycles after
+       its reg_ack, and the next drop sets it again; STATUS[31:6] read 0
+   * - a clear against a drop
+     - 27 single and 22 double clears, the restart of clk_out moved against the clear in steps that reach every
+       clk_mod phase; a last drop before the clear's request must leave 0, a last drop more than 12 clk_reg cycles
+       after its reg_ack must leave 1, and the run fails unless both ends are reached. The edge on which a clear and
+       a drop meet cannot be seen at the pins, so set-over-clear priority on that edge is not distinguished by this
+       sweep (a copy of the RTL in which the clear wins passed it)
+   * - each reset alone during a stop
+     - reg and aon resets keep the flag, the FIFO and the held outputs; out and mod resets clear the flag and the
+       outputs at once, and the FIFO refills and sets the flag at the expected drop; por_n with the tables reloaded
+       while clk_out is still stopped, then the kept samples checked
+   * - standby during a stop
+     - with clk_mod running, with clk_mod stopped and restarted in standby, and with a reg reset in standby: a clear
+       written in standby leaves bit 5 as it was until the restart, a clear lost to a reg reset stays lost, STATUS
+       bits 0 and 5 clear independently, and samples after the release meet the full FIFO
+   * - revision
+     - 0x0101, unchanged by a write (a copy of the RTL reading 0x0100 fails at once)
+
+Release 1.1's bench, model and tests are patches in ``eco/`` on release 1.0's (Engineering changes in the
+specification), applied by ``make eco_src`` to a copy in ``build/eco1/src``. The patched bench, its mutants and its
+coverage run in CI beside release 1.0's (``make eco_ci``). ``make eco_signoff`` runs release 1.1's sign-off
+configuration on the ECO's layout, then the clock-tree check, the final-layout check, the views and the abstract
+comparison on that layout, and the scan shift, four-state and stop and restart simulations on its hand-off netlist
+and on the patched RTL, each from the patched copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Seen to fail on
+   * - changed registers: a released register whose clock, reset or set changes stops the ECO, since the patch
+       re-drives only data and enable inputs
+     - ``eco/cone_patch.py`` (in ``make eco_cones``)
+     - a copy of the patched RTL with TABLE_ADDR's reset value changed to 1 ("register u_regs.table_address[0]
+       changed type or clock, reset or set")
+
+The new flops (the overrun flag, its clear request, acknowledge and repeat, and the three synchronizers, 10 flops)
+are not on the scan chains. Release 1.0's chains, their order and their test program stay as they are, and a chain
+cannot be stitched through new flops without rewiring released scan paths. Their stuck-at faults are not covered by
+the scan test, and the scan shift simulation of the ECO's netlist checks the released chains only.
+
 Known weaknesses
 ----------------
 
@@ -203,8 +262,8 @@ Known weaknesses
 - A clock stop without a standby request while a bridge request is in flight is covered only with adaptation off:
   for a table write to an entry that no lookup uses with the request in the first synchronizer stage, and for
   table and gain reads at each clk_mod edge from the request to its answer.
-- The interface document does not say what the output does when clk_out stops. +test=output holds it to the order
-  rule of the Output interface section and accepts any loss while the FIFO is full.
+- Release 1.0's interface did not say what the output does when clk_out stops, and +test=output holds release 1.0 to
+  the order rule of the Output interface section, accepting any loss while the FIFO is full. Release 1.1 states it.
 - The stop and restart simulation compares only the first 16 outputs of each restart with the reference model, with
   the halfband at 47 taps. After a clock stop with gain adaptation on, the gain read through the register port is
   skipped (33 times on the RTL in the default draw). por_n pulses are drawn only outside the adaptation window,
