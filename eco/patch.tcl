@@ -652,14 +652,24 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $diodes antenna diodes removed"
+# Clock nets that the patch did not touch keep their wires: with all of them routed again, a clk_out leaf rose to
+# 187 ps of transition at tt against sign-off's 150 ps (run 10, trial 5).
 set stripped 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr stripped
   }
 }
 puts "eco: [llength $touched] nets touched by the patch, wires of $stripped more released nets removed"
+
+# Every cell is locked, so that the routing stages' legalization places only the cells that they add. Without the
+# lock, the pin-buffer legalization before detailed routing moved 47 clock-tree buffers by up to 12 um (run 10).
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 
 set added 0
 set resized 0
