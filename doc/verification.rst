@@ -284,3 +284,14 @@ Known weaknesses
   the design. It matches each write to a read of the same word three edges before, and requires reads without a
   write-back to lie at least 16 edges apart. A read without a write-back that comes 16 or more edges after the
   previous one passes, whatever slot it falls in.
+- +test=overrun cannot see the clk_mod edge on which a clear meets a drop, so it does not tell the stated priority
+  (the drop wins) from the opposite one: a copy of the RTL in which the clear wins passed the sweep. The priority
+  rests on the RTL's own order of the two assignments and on review (design review, cases worked for release 1.1).
+- The ten flops that release 1.1 adds are not on a scan chain (see Release 1.1 above), so the scan test does not
+  reach their stuck-at faults.
+- The ECO's patch session times the shift-mode port paths of the register port more pessimistically than sign-off
+  (u_regs.reg_rdata[3] at -0.78 ns at ss there, against +0.550 ns for the worst shift hold at ss at sign-off in run
+  10's trial 5). It leaves 34 released endpoints that it reads short out of its hold repair, and sign-off alone
+  judges them and the new endpoints at the slow corner.
+- Release 1.1 is routed again as a whole (specification, Engineering changes), so its routing is not release 1.0's
+  and a figure that depends on the routes is that of release 1.1's own run.

@@ -602,8 +602,12 @@ foreach net [$block getNets] {
   }
 }
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
-# the routing stage's margins, which leave room for antenna diodes
+# The new nets are routed through the register block's congestion after everything else, and in run 10 one of them
+# (eco1_32890, a nor2_1 driving 184 um) came out at 2.593 ns at ss, so their repair keeps 60% of the slew and
+# capacitance limits in hand, against the flow's 30% at routing.
 source $project/flow/route.tcl
+set ::env(SLEW_MARGIN) 60
+set ::env(CAP_MARGIN) 60
 # Legalization moves piled-up repair buffers by up to 160 um, which changes the delays just repaired, so the
 # repairs run a second time on the legal placement.
 for {set round 0} {$round < 2} {incr round} {

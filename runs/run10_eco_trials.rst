@@ -56,10 +56,35 @@ Four ways of routing only the touched nets were tried, and none converged:
    detailed router 7,446 violations at its first iteration; it was stopped.
 
 Release 1.1 is therefore routed again as a whole by the flow's own stages (5_1_grt, 5_2_route, 5_3_fillcell) with
-1.0's settings, on the patched placement with every cell in place. Global routing of all 32,958 nets ended with no
-overflow and a worst setup slack of -0.00 ns in the flow's own report. The antenna repair fault came back on that
+1.0's settings, on the patched placement with every cell in place (trial 5). Global routing of all 32,958 nets
+ended with no overflow and a worst setup slack of -0.00 ns in the flow's own report, and the detailed router reached
+0 violations after 16 iterations and two antenna rounds (36 minutes on 10 threads, beside another build). The antenna repair fault came back on that
 database and went away once 1.0's 2,160 antenna diodes, which belong to its routes, were removed before routing;
 the repair then inserted 1,104 diodes in five rounds in a test session.
+
+Trial 5 went through finishing, and its layout was signed off on the release 1.1 configuration from the working
+tree (``signoff run signoff/kennet_dbe-eco1.toml``, without goals on the frozen figures)::
+
+    FAIL  frozen       5 of 6 items passed, 151 s
+            fail clock_tree: 47 changes: clk_mod_leaf_141 (was sky130_fd_sc_hd__clkbuf_16 on clk_mod_tap_24.X at 1152.3 462.4 R0, is ... at 1164.26 465.12 MX), ...
+    FAIL  electrical   12 of 19 items passed, 246 s
+            fail slew/func/ss_100C_1v60: 6 pins over; worst eco1_32891/C1 2.593 ns (at most 0.75), eco1_32890/Y 2.593 ns (at most 0.75)
+    FAIL  clocks       14 of 16 items passed, 351 s
+            fail slew/func/tt_025C_1v80: 187.28 ps (at most 150), u_crc.u_out_reset.stage2$_DFF_PN0_/CLK; 7 of 4340 pins over
+    SIGNOFF FAIL kennet_dbe-eco1 (not signed off): 27 passed; failed: frozen, clocks, electrical, record
+
+Equivalence with the resynthesized patched RTL, crossings (11 entries), the bench (18 runs), gate-level simulation,
+DRC, LVS, IR drop and every slack passed. The shift-mode hold at ss was +0.550 ns, so the -0.78 ns that the patch
+session read on ``u_regs.reg_rdata[3]`` did not stand at sign-off. The three failures had three causes:
+
+- The clock buffers were still PLACED, and the pin-buffer legalization ahead of detailed routing moved 47 of them
+  (clk_mod_leaf_141 by 12 um). The patch stage now locks every cell.
+- eco1_32890, a nor2_1 of the new cone, drives a221oi_2 184 um away; the flow's repairs after global routing were
+  skipped in this trial, and they now run.
+- Routing every net again raised a clk_out leaf to 187 ps at tt, against 146 ps in run 9 and sign-off's 150 ps.
+  Clock nets that the patch did not touch now keep release 1.0's wires.
+
+Frozen figures of trial 5: 875 cells added, 194 removed, 102 resized, 516 moved, 15,397 nets rerouted.
 
 Review and testbench findings
 -----------------------------

@@ -119,3 +119,15 @@ at the fast corner.
      - 27,869 synthesized, 34,453 placed
      - 50.24% routed
      - run09_release_signoff.rst
+   * - 10
+     - working tree after 4874df4 (release 1.1 ECO on run 9's database)
+     - ECO trials; trial 5 to GDS and sign-off on kennet_dbe-eco1: SIGNOFF FAIL on frozen clock tree, a new-cone slew
+       (2.593 ns) and a clk_out leaf slew at tt (187 ps)
+     - +1.072
+     - 0.00
+     - +0.093 func, +0.093 shift
+     - 0 (trial 5)
+     - 0
+     - 27,664 synthesized
+     - not read
+     - run10_eco_trials.rst
