@@ -602,12 +602,49 @@ foreach net [$block getNets] {
   }
 }
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
-# The new nets are routed through the register block's congestion after everything else, and in run 10 one of them
-# (eco1_32890, a nor2_1 driving 184 um) came out at 2.593 ns at ss, so their repair keeps 60% of the slew and
-# capacitance limits in hand, against the flow's 30% at routing.
+# the routing stage's margins, which leave room for antenna diodes
 source $project/flow/route.tcl
-set ::env(SLEW_MARGIN) 60
-set ::env(CAP_MARGIN) 60
+
+# Strong drivers for long new nets. The new nets are routed through the register block's congestion, and in run 10
+# one of them (eco1_32890, a nor2_1 driving 184 um) came out at 2.593 ns at ss, where the placement estimate had
+# passed it. A repair with wider margins stopped with a segment fault, so every new gate of drive 0 or 1 whose
+# output spans more than 100 um takes the drive-4 cell of its function (drive 2 where there is none).
+set upsized 0
+foreach inst $new_insts {
+  set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential] || ![regexp {^(.*)_[01]$} $master -> function]} {
+    continue
+  }
+  set span 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+      lassign [[$pin getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  }
+  if {$span <= 100} {
+    continue
+  }
+  foreach drive {4 2} {
+    set stronger [[ord::get_db] findMaster ${function}_$drive]
+    if {$stronger ne "NULL"} {
+      $inst swapMaster $stronger
+      incr upsized
+      break
+    }
+  }
+}
+puts "eco: $upsized new gates on nets longer than 100 um upsized"
+legalize_new
 # Legalization moves piled-up repair buffers by up to 160 um, which changes the delays just repaired, so the
 # repairs run a second time on the legal placement.
 for {set round 0} {$round < 2} {incr round} {
