@@ -645,6 +645,8 @@ foreach inst $new_insts {
 }
 puts "eco: $upsized new gates on nets longer than 100 um upsized"
 legalize_new
+read_parasitics
+
 # Legalization moves piled-up repair buffers by up to 160 um, which changes the delays just repaired, so the
 # repairs run a second time on the legal placement.
 for {set round 0} {$round < 2} {incr round} {
