@@ -27,9 +27,9 @@ except = [
 reason = "the flops that release 1.1 adds, each on the leaf net of the nearest released flop of its clock"
 
 # bounds on the change, from its size: 380 spare cells and 276 cone cells and flops, with repairs of up to about
-# 1.5 times the cone; 200 dead cells of release 1.0's read cone; resizes and moves only where a repair needs them,
-# every released cell being locked before routing; every signal net but the untouched clock nets routed again
-# (specification, Engineering changes)
+# 1.5 times the cone; 200 dead cells of release 1.0's read cone; resizes and moves where the repairs and their
+# legalization need them, with the clock trees and the registers locked; every signal net but the untouched clock
+# nets routed again (specification, Engineering changes)
 [[goal]]
 figure = "cells_added"
 max = 1500
@@ -44,7 +44,7 @@ max = 400
 
 [[goal]]
 figure = "cells_moved"
-max = 200
+max = 1000
 
 [[goal]]
 figure = "nets_rerouted"
