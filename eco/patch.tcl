@@ -706,16 +706,17 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $touched] nets touched by the patch, wires of $stripped more released nets removed"
 
-# The clock trees' cells and every register are locked, so that the routing stages' legalization leaves the trees
-# and their sinks where they are. Without the lock, the pin-buffer legalization before detailed routing moved 47
-# clock-tree buffers by up to 12 um (run 10). Other cells stay free, because the repair ahead of detailed routing
-# resizes them and a locked cell that grows overlaps its neighbours (74 overlaps, run 11's third attempt).
+# The clock trees' cells are locked, so that the routing stages' legalization leaves the trees where they are.
+# Without the lock, the pin-buffer legalization before detailed routing moved 47 clock-tree buffers by up to 12 um
+# (run 10). Other cells, registers included, stay free, because the repair ahead of detailed routing resizes them
+# and a locked cell that grows overlaps its neighbours (74 overlaps with every cell locked and 10 with the
+# registers locked, run 11's third and fourth attempts).
 set locked 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} {
     continue
   }
-  set clock [[$inst getMaster] isSequential]
+  set clock 0
   foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
       set clock 1
@@ -726,7 +727,7 @@ foreach inst [$block getInsts] {
     incr locked
   }
 }
-puts "eco: $locked clock-tree cells and registers locked"
+puts "eco: $locked clock-tree cells locked"
 
 set added 0
 set resized 0
