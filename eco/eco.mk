@@ -59,16 +59,13 @@ eco_patch: eco_cones
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) MACRO_VIEWS=$(abspath $(MACRO_VIEWS)) FLOW_HOME=$(FLOW_HOME) \
 		openroad -no_init -no_splash -threads $(NUM_CORES) -exit eco/patch.tcl
 
-# The flow's own routing stages on the patched placement, with release 1.0's settings but two steps of the global
-# routing stage left out. Its repairs stopped with GRT-0232 in their incremental routing (run 11, first attempt), so
-# the patch stage repairs the new nets itself. Its antenna repair takes the clock nets' kept wires for a detailed
-# routing and then fails its placement check (DPL-0033, second attempt), so the antennas are left to the detailed
-# router's own repair loop.
+# The flow's own routing stages on the patched placement, with release 1.0's settings. The repairs of the global
+# routing stage are left out: their incremental routing stopped with GRT-0232 (run 11, first attempt), so the patch
+# stage repairs the new nets itself.
 eco_route: eco_patch
 	cp $(eco_results)/5_1_eco.odb $(eco_results)/4_cts.odb
 	cp $(results)/4_cts.sdc $(eco_results)/4_cts.sdc
-	$(eco_orfs) SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL= \
-		do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(eco_orfs) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # metal fill, the final report and the GDS, as the flow's own finishing steps on the variant
 eco_final: eco_route $(fill_lyt)
