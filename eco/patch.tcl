@@ -696,18 +696,8 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $diodes antenna diodes removed"
 # Every signal net is routed again, clock nets included. Keeping the untouched clock nets' wires broke ten clk_mod
-# trunks in the detailed router (DRT-0206, run 11's fifth attempt). Routed again in trial 5, a clk_out leaf reached
-# 187 ps of transition at tt against sign-off's 150 ps at the register clock pins (146 ps in run 9), so the
-# clk_out tree's leaf nets take the spacing rule that the tree builder gave its root.
-set clock_rule [$block findNonDefaultRule CTS_NDR_0]
-set spaced 0
-foreach net [$block getNets] {
-  if {[string match "clknet_*_clk_out_root_buffer_out" [$net getName]] && [$net getNonDefaultRule] eq "NULL"} {
-    $net setNonDefaultRule $clock_rule
-    incr spaced
-  }
-}
-puts "eco: $spaced clk_out leaf nets on [$clock_rule getName]"
+# trunks in the detailed router (DRT-0206, run 11's seventh attempt). A spacing rule on the clk_out leaves, against
+# the 187 ps at a clk_out sink at tt of trial 5, stopped the router's antenna loop with GRT-0183 (eighth attempt).
 set stripped 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
