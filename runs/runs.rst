@@ -131,3 +131,15 @@ at the fast corner.
      - 27,664 synthesized
      - not read
      - run10_eco_trials.rst
+   * - 11
+     - 0e6a1d6 (release 1.1 ECO on a clean build of release 1.0)
+     - release 1.0 rebuilt byte for byte; ECO to GDS and sign-off on kennet_dbe-eco1: SIGNOFF FAIL on frozen (spare
+       flops), scan_out[4] slew (1.288 ns) and a clk_out sink slew at tt (192.46 ps)
+     - +1.041
+     - 0.00
+     - +0.129 func, +0.129 shift
+     - 0
+     - 0
+     - 27,664 synthesized
+     - 50.41% routed
+     - run11_release_signoff.rst

@@ -10,25 +10,45 @@ scan shift mode.
 
 <img src="runs/run09_routed.png" width="480" alt="routed kennet_dbe: two rows of three SRAMs, logic in the central band">
 
-**Release 1.0 is commit 24bcf5c.** Run 9, a clean checkout of that commit built with `make signoff
-SIGNOFF_FLAGS=--record` next to the locked limits, ends in **SIGNOFF PASS**: all 29 sign-off checks that apply pass
-in both modes, lock and the die-area goal included, and every own check passes (clock trees, final layout, scan
-shift, four-state and stop and restart simulations on the RTL and on the hand-off netlist, views and the timing
-abstract comparison). frozen, rebuilt, levels and faults have nothing to judge, and record wrote runs/signoff.csv.
-`signoff run signoff/kennet_dbe.toml --release` on run 9's build, from commit e4d55ff (run 9's figures committed),
-also ends in SIGNOFF PASS with 30 checks passing, record within 2% of runs/signoff.csv on all 19 figures, and nothing
-open. `signoff/pending` is empty. Every figure below comes from run 9 unless its row names another source; later
-commits change only documents and run records.
+**The current signed-off release is 1.0, commit 24bcf5c** (run 9: SIGNOFF PASS on `signoff/kennet_dbe.toml`, every
+own check passing, and the `--release` run passing). Its RTL and scripts are unchanged in this repository, and
+`make signoff` still builds release 1.0 exactly: a clean build of commit eb61077 with `make eco_base` (run 11) gave
+databases byte for byte equal to run 9's (4_cts.odb, 5_route.odb and 6_final.odb).
 
-## RTL freeze
+**Release 1.1 is implemented but not signed off.** Its RTL and bench patches, review, bench (mutants and coverage
+passing) and ECO stage are in this repository, and `make eco_signoff` runs end to end. Run 11, a clean build next to
+the locked limits, ended in SIGNOFF FAIL on `signoff/kennet_dbe-eco1.toml` with three open items: scan_out[4]'s slew
+(1.288 ns at ss, limit 0.75 ns), one clk_out sink's clock slew at tt (192.46 ps, sign-off's limit 150 ps), and the
+frozen clock tree counting the spare flops (since listed as exceptions and passing on that build). Equivalence with
+the resynthesized patched RTL, crossings, slack in both modes at every corner, DRC, LVS, IR drop and the bench on the
+netlists passed. The open items stand in `signoff/pending` and in runs/run11_release_signoff.rst.
 
-The RTL is frozen at commit db28e3a. That commit added keep attributes to the output FIFO's Gray registers and to the
-synchronizer stages, so that synthesis keeps the crossing registers under their RTL names. Its reason is run 5's
-crossings report line, quoted in runs/run07_clock_tree_trial.rst. The logic is otherwise that of 228843b. The outline
-is a core of 1,990.42 x 1,485.12 um at (10.12, 10.88) in a die of 2,010.66 x 1,506.88 um (1.34:1, 3,029,823 um2
-against the specification's goal of at most 3,030,000 um2), with a starting utilization of 48.02% at the floorplan (run 2).
+Both releases were built with `NUM_CORES=10`, the Makefile's default. The flow repeats its results exactly only at
+one thread count, so `make signoff` and `make eco_signoff` rebuild the releases exactly as they stand; another
+`NUM_CORES` gives a different, equally valid layout that the records do not describe.
 
-## Targets
+## Release 1.1
+
+Release 1.1 adds three things to release 1.0, at chip integration's request:
+
+- **Output overrun status.** While the output formatter stops clk_out, the 8-word output FIFO keeps the 8 oldest
+  samples not yet shown and drops later ones. STATUS[5] (overrun) is set by a dropped sample and cleared by writing
+  1; the flag, its clear handshake between clk_mod and clk_reg, and the outcome of every case (a clear meeting a
+  drop, each reset, a standby during a stop) are in doc/interface.rst (Output interface, Output overrun status).
+- **REVISION register** at 0x0B, reading 0x0101, each bit driven by its own tie cell kept through synthesis, so
+  that a metal-only change can flip it.
+- **Spare cells**: 38 groups of two inverters, two NAND2, two NOR2, a mux2, a buf_4 and a resettable flop, inputs
+  tied, on a 200 um grid over the core (about 1% of the cell area; specification, Release 1.1).
+
+It is built as an ECO on release 1.0's routed database. Release 1.0's RTL and scripts are unchanged, so `make
+signoff` still builds and signs off release 1.0; the RTL and bench changes are the patches `eco/01_rtl.patch` and
+`eco/02_bench.patch`, which `make eco_src` applies to a copy. `make eco_signoff` rebuilds release 1.0's database if
+it is absent, synthesizes the patched copy with 1.0's settings, copies the changed registers' fan-in cones into
+1.0's final database (`eco/cone_patch.py`, `eco/patch.tcl`), places the new cells and the spares with every released
+cell locked, routes the design again with the flow's own stages, finishes it, and runs `signoff` on
+`signoff/kennet_dbe-eco1.toml` and every own check of `make signoff` on the ECO's layout, views and netlist.
+
+## Targets (release 1.0, run 9)
 
 | Target | Limit | Measured (run 9) |
 |---|---|---|
@@ -64,35 +84,69 @@ figures are estimates. The design is flat, so its flat timing is the level's own
 `make signoff` was run from a clean checkout of 24bcf5c (run 9, runs/run09_release_signoff.rst) and its output was
 compared with this README: every figure in the table above is one that run printed or wrote to its reports.
 
+### Release 1.1 so far (run 11, not signed off)
+
+| Figure | Limit | Release 1.1, run 11 | Release 1.0, run 9 |
+|---|---|---|---|
+| setup slack, ss / tt / ff | >= 0 | func +1.041 / +3.614 / +4.304 ns; shift +3.063 / +3.930 / +4.304 ns | func +0.993 / +3.614 / +4.363 ns; shift +3.236 / +4.033 / +4.365 ns |
+| hold slack (hold rows), ss / tt / ff | >= 0 | func +0.607 / +0.257 / +0.129 ns; shift the same | func +0.558 / +0.218 / +0.093 ns; shift the same |
+| recovery, ss / tt / ff | >= 0 | func +5.989 / +8.783 / +9.924 ns; shift +11.422 / +11.885 / +12.088 ns | func +5.958 / +8.761 / +9.911 ns; shift +11.408 / +11.871 / +12.078 ns |
+| removal, ss / tt / ff | >= 0 | func +0.110 / +0.095 / +0.059 ns | func +0.173 / +0.140 / +0.083 ns |
+| clk_mod insertion and skew, ss / tt / ff (`make clock_check`) | 3.5 ns, 0.6 ns | 2.977 / 1.670 / 1.119 ns, 0.391 / 0.260 / 0.177 ns | 2.984 / 1.676 / 1.122 ns, 0.361 / 0.229 / 0.161 ns |
+| clock-path slew, every tree pin (`make clock_check`) | 0.5 ns | pass at ss, tt and ff | pass |
+| register clock-pin slew at tt (sign-off's clocks check) | 150 ps | 192.46 ps at u_crc.u_out_reset.stage2 (open) | pass |
+| data slew | 0.75 ns | scan_out[4] 1.288 ns at ss (open) | pass |
+| frozen against release 1.0 (ports, pins, pin order, outline, clock trees) | kept | kept (with the spare flops excepted); 859 cells added, 194 removed, 95 resized, 378 moved, 15,193 nets rerouted | |
+| spare cells | about 1% of the cell area | 38 groups, 380 cells, 3,090 um2 | none |
+| utilization (`make check_final`) | band 47 to 58% | 50.41% routed; the scan item fails, 48 flops on no chain (open) | 50.24% |
+
+The bench, mutants and coverage of the patched RTL pass on their own (`signoff run signoff/kennet_dbe-eco1.toml
+--only lock,design,bench,mutants,coverage`, on the working tree after eb61077): 18 of 18 bench runs, mutants 30 of 30
+and 20 of 20 in control logic, lines 97.7%, branches 96.5%. The four-state and 200-event stop and restart simulations
+of the patched RTL pass (153 restarts, 79.20 to 80.79 cycles, 717,399 samples none unknown, 2,536 outputs equal to the
+model).
+
 ## Status
 
-Closed: the specification and interface, the design review table, the full RTL at full size and its freeze, the
-reference model, the self-checking testbench (eleven runs, each also passing with seeds 1 to 8), mutants (no
-survivor) and coverage, the constraints for both modes with their clock-path slew limit, the flow to GDS with scan
-stitching and clock trees built to that limit, crossing entries by RTL name, the floorplan and final-layout checks,
-the four-state, scan shift, and stop and restart simulations (the latter compared with the reference model, with
-reset lengths measured, and run on the hand-off netlist), the hand-off views in both modes with the abstract
-comparison, DRC and LVS, and sign-off of the final layout with the die-area goal (run 9).
+Closed: release 1.0 as stated in run 9's record. For release 1.1: the behaviour of a clk_out stop stated and built,
+STATUS[5] with its clear handshake, the REVISION register, the spare plan, the change's review (design review E1 to
+E11), the RTL and bench patches, the patched bench (twelve runs, +test=overrun new) with mutants and coverage, the
+ECO stage and its sign-off configuration with a frozen comparison and goals, the thread count pinned at 10, and the
+patched bench in CI.
 
 Open, and listed in doc/verification.rst and doc/integration.rst:
-- with `+before_ack=1`, which raises a standby request while the previous stby_ack is still high, the stop and
-  restart simulation fails; that request is outside the four-phase handshake of the interface document, so the run
-  is a listed miss and not part of `make restart_sim`;
-- on a netlist, scan_out is unknown after por_n until clk_mod has run (the last register of each chain has no
-  reset); the gate-level simulation counts those samples and does not judge scan_out;
-- the port 0 check of the table SRAMs lives in the SRAM simulation model and accepts a read without a write-back
-  that comes 16 or more edges after the previous one;
-- the clock nets still carry 24 antenna diodes on 20 nets (at most three on a net), within the clock-path limit;
-- the timing models' clock-to-output arcs carry no derate, and the written SDC's `-ignore_clock_latency` bounds and
-  reference pins must be turned into numbers for a model (integration notes, Views);
-- the interface document does not state the output when clk_out stops, nor the clk_reg edge at which a write to
-  SOFT_RESET.mod takes effect;
-- SRAM timing rests on its typical view, and power and IR drop on 3 mW per SRAM (estimates); DRC and LVS treat the
-  SRAMs as black boxes; the gate-level simulations have no SDF.
+- Release 1.1's sign-off (run 11, SIGNOFF FAIL): scan_out[4]'s slew at ss and one clk_out sink's clock slew at tt,
+  both from routing the design again without the flow's post-route repairs; the run 11 layout passed frozen only
+  after the spare flops were excepted, which no full run has confirmed. The own checks on the ECO's layout: the
+  clock check passed, the final-layout check fails its scan item (48 flops on no chain, by design), and the views,
+  the abstract comparison and the simulations on the ECO's netlist had not finished when this commit was made, so
+  they are not claimed. No `--release` run of 1.1 was made. runs/signoff.csv holds run 11's kennet_dbe-eco1 figures, which `--record` wrote although the run failed.
+- Release 1.1 is routed again as a whole, not only along the touched nets, because incremental detailed routing did
+  not converge (run 10); only the untouched clock nets keep release 1.0's wires. Its routing and the figures that
+  depend on it are its own.
+- The ten new flops are not on the scan chains, so the scan test does not reach them.
+- +test=overrun cannot tell at the pins that a drop wins over a clear on the same clk_mod edge.
+- The ECO's own repair session reads some shift-mode port paths more pessimistically than sign-off and leaves them,
+  and the new ones at the slow corner, to sign-off.
+- From release 1.0: `+before_ack=1` is a listed miss outside the standby handshake; on a netlist scan_out is unknown
+  after por_n until clk_mod runs; the SRAM model's port 0 check accepts a read without a write-back 16 or more
+  edges after the previous one; the timing models' clock-to-output arcs carry no derate and the SDC's
+  `-ignore_clock_latency` bounds need numbers at the chip; the interface does not state the clk_reg edge at which a
+  write to SOFT_RESET.mod takes effect; SRAM timing, power and IR drop are estimates on the typical view and 3 mW per
+  SRAM; DRC and LVS treat the SRAMs as black boxes; the gate-level simulations have no SDF.
+
+## RTL freeze (release 1.0)
+
+The RTL is frozen at commit db28e3a. That commit added keep attributes to the output FIFO's Gray registers and to the
+synchronizer stages, so that synthesis keeps the crossing registers under their RTL names. Its reason is run 5's
+crossings report line, quoted in runs/run07_clock_tree_trial.rst. The logic is otherwise that of 228843b. The outline
+is a core of 1,990.42 x 1,485.12 um at (10.12, 10.88) in a die of 2,010.66 x 1,506.88 um (1.34:1, 3,029,823 um2
+against the specification's goal of at most 3,030,000 um2), with a starting utilization of 48.02% at the floorplan (run 2).
 
 ## Hand-off
 
-`make views` writes the hand-off files into `build/flow/views` from the final database that sign-off judges:
+`make views` writes release 1.0's hand-off files into `build/flow/views` from the final database that sign-off
+judges, and `make eco_signoff` writes release 1.1's, with the same names, into `build/eco1/views`:
 
 | File | View |
 |---|---|
@@ -117,7 +171,7 @@ checks.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing test: `make ci` |
-| `make ci` | `signoff run signoff/kennet_dbe.toml --only lock,design,bench,mutants,coverage`, the four-state and the stop and restart simulations of the RTL, the flow through detailed placement with `scripts/check_floorplan.tcl`, and `signoff run --early` on the placed database |
+| `make ci` | `signoff run signoff/kennet_dbe.toml --only lock,design,bench,mutants,coverage`, the four-state and the stop and restart simulations of the RTL, the flow through detailed placement with `scripts/check_floorplan.tcl`, `signoff run --early` on the placed database, and `make eco_ci` |
 | `make flow` | synthesis through detailed placement in `build/flow`, then the floorplan and scan check |
 | `make final`, `make clock_check` | the flow to GDS, and the clock-tree check on its database (clk_mod insertion and skew, and the slew at every clock-tree pin at ss, tt and ff in both modes) |
 | `make signoff` | the flow to GDS, the sign-off run in both modes (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then clock_check, check_final, scan_sim, xstate_sim, restart_sim, views, abstract_check, xstate_gate and restart_gate; it fails if any step fails |
@@ -129,6 +183,9 @@ checks.
 | `make scan_sim` | the scan shift simulation of the placed netlist |
 | `make xstate_sim` | the four-state simulation of the RTL after por_n |
 | `make placed_timing`, `make picture`, `make outline` | the run records' timing report, layout picture and outline derivation |
+| `make eco_signoff` | release 1.1: release 1.0's database if absent, the patched copy and its synthesis, the ECO (`eco_cones`, `eco_patch`, `eco_route`, `eco_final`), then `eco_checks`: `signoff run signoff/kennet_dbe-eco1.toml` (`SIGNOFF_FLAGS=--record` renews its rows of runs/signoff.csv), clock_check, check_final, views and abstract_check on the ECO's layout, and the scan shift, four-state and stop and restart simulations on its netlist and on the patched RTL; it fails if any step fails |
+| `make eco_src`, `make eco_ci` | the patched copy in `build/eco1/src`, and its landing checks (lock, design, bench, mutants and coverage, four-state and stop and restart simulations) |
+| `make eco_picture` | the ECO's layout picture (added cells, spares and the touched nets' global routes) |
 
 `build/` holds every generated file. Make it a link to a cache folder if you like; it is never committed.
 
@@ -144,5 +201,6 @@ checks.
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | ORFS configuration and the Tcl hooks by stage |
 | `scripts/` | floorplan and clock-tree checks, view checks and abstract comparison, SRAM run-time views, record scripts |
-| `signoff/` | the sign-off configuration and the specification's locked limits |
+| `signoff/` | the sign-off configurations of release 1.0 (`kennet_dbe.toml`) and release 1.1 (`kennet_dbe-eco1.toml`) and the specification's locked limits |
+| `eco/` | release 1.1: the RTL and bench patches, the cone extraction, the patch stage, the Makefile part and the picture scripts |
 | `runs/` | run table and records |
