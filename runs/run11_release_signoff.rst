@@ -96,8 +96,20 @@ To fit the session, the own checks were started by their make targets beside the
     FAIL  scan flops                   4326 of 4374 flops have a scan input
 
 The 48 flops without a scan input are the 10 new flops and the 38 spare flops, which are not on a chain (verification
-plan, Release 1.1). The views, the abstract comparison and the simulations on the ECO's netlist had not finished when
-this record was written, and their results are not claimed.
+plan, Release 1.1). The others, by their make targets on the ECO's layout and its hand-off netlist
+(``build/eco1/views``), all passed::
+
+    views: pass
+    abstract check func ss: pass   (and func ff, shift ss, shift ff; largest difference 0.090 ns)
+    scan shift: pass, 8 chains
+    XSTATE PASS: 1499 samples of the control outputs, none unknown
+    restart latency over 39 restarts: min 79.29, mean 80.05, max 80.74 clk_mod cycles (largest whole count 81, bound 96)
+    outputs compared with the model 646 in 44 restarts (halfband 47 taps), 0 mismatches
+    RESTART PASS
+
+The four-state and 200-event stop and restart simulations of the patched RTL passed as well (1,491 samples none
+unknown; 153 restarts, 79.20 to 80.79 cycles, 717,399 samples none unknown, 2,536 outputs equal to the model; run on
+the working tree before run 11, the patched RTL being the same).
 
 Attempts
 --------

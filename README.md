@@ -99,6 +99,7 @@ compared with this README: every figure in the table above is one that run print
 | frozen against release 1.0 (ports, pins, pin order, outline, clock trees) | kept | kept (with the spare flops excepted); 859 cells added, 194 removed, 95 resized, 378 moved, 15,193 nets rerouted | |
 | spare cells | about 1% of the cell area | 38 groups, 380 cells, 3,090 um2 | none |
 | utilization (`make check_final`) | band 47 to 58% | 50.41% routed; the scan item fails, 48 flops on no chain (open) | 50.24% |
+| own checks on the ECO's layout and netlist | pass | clock check, views, abstract comparison (0.090 ns), scan shift (8 chains), four-state and 50-event stop and restart simulations: pass | pass |
 
 The bench, mutants and coverage of the patched RTL pass on their own (`signoff run signoff/kennet_dbe-eco1.toml
 --only lock,design,bench,mutants,coverage`, on the working tree after eb61077): 18 of 18 bench runs, mutants 30 of 30
@@ -117,10 +118,11 @@ patched bench in CI.
 Open, and listed in doc/verification.rst and doc/integration.rst:
 - Release 1.1's sign-off (run 11, SIGNOFF FAIL): scan_out[4]'s slew at ss and one clk_out sink's clock slew at tt,
   both from routing the design again without the flow's post-route repairs; the run 11 layout passed frozen only
-  after the spare flops were excepted, which no full run has confirmed. The own checks on the ECO's layout: the
-  clock check passed, the final-layout check fails its scan item (48 flops on no chain, by design), and the views,
-  the abstract comparison and the simulations on the ECO's netlist had not finished when this commit was made, so
-  they are not claimed. No `--release` run of 1.1 was made. runs/signoff.csv holds run 11's kennet_dbe-eco1 figures, which `--record` wrote although the run failed.
+  after the spare flops were excepted, which no full run has confirmed. The own checks on the ECO's layout, run by
+  their make targets beside the sign-off run: the clock check, the views, the abstract comparison (largest difference
+  0.090 ns), the scan shift (8 chains), and the four-state (1,499 samples, none unknown) and 50-event stop and
+  restart simulations (39 restarts, 79.29 to 80.74 cycles, 172,501 samples none unknown, 646 outputs equal to the
+  model) on the ECO's netlist passed; the final-layout check fails its scan item (48 flops on no chain, by design). No `--release` run of 1.1 was made. runs/signoff.csv holds run 11's kennet_dbe-eco1 figures, which `--record` wrote although the run failed.
 - Release 1.1 is routed again as a whole, not only along the touched nets, because incremental detailed routing did
   not converge (run 10); only the untouched clock nets keep release 1.0's wires. Its routing and the figures that
   depend on it are its own.
