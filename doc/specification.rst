@@ -9,7 +9,7 @@ engine calibrates the four tables and the cancellation gain in the background, u
 drives into the modulator.
 
 The block is one flat level, ``kennet_dbe``, in sky130hd, with six ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros.
-The ports, registers, handshakes and resets are specified in the interface specification (doc/interface.rst). This
+The ports, registers, handshakes and resets are specified in the interface specification. This
 document gives the arithmetic, the timing of the adaptation, the clocking and the floorplan.
 
 Units

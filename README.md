@@ -34,7 +34,7 @@ Release 1.1 adds three things to release 1.0, at chip integration's request:
 - **Output overrun status.** While the output formatter stops clk_out, the 8-word output FIFO keeps the 8 oldest
   samples not yet shown and drops later ones. STATUS[5] (overrun) is set by a dropped sample and cleared by writing
   1; the flag, its clear handshake between clk_mod and clk_reg, and the outcome of every case (a clear meeting a
-  drop, each reset, a standby during a stop) are in doc/interface.rst (Output interface, Output overrun status).
+  drop, each reset, a standby during a stop) are in the interface specification (Output interface, Output overrun status).
 - **REVISION register** at 0x0B, reading 0x0101, each bit driven by its own tie cell kept through synthesis, so
   that a metal-only change can flip it.
 - **Spare cells**: 38 groups of two inverters, two NAND2, two NOR2, a mux2, a buf_4 and a resettable flop, inputs
