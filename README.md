@@ -185,7 +185,7 @@ of the RTL in which the clear wins and runs in CI, the metal-only stage and its 
 to met5 with goals of zero cells added, removed, resized and moved, and release 1.2's sign-off: run 14, a clean build
 of 65174e5, ended in SIGNOFF PASS (30 passed, frozen 10 of 10, goals 10 of 10) with every own check of `make
 eco2_signoff` passing, and its `--release` run passed (from 895bb31, which holds run 14's rows of runs/signoff.csv:
-SIGNOFF PASS, 31 passed, record 19 of 19, release true). `signoff/pending` is empty.
+SIGNOFF PASS, 31 passed, record 19 of 19, release true). `tb/pending` is empty.
 
 Open, and listed in doc/verification.rst and doc/integration.rst:
 - The worst register clock-pin slew at tt rose from 146.977 ps (run 12) to 146.995 ps at the same pin
