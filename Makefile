@@ -11,6 +11,9 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DES
 results = $(WORK_HOME)/results/sky130hd/kennet_dbe/base
 sram = sky130_sram_1kbyte_1rw1r_32x256_8
 SIGNOFF_OUT ?= build/signoff/kennet_dbe
+# the folder whose scripts/ and flow/ the layout checks and views run from: the project, or a grade's source copy
+# (whose scripts find that copy's constraints)
+CHECK_HOME ?= .
 
 .PHONY: macros synth floorplan place flow check_floorplan clean_flow placed_timing outline picture ci cts route final signoff clock_check check_final
 
@@ -72,16 +75,16 @@ signoff: final
 
 clock_check:
 	CLOCK_CHECK_ODB=$(results)/6_final.odb MACRO_VIEWS=$(abspath $(MACRO_VIEWS)) \
-		openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_tree_check.tcl
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CHECK_HOME)/scripts/clock_tree_check.tcl
 
 check_floorplan:
-	PLACED_ODB=$(results)/3_place.odb FLOW_CONFIG=$(DESIGN_CONFIG) \
-		openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
+	PLACED_ODB=$(results)/3_place.odb FLOW_CONFIG=$(DESIGN_CONFIG) SCAN_EXEMPT="$(SCAN_EXEMPT)" \
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CHECK_HOME)/scripts/check_floorplan.tcl
 
 # the same targets on the final layout, with the final utilization band
 check_final:
 	PLACED_ODB=$(results)/6_final.odb FLOW_CONFIG=$(DESIGN_CONFIG) CHECK_STAGE=final SCAN_EXEMPT="$(SCAN_EXEMPT)" \
-		openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CHECK_HOME)/scripts/check_floorplan.tcl
 
 clean_flow:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects
@@ -98,8 +101,8 @@ outline:
 	FLOORPLAN_ODB=$(results)/2_floorplan.odb SRAM_HALO=10 openroad -no_init -no_splash -exit scripts/derive_outline.tcl
 
 picture:
-	PLACED_ODB=$(PICTURE_ODB) BOXES=$(WORK_HOME)/boxes.txt openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
-	klayout -zz -r scripts/layout_picture.py -rd boxes=$(WORK_HOME)/boxes.txt -rd png=$(PICTURE)
+	PLACED_ODB=$(PICTURE_ODB) BOXES=$(WORK_HOME)/boxes.txt openroad -no_init -no_splash -exit $(CHECK_HOME)/scripts/layout_boxes.tcl
+	klayout -zz -r $(CHECK_HOME)/scripts/layout_picture.py -rd boxes=$(WORK_HOME)/boxes.txt -rd png=$(PICTURE)
 
 # the pin table of the integration notes, generated from the hand-off LEF
 LEF ?= $(WORK_HOME)/views/kennet_dbe.lef
@@ -109,8 +112,8 @@ pin_table:
 	python3 scripts/pin_table.py $(LEF) doc/pin_table.rst
 
 # landing checks: lock, design, bench, mutants and coverage, the flow through placement with the
-# floorplan check, the early sign-off on the placed database, and the same function checks on release 1.1's and
-# release 1.2's patched copies
+# floorplan check, the early sign-off on the placed database, the same function checks on release 1.1's and
+# release 1.2's patched copies, and the 90 MHz grade's landing checks
 SIGNOFF_CONFIG = signoff/kennet_dbe.toml
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
@@ -122,6 +125,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(results)/3_place.odb
 	$(MAKE) --no-print-directory eco_ci
 	$(MAKE) --no-print-directory eco2_ci
+	$(MAKE) --no-print-directory grade90_ci
 
 # scan shift simulation of the stitched netlist after detailed placement
 scan_netlist = $(results)/3_place.v
@@ -161,9 +165,9 @@ restart_gate:
 # the slow corner's clock-to-output. The constraints are written first, since the models are made from them.
 views_dir = $(WORK_HOME)/views
 views_session = RESULTS_DIR=$(results) VIEWS_DIR=$(views_dir) VIEWS_WORK=$(WORK_HOME)/objects/views \
-	MACRO_VIEWS=$(abspath $(MACRO_VIEWS)) openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/views.tcl
+	MACRO_VIEWS=$(abspath $(MACRO_VIEWS)) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CHECK_HOME)/flow/views.tcl
 
-VIEWS_CHECK ?= scripts/check_views.py
+VIEWS_CHECK ?= $(CHECK_HOME)/scripts/check_views.py
 
 .PHONY: views
 views: macros
@@ -190,13 +194,14 @@ abstract_check: macros
 	status=0; \
 	for mode in func shift; do for corner in ss ff; do \
 		$(abstract_session) ABSTRACT_ROLE=reference \
-			openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/abstract_check.tcl && \
+			openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CHECK_HOME)/scripts/abstract_check.tcl && \
 		$(abstract_session) ABSTRACT_ROLE=block \
-			openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/abstract_check.tcl && \
+			openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CHECK_HOME)/scripts/abstract_check.tcl && \
 		$(abstract_session) ABSTRACT_ROLE=model \
-			sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/abstract_check.tcl || status=1; \
+			sta -no_init -no_splash -threads $(NUM_CORES) -exit $(CHECK_HOME)/scripts/abstract_check.tcl || status=1; \
 	done; done; \
 	exit $$status
 
 include eco/eco.mk
 include eco2/eco2.mk
+include grade90/grade90.mk

@@ -2,7 +2,9 @@
 
 module overrun_flag_tb;
 
-  localparam real WRITE_PERIOD = 12.5;
+  // clk_mod's period, a parameter so that each grade runs at its own clock (overrun_unit.sh sets it from
+  // MOD_PERIOD_NS)
+  parameter real WRITE_PERIOD = 12.5;
   localparam real READ_PERIOD = 20.0;
   localparam int DEPTH = 8;
 

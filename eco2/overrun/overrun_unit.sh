@@ -19,10 +19,14 @@ for tool in iverilog vvp timeout; do
   command -v $tool > /dev/null || { echo "OVERRUN UNIT ERROR: $tool is not installed"; exit 2; }
 done
 
+# MOD_PERIOD_NS: clk_mod's period in ns, where a grade's differs from the bench's 12.5 ns
+period=()
+[ -n "${MOD_PERIOD_NS:-}" ] && period=(-Poverrun_flag_tb.WRITE_PERIOD=$MOD_PERIOD_NS)
+
 mkdir -p "$out"
 rm -f "$out/overrun_unit.vvp" "$out/compile.log" "$out/sim.log"
 
-iverilog -g2012 -s overrun_flag_tb -o "$out/overrun_unit.vvp" "${sources[@]}" > "$out/compile.log" 2>&1 || {
+iverilog -g2012 "${period[@]}" -s overrun_flag_tb -o "$out/overrun_unit.vvp" "${sources[@]}" > "$out/compile.log" 2>&1 || {
   cat "$out/compile.log"
   echo "OVERRUN UNIT ERROR: compile"
   exit 2
