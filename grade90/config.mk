@@ -3,7 +3,8 @@
 # differ (specification, 90 MHz grade).
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
-# synthesis maps for delay against clk_mod's 11.11 ns
+# clk_mod's period for synthesis. ABC's area script (ABC_AREA = 1) takes no delay target from it, so the netlist
+# is the one that release 1.2's settings give; timing is closed in placement, the clock tree and routing.
 export ABC_CLOCK_PERIOD_IN_PS = 11110
 
 # REVISION's per-bit tie cells are held before the floorplan's tie repair, so that each keeps its name and place for
