@@ -8,7 +8,10 @@ reviewed the same way against the requirements, the interface specification and 
 testbench run added two cases (E10, E11). The release 1.2 change (scan_out gate and REVISION 0x0102, in metal only)
 was reviewed against the requirements, the interface specification and its scripts (G1 to G7), and its routing
 runs added four cases (G8 to G11). Each row gives the failing case, its severity, the fix, and the
-testbench run or flow run that covers it. Testbench runs are named by their plusargs (see the verification plan).
+testbench run or flow run that covers it. The 90 MHz grade (release 2.0) was reviewed against the requirements, the
+specification's figures restated at 11.11 ns and the RTL by a review pass that had no part in its design, with four
+cases from the review of its plan (H1 to H11), and its runs added three cases (H12 to H14). Testbench runs are named
+by their plusargs (see the verification plan).
 
 Serious
 -------
@@ -309,3 +312,105 @@ nets that the metal-only routing changes. Those cases not listed below found no 
      - None kept. Obstructions next to every clock wire closed the global routes, and obstructions round that one
        leaf walled in the spare group that chain 2 uses (run 13). The rise is listed.
      - Sign-off clocks check, run 14
+
+Release 2.0, 90 MHz grade
+-------------------------
+
+The review worked clk_out slow and stopped at 90 MHz, clk_aon at both ends of its tolerance, standby and restart,
+each reset alone, scan in both modes, register accesses across the crossing and the bridge's reopening after a
+short standby, by reading the RTL and by simulation at 11.11 ns. It also timed release 1.2's routed layout at 11.11
+ns, which fails by 0.38 ns at ss (21 endpoints: the halfband, the LMS accumulator, the four mod_dither bits and two
+scan inputs), as the starting point of the grade's own layout. The restart, the register accesses in normal
+operation and the reset lengths found no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - Serious. From the plan's review: placed timing with ideal clocks puts the halfband at about +0.04 ns at 11.11
+       ns, and on the halfband's paths it read 0.44 to 0.70 ns kinder than routed sign-off (runs 2, 6 and 9), so a
+       placed trial would hide the whole miss.
+     - The budget is read after the clock trees and global routing, with propagated clocks, OCV, uncertainty and
+       global-route parasitics. Those read about 1 ns worse than sign-off's extraction here, which the budget states.
+     - Run 15 (``grade90/budget.tcl``), calibrated on release 1.0's global-route database against run 9
+   * - H2
+     - Serious. From the plan's review: an extra halfband stage, which the restart latency's room (81 of 96 cycles)
+       seems to allow, moves the
+       FIFO write past edge 18, and the locked bench fails ("no out_valid for group ..." at a standby).
+     - No stage is added. The grade's only RTL patch changes REVISION; timing was met physically.
+     - The locked bench at 11.11 ns on the grade's RTL and netlist (sign-off bench and gatesim, run 17)
+   * - H3
+     - Moderate. From the plan's review: the same die cannot start at 48% with the spares, and the floorplan check's
+       47 to 50% band was set for the 80 MHz grade's netlist.
+     - Measured: 48.02% at the floorplan and 48.12% with the spare groups; the grade's copy of the check holds
+       the placed layout to 48% to 50.5% and the final one to 48% to 58%, with the reason in the check.
+     - ``make grade90_flow`` in CI, ``check_final`` in ``make grade90_signoff`` (run 17)
+   * - H4
+     - Moderate. From the plan's review: the interface derived the bridge's reopening window from a datapath reset of at least 8 cycles and a
+       status crossing of three clk_reg cycles (12 clk_mod cycles). Restated at 90 MHz (13.5 cycles) it gives a
+       latest arrival of 8.5 cycles against REOPEN_CYCLES = 8, which would call for a design change.
+     - Derived again from the RTL: the reset lasts at least 9 cycles after stby_ack rises, and the register side
+       sees the standby within two clk_reg cycles, so such a request arrives at most 3 cycles after the release (7.5
+       with three clk_reg cycles), and one sent after the standby is seen arrives at least 12 cycles after it.
+       REOPEN_CYCLES = 8 is kept; the interface and specification give the new derivation.
+     - test=standby at 11.11 ns (register accesses across standby); a sweep of 1,960 request times and clk_reg
+       phases at both periods during the review, which a copy with REOPEN_CYCLES = 1 failed (77 trials), not kept
+       in the repository
+   * - H5
+     - Moderate. The dither output budget at 11.11 ns is 5.26 ns from the clock pin (6.65 ns at 80 MHz). On release
+       1.2's placement, with the LFSR about 1.2 mm from the west pins, mod_dither[3] misses it by 0.30 ns.
+     - The grade's own placement and repair; the limit keeps 5.5 ns.
+     - Sign-off slack at ss: +0.406 ns in run 16 (run 17 in its record)
+   * - H6
+     - Moderate. The functional budget of the scan inputs (5 ns on clk_mod) leaves about 5.2 ns at 11.11 ns. On
+       release 1.2's layout scan_in[5] misses it by 0.28 ns and scan_in[3] by 0.16 ns.
+     - The grade's own placement and repair; the limit keeps 5 ns.
+     - Sign-off slack at ss: +0.128 ns in run 16 (run 17 in its record)
+   * - H7
+     - Minor. The interface's reasoning for the longest clk_out stop (three clk_out edges and four clk_mod edges,
+       100 ns as 8 clk_mod cycles and 4 samples) does not match the FIFO's RTL. The exact limit is 14 clk_mod cycles
+       less two clk_out cycles: 135 ns at 80 MHz and 115.5 ns at 90 MHz.
+     - The interface keeps the promise of 100 ns, which holds in both grades, and gives the derivation and both
+       limits.
+     - test=output at 11.11 ns (three random gaps of 60 to 100 ns); a sweep of gaps from 80 to 150 ns over 97
+       phases during the review, not kept in the repository
+   * - H8
+     - Minor. The specification justified the clk_mod monitor's counter bit by 80 MHz being an even multiple of 10
+       MHz. At 90 MHz the ratio is odd, but clk_aon's tolerance allows 9 and 11.25 MHz, where a toggle would alias.
+     - The grade's section gives the reason that holds in both grades; the counter bit stays (177.8 ns between
+       changes against 400 to 417 ns for five fast clk_aon cycles).
+     - test=monitor +aon=fast and +aon=slow at 11.11 ns
+   * - H9
+     - Minor. The restart bench drew its sub-cycle phases from 1 to 12,499 ps whatever the period, so at 11.11 ns
+       some landed beyond one clk_mod cycle or on an edge.
+     - The draws scale with MOD_PERIOD in the grade's copy; at 12.5 ns they are unchanged.
+     - ``make grade90_signoff`` and ``make grade90_ci`` (restart simulation at 11.11 ns)
+   * - H10
+     - Minor. The por_n row gave 400 ns as three clk_aon cycles at 20% fast; the binding case is 20% slow (375 ns).
+     - Wording corrected in the interface and the integration notes.
+     - Interface specification, Resets
+   * - H11
+     - Minor. The standby entry and restart times, the output rate, the FIFO's lowest clk_out, the overrun clear and
+       the port budgets were stated only at 12.5 ns.
+     - Stated again at 11.11 ns in the specification (90 MHz grade, Figures at 11.11 ns).
+     - The bench's figures at 11.11 ns: standby acknowledge 10 cycles, restart latency 82 cycles (run 17)
+   * - H12
+     - Moderate. Found by run 15: the floorplan check found 1,432 supply pins unconnected, because the flow's
+       global_connect passes over dont_touch cells (the spare gates and tie cells and REVISION's tie cells).
+     - The spare step releases every dont_touch cell while the supply pins are joined.
+     - Floorplan check (supply pins), sign-off grid and LVS (run 17)
+   * - H13
+     - Serious. Found by run 16: the grade's stitching was release 1.0's, so scan_out followed the chain ends in
+       functional mode. The locked bench failed on the netlist in all 12 tests.
+     - The stitch drives each scan_out from an and2_4 with test_mode behind its port buffer.
+     - Sign-off gatesim, the scan shift simulation's gate steps (run 17)
+   * - H14
+     - Moderate. Found by run 16: chain 1 ends 2.2 mm from its pin, and the flow left that net at 1.256 ns of slew at
+       ss (limit 0.75 ns).
+     - buf_8 repeaters at most 1,000 um apart on every chain end over 1,000 um from its pin.
+     - Sign-off electrical (run 17)

@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - 80 MHz, stops in standby
+     - 80 MHz (90 MHz in the 90 MHz grade), stops in standby
    * - west
      - mod_code
      - in
@@ -150,9 +150,11 @@ a sample that the write side delivers during such a pause is dropped as well, so
 first 16 samples after the restart, before the FIFO has drained. The samples dropped leave gaps in the sequence and
 are not marked in the data, and every sample that leaves does so in order.
 
-Up to two samples can be waiting in the FIFO when clk_out stops, and the write side sees the first word freed after
-the restart only three clk_out edges and four clk_mod edges later. A stop that leaves at most 100 ns between two
-clk_out edges (8 clk_mod cycles, 4 samples) therefore drops nothing, and a longer one may drop.
+Up to two samples can be waiting in the FIFO when clk_out stops. The read side takes a word two clk_out edges after
+the write pointer that covers it enters its synchronizer, and the write side sees a freed word two clk_mod edges
+after the read pointer moves. A stop that leaves at most 100 ns between two clk_out edges therefore drops nothing in
+either grade, and a longer one may drop. The exact limit, before flop timing, is 14 clk_mod cycles less two clk_out
+cycles: 135 ns at 80 MHz and 115.5 ns at 90 MHz.
 
 A standby while clk_out is stopped leaves the FIFO and its samples as they are. When clk_out returns, the samples
 from before the standby leave first. While clk_out stays stopped after the restart, the new samples are dropped and
@@ -272,9 +274,10 @@ zero, sets STATUS.refused, and leaves TABLE_ADDR unchanged. A performed access d
    * - the clk_mod side sees a request within 8 clk_mod cycles after a datapath reset ends
      - refused by the clk_mod side. After a short standby the register side can see the standby status only after
        the release, and then refuses a request that it sent just before. The window covers that case: such a request
-       reaches the clk_mod side at most 7 cycles after the release, because the datapath reset lasts at least 8
-       cycles from the rise of stby_ack and the status takes at most three clk_reg cycles (12 clk_mod cycles) to
-       cross
+       reaches the clk_mod side at most 3 cycles after the release in either grade, because the datapath reset lasts
+       at least 9 cycles from the rise of stby_ack and the register side sees the standby at most two clk_reg cycles
+       after that rise. A request sent once the register side has seen the standby end arrives at least 11 cycles
+       after the release (specification, 90 MHz grade)
    * - a request is sent, then the register side sees standby, reset or a stopped clock, and no acknowledge arrives
        within two clk_reg cycles after that
      - refused by the register side; nothing was performed, because the clk_mod side cannot perform it later
@@ -358,7 +361,7 @@ Resets
      - What keeps running
    * - por_n
      - pin
-     - 400 ns low (three clk_aon cycles at 20% fast, with margin)
+     - 400 ns low (three clk_aon cycles at 20% slow, 375 ns, with margin)
      - every domain; the controller enters standby
      - nothing; tables must be reloaded
    * - mod

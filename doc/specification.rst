@@ -669,3 +669,124 @@ The sign-off configuration of release 1.2 holds the same limits, starts its froz
 final database, keeps its base layers, ports, pins, pin order, outline and clock trees, holds via3 to met5, and
 bounds the cells added, removed, resized and moved at 0 and the nets routed again at the touched nets, with an
 allowance of the eight neighbours that routing may release.
+
+90 MHz grade
+------------
+
+The 90 MHz grade (release 2.0) serves the 360 MS/s modulator, which has 18 MHz of signal bandwidth. clk_mod, the
+sample clock divided by 4, runs at 90 MHz (11.11 ns). The function, register map and latencies in clk_mod cycles
+are release 1.2's, so the block behaves at its pins cycle for cycle as release 1.2 does: an output sample every two
+clk_mod cycles (45 MS/s), the FIFO write 18 edges after its group, and the same update, standby and restart counts.
+REVISION reads 0x0200. The filters keep their coefficients, so their edges scale with the sample rate: 65 dB of
+alias rejection from 27 MHz up and 0.005 dB of ripple up to 18 MHz.
+
+Every other target is the 80 MHz grade's: clk_out, clk_reg, clk_aon and the test clock with their uncertainties, the
+port budgets in ns, the hold uncertainty of 50 ps, the die (2,010.66 x 1,506.88 um, at most 3,030,000 um2 and 1.5:1),
+the macro plan, the pins and their edges, the clock tree limits (clk_mod insertion under 3.5 ns and skew under 0.6 ns
+at ss with the root gate, 0.5 ns of clock-path slew), signals on met1 to met4 and 3% of static IR drop. The SRAM
+power assumption scales with the clock to 3.4 mW per macro. The constraints are the 80 MHz grade's with clk_mod at
+11.11 ns, and every bound that is one clk_mod period (por_n's tree and the crossings from and to clk_mod) is 11.11 ns.
+
+Figures at 11.11 ns
+~~~~~~~~~~~~~~~~~~~
+
+Each figure below that depends on the clk_mod period is stated again for the grade, from the RTL and the
+simulations named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Figure
+     - 80 MHz grade
+     - 90 MHz grade
+     - Source
+   * - output rate
+     - 40 MS/s
+     - 45 MS/s
+     - one sample every two clk_mod cycles
+   * - lowest clk_out at which the FIFO drains in steady state
+     - 40 MHz
+     - 45 MHz (11% under the 50 MHz clk_out)
+     - the read side can pop at every clk_out edge
+   * - longest gap between clk_out edges that drops nothing
+     - 135 ns
+     - 115.5 ns
+     - 14 clk_mod cycles less two clk_out cycles, before flop timing; the interface promises 100 ns in both grades
+   * - clk_mod monitor, change of bit 4
+     - every 200 ns
+     - every 177.8 ns
+     - against 400 to 417 ns for five clk_aon cycles at 20% fast
+   * - standby entry, stby_req to stby_ack
+     - 10 to 11 cycles, 125 to 138 ns
+     - 10 to 11 cycles, 111 to 122 ns
+     - limit 16 cycles (177.8 ns at 90 MHz)
+   * - restart, restart edge to first out_valid
+     - about 81 cycles
+     - 79.6 to 81.4 cycles, 884 to 904 ns
+     - limit 96 cycles (1,066.7 ns at 90 MHz)
+   * - dither output, clock pin edge to mod_dither
+     - 6.65 ns
+     - 5.26 ns
+     - period less the 5.5 ns output delay and 0.35 ns of uncertainty, for insertion, clock-to-output and route
+   * - modulator inputs, pin to capture flop
+     - 7.65 ns plus insertion
+     - 6.26 ns plus insertion
+     - period less the 4.5 ns input delay and 0.35 ns of uncertainty, before the flop's setup time
+   * - overrun clear, request to cleared flag
+     - at most 37.5 ns
+     - at most 33.3 ns
+     - three clk_mod edges
+
+The clk_mod monitor keeps bit 4 of its counter. A toggle flop would not alias at exactly 90 MHz against 10 MHz, since
+the ratio is odd, but clk_aon's 20% tolerance allows 9 MHz and 11.25 MHz, where it would. Each level of bit 4
+(177.8 ns) outlasts the slowest clk_aon period (125 ns), so the bit is seen at every change.
+
+The bridge's reopening after a standby keeps REOPEN_CYCLES = 8. The datapath reset at the regions lasts at least 9
+clk_mod cycles from the rise of stby_ack (the modulator drops stby_req only after it sees stby_ack, the
+synchronizer takes the low level one edge later, and the controller then counts its restart). The register side
+serves a request at most two clk_reg cycles after stby_ack rises, or it would already see the standby through its
+two-flop synchronizer. Counted as three clk_reg cycles (150 ns, 13.5 clk_mod cycles), the request is served at most
+4.5 cycles after the release and taken by the clk_mod side at most three cycles later, 7.5 cycles after the release,
+inside the window of 8. Counted exactly, with two clk_reg cycles, it arrives at most 3 cycles after the release (2
+at 80 MHz). A request that the register side sends after it has seen the standby end arrives at least 12 cycles
+after the release (11 at 80 MHz), so it is never refused by the window. Any REOPEN_CYCLES from 3 to 11 separates
+the two cases at 90 MHz.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The grade is implemented again from synthesis to GDS, in a source copy and build folder of its own. The RTL is
+release 1.2's patched copy with one patch of its own, which changes only REVISION, since the first full trial met
+11.11 ns without an RTL change (run 16). No pipeline stage is added anywhere.
+
+Synthesis gives 27,670 cells. ABC's area script, which the 80 MHz grade chose for delay, takes no delay target, so
+the netlist is release 1.2's resynthesized netlist with REVISION's ties changed. Timing is closed in placement, the
+clock trees and routing, by the flow's own repairs at both corners. Against global-route parasitics, which read
+about 1 ns worse than sign-off's extraction on this design (run 15), the repair at global routing leaves the
+halfband's partial sums and the LMS accumulator within 0.1 ns of zero. At sign-off they keep about 0.4 ns.
+
+The floorplan, macro plan and pins are the 80 MHz grade's. The failing paths of the budget trial at 11.11 ns start
+and end inside the halfband and the LMS engine, whose logic sits east of the tables as planned, and one is the
+functional budget of a scan input (run 15). None of them reaches a macro pin, so the macro plan stands. The buses
+keep their bit order along their edges. The cells after scan replacement, the taps and the macros fill
+48.02% of the core at the floorplan, and the spare groups add 0.10 points after global placement, so the grade
+starts at 48.12%. Placement adds about 1.1 points (49.21% in run 16). The floorplan check's placed band for the
+grade is 48% to 50.5%: a placed design under its start has lost cells, and placement's additions stayed under 2
+points in the 80 MHz grade.
+
+Release 1.1's 38 spare groups are placed as part of the design, on the same 200 um grid, after global placement,
+and detailed placement legalizes them with the rest. Their gates, tie cells and tie nets are dont_touch. Their
+flops are not, since a dont_touch flop stops the clock tree builder, and they stay off the scan chains with their
+clock pins tied low. REVISION's 16 tie cells are held through the floorplan's tie repair, so each keeps its name for
+a later metal-only change.
+
+Every functional flop is on a scan chain, release 1.1's overrun flops and synchronizers included: 4,336 scan flops
+in 8 chains, with 4 lockup latches. The 38 spare flops are the only flops without a scan input. Each scan_out is
+driven by an and2_4 beside its chain's last flop, whose other input is test_mode behind its port buffer, so scan_out
+is low in functional mode from por_n on, as in release 1.2. A chain end more than 1,000 um from its pin gets buf_8
+repeaters evenly along the way, at most 1,000 um apart, because run 16 left a 2.2 mm scan_out net at 1.26 ns of
+slew at ss.
+
+The clock trees are built as in the 80 MHz grade. The worst register clock-pin slew at tt is held to a margin
+below sign-off's 150 ps; the grade's run record gives the figure.
