@@ -351,9 +351,10 @@ operation and the reset lengths found no fault.
        the placed layout to 48% to 50.5% and the final one to 48% to 58%, with the reason in the check.
      - ``make grade90_flow`` in CI, ``check_final`` in ``make grade90_signoff`` (run 17)
    * - H4
-     - Moderate. From the plan's review: the interface derived the bridge's reopening window from a datapath reset of at least 8 cycles and a
-       status crossing of three clk_reg cycles (12 clk_mod cycles). Restated at 90 MHz (13.5 cycles) it gives a
-       latest arrival of 8.5 cycles against REOPEN_CYCLES = 8, which would call for a design change.
+     - Moderate. From the plan's review: the interface derived the bridge's reopening window from a datapath reset of at
+       least 8 cycles and a status crossing of three clk_reg cycles (12 clk_mod cycles). Restated at 90 MHz (13.5
+       cycles) it gives a latest arrival past the window (8.5 cycles by the interface's own count, 9.5 by the plan's
+       review) against REOPEN_CYCLES = 8, which would call for a design change.
      - Derived again from the RTL: the reset lasts at least 9 cycles after stby_ack rises, and the register side
        sees the standby within two clk_reg cycles, so such a request arrives at most 3 cycles after the release (7.5
        with three clk_reg cycles), and one sent after the standby is seen arrives at least 12 cycles after it.

@@ -760,20 +760,21 @@ The grade is implemented again from synthesis to GDS, in a source copy and build
 release 1.2's patched copy with one patch of its own, which changes only REVISION, since the first full trial met
 11.11 ns without an RTL change (run 16). No pipeline stage is added anywhere.
 
-Synthesis gives 27,670 cells. ABC's area script, which the 80 MHz grade chose for delay, takes no delay target, so
-the netlist is release 1.2's resynthesized netlist with REVISION's ties changed. Timing is closed in placement, the
-clock trees and routing, by the flow's own repairs at both corners. Against global-route parasitics, which read
-about 1 ns worse than sign-off's extraction on this design (run 15), the repair at global routing leaves the
-halfband's partial sums and the LMS accumulator within 0.1 ns of zero. At sign-off they keep about 0.4 ns.
+Synthesis gives 27,670 cells (its report; sign-off counts 27,664). ABC's area script, which the 80 MHz grade chose
+for delay, takes no delay target, so the netlist is release 1.2's resynthesized netlist with REVISION's ties
+changed. Timing is closed in placement, the clock trees and routing, by the flow's own repairs at both corners.
+Against global-route parasitics, which read about 1 ns worse than sign-off's extraction on this design (run 15), the
+repair at global routing leaves the halfband's partial sums and the LMS accumulator within 0.1 ns of zero. At sign-
+off they keep about 0.4 ns.
 
-The floorplan, macro plan and pins are the 80 MHz grade's. The failing paths of the budget trial at 11.11 ns start
-and end inside the halfband and the LMS engine, whose logic sits east of the tables as planned, and one is the
-functional budget of a scan input (run 15). None of them reaches a macro pin, so the macro plan stands. The buses
-keep their bit order along their edges. The cells after scan replacement, the taps and the macros fill
-48.02% of the core at the floorplan, and the spare groups add 0.10 points after global placement, so the grade
-starts at 48.12%. Placement adds about 1.1 points (49.21% in run 16). The floorplan check's placed band for the
-grade is 48% to 50.5%: a placed design under its start has lost cells, and placement's additions stayed under 2
-points in the 80 MHz grade.
+The floorplan and macro plan are the 80 MHz grade's, and the pins stand on the same edges, each bus in bit order
+along its edge (the 80 MHz grade and runs 15 to 17 let the pin placer order the bits by connectivity). The failing
+paths of the budget trial at 11.11 ns start and end inside the halfband and the LMS engine, whose logic sits east of
+the tables as planned, and one is the functional budget of a scan input (run 15). None of them reaches a macro pin,
+so the macro plan stands. The cells after scan replacement, the taps and the macros fill 48.02% of the core at the
+floorplan, and the spare groups add 0.10 points after global placement, so the grade starts at 48.12%. Placement
+adds about 1.1 points (49.21% in run 16). The floorplan check's placed band for the grade is 48% to 50.5%: a placed
+design under its start has lost cells, and placement's additions stayed under 2 points in the 80 MHz grade.
 
 Release 1.1's 38 spare groups are placed as part of the design, on the same 200 um grid, after global placement,
 and detailed placement legalizes them with the rest. Their gates, tie cells and tie nets are dont_touch. Their

@@ -290,6 +290,46 @@ patched RTL, and the overrun unit bench on release 1.1's and 1.2's RTL and on th
 every own check of ``make eco_signoff`` on that layout, its views and its hand-off netlist, and the overrun unit
 bench.
 
+90 MHz grade
+------------
+
+The grade's bench is release 1.2's bench, built from the locked testbench files, the locked model and the locked
+patches of releases 1.1 and 1.2, with one patch of its own (``grade90/02_bench.patch``) that expects REVISION to
+read 0x0200. Every bench run takes ``+period_ns=11.11`` from the grade's design.json, which ``make grade90_src``
+writes. The stop and restart, four-state and overrun unit simulations run with clk_mod at 11.11 ns: their harnesses
+take the period as a parameter (``MOD_PERIOD`` in the restart and four-state benches, ``WRITE_PERIOD`` in the overrun
+unit bench), which the scripts set from ``MOD_PERIOD_NS``, and the restart bench draws its sub-cycle phases within
+that period. At 12.5 ns the parameters give the earlier benches exactly. The scan shift simulation stays on the
+40 ns test clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - At 11.11 ns
+     - Where it runs
+   * - testbench, 11 runs and +test=overrun, with mutants and coverage
+     - REVISION 0x0200, every run at 11.11 ns
+     - ``make grade90_ci`` (CI) and sign-off on ``signoff/kennet_dbe_90.toml``
+   * - gate-level bench
+     - the same runs on the grade's netlist
+     - sign-off (gatesim)
+   * - four-state and stop and restart simulations
+     - RTL and hand-off netlist, clk_mod at 11.11 ns
+     - ``make grade90_ci`` (RTL) and ``make grade90_signoff`` (both)
+   * - overrun unit bench and its clear-wins copy
+     - write clock at 11.11 ns
+     - ``make grade90_ci`` and ``make grade90_signoff``
+   * - scan shift simulation with the gate steps
+     - 40 ns test clock, on the grade's 8 chains
+     - ``make grade90_signoff``
+   * - floorplan, final-layout, clock tree, views and abstract checks
+     - the grade's constraints and utilization band
+     - ``make grade90_flow`` (CI, placed) and ``make grade90_signoff``
+
+The grade's RTL differs from release 1.2's in REVISION alone, so the mutants and coverage of its bench are those of
+release 1.2's RTL, run again at 11.11 ns.
+
 Known weaknesses
 ----------------
 
@@ -347,3 +387,15 @@ Known weaknesses
   without a scan input (``SCAN_EXEMPT`` in eco/eco.mk, the patterns of the specification's Engineering changes); it
   failed its scan item on run 11's layout before the list existed (4,326 of 4,374 flops), and fails on a flop
   outside the list or a pattern that names none (run 12's record).
+- In the 90 MHz grade the bridge's reopening is covered at 11.11 ns by the bench's register accesses across standby
+  and by the derivation in the specification. The latest arrival with a metastable first stage (3 cycles after the
+  release) follows from reading only, since no simulation here models metastability. The sweep of 1,960 request
+  times and clk_reg phases that the grade's review ran at both periods, and its copy with REOPEN_CYCLES = 1 that
+  failed, are not kept in the repository.
+- The longest clk_out stop that drops nothing (115.5 ns at 90 MHz, 135 ns at 80 MHz) was measured by a sweep during
+  the grade's review that is not kept; the bench's stop test draws three gaps of 60 to 100 ns, under the promised
+  100 ns.
+- The locked bench bounds the clk_mod monitor's flag with a fixed 200 ns between changes of bit 4, which is looser
+  than the 177.8 ns of the 90 MHz grade. The comments in the RTL above REOPEN_CYCLES (``dbe_bridge.sv``) and on the
+  monitor's counter bit (``dbe_crc.sv``) still give the 80 MHz grade's derivation; the specification's 90 MHz grade
+  section holds the grade's figures.

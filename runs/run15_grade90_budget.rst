@@ -6,10 +6,11 @@ the grade's build folder at ``NUM_CORES=10`` (``make grade90_grt``), from the wo
 before the spare groups' supply fix. Its purpose was the budget: which paths fail at 11.11 ns once the clocks are
 propagated, with scan flops, clock gates, OCV and uncertainty in, and what each needs.
 
-Synthesis gave 27,670 cells. ABC's area script ignores the delay target (``-D 11110``), so the netlist is release
-1.2's resynthesized netlist, apart from REVISION's tie cells. The cells after scan replacement, the taps and the
-macros fill 48.02% of the core at the floorplan; the 38 spare groups (380 cells, 3,090 um2) add 0.10 points after
-global placement, and placement ended at 49.21%. Global routing closed with no overflow.
+Synthesis gave 27,670 cells by its report (27,664 by sign-off's count in run 16). ABC's area script ignores the
+delay target (``-D 11110``), so the netlist is release 1.2's resynthesized netlist, apart from REVISION's tie cells.
+The cells after scan replacement, the taps and the macros fill 48.02% of the core at the floorplan; the 38 spare
+groups (380 cells, 3,090 um2) add 0.10 points after global placement, and placement ended at 49.21%. Global routing
+closed with no overflow.
 
 Budget
 ------
@@ -42,8 +43,8 @@ measured (+0.61 ns on the halfband, +0.35 ns on the LMS accumulator).
        buffer levels (1.5 ns) reach the row muxes 2.5 ns after the clock, ahead of 26 cells of row mux and compressor
        tree; the capture flops see the clock 0.29 ns before the phase flop.
      - Physical: the flow's repair at global routing took the worst slack from -1.28 ns to -0.21 ns in its own
-       view (-0.09 ns in this one), and extraction adds about 0.9 ns. A duplicated phase flop per slot was held back as the RTL
-       fix, to be used only if sign-off failed.
+       view (-0.09 ns in this one), and extraction adds about 0.9 ns. A duplicated phase flop per slot was
+       held back as the RTL fix, to be used only if sign-off failed.
    * - LMS accumulator (1)
      - The 24-bit accumulator's adder path from ``u_lms.latency_held`` or ``u_lms.regressor_word``, about 35 cells.
      - Physical, as above.

@@ -180,3 +180,26 @@ at the fast corner.
      - 27,664 synthesized, 33,944 placed
      - 50.35% routed
      - run14_release_signoff.rst
+   * - 15
+     - working tree of 5f2be67 (90 MHz grade, 11.11 ns)
+     - the grade's budget through global routing, propagated clocks; the spare groups' supply pins unconnected
+     - -0.087 (global-route parasitics)
+     - -0.46
+     - not read
+     - 0
+     - not routed
+     - 27,664 synthesized
+     - 48.02% at the floorplan, 49.21% placed
+     - run15_grade90_budget.rst
+   * - 16
+     - 5f2be67 (90 MHz grade, 11.11 ns)
+     - GDS and sign-off on kennet_dbe_90: every timing item passed; gatesim (no scan_out gate), power, IR,
+       electrical (scan_out[1] slew) and record failed
+     - +0.128
+     - 0.00
+     - +0.124 func, +0.124 shift
+     - 0
+     - 0
+     - 27,664 synthesized, 35,264 placed
+     - 50.42% routed
+     - run16_grade90_first.rst
