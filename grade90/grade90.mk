@@ -34,11 +34,9 @@ grade90_src: eco2_src
 	rsync -rc --delete $(G90_HOME)/src.new/ $(g90_src)/
 	rm -rf $(G90_HOME)/src.new
 
-$(g90_macros)/$(sram).lef: scripts/make_macro_views.py
-	python3 scripts/make_macro_views.py $(g90_macros)
-
 .PHONY: grade90_synth grade90_floorplan grade90_place grade90_flow grade90_cts grade90_grt grade90_route grade90_final
-grade90_synth: grade90_src $(g90_macros)/$(sram).lef
+grade90_synth: grade90_src
+	$(MAKE) --no-print-directory macros MACRO_VIEWS=$(g90_macros)
 	$(g90_orfs) synth
 
 grade90_floorplan: grade90_synth
@@ -58,12 +56,10 @@ grade90_flow: grade90_place
 # the clock trees, then shift-mode hold repair, which the later stages read as 4_cts.odb
 grade90_cts: grade90_place
 	$(g90_orfs) cts
-	$(MAKE) --no-print-directory $(g90_results)/4_2_shift_hold.odb
-
-$(g90_results)/4_2_shift_hold.odb: $(g90_results)/4_1_cts.odb $(g90_src)/flow/shift_hold.tcl
-	RESULTS_DIR=$(g90_results) MACRO_VIEWS=$(abspath $(g90_macros)) FLOW_HOME=$(FLOW_HOME) \
-		openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(g90_src)/flow/shift_hold.tcl
-	cp $@ $(g90_results)/4_cts.odb
+	test $(g90_results)/4_2_shift_hold.odb -nt $(g90_results)/4_1_cts.odb || { \
+		RESULTS_DIR=$(g90_results) MACRO_VIEWS=$(abspath $(g90_macros)) FLOW_HOME=$(FLOW_HOME) \
+			openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(g90_src)/flow/shift_hold.tcl && \
+		cp $(g90_results)/4_2_shift_hold.odb $(g90_results)/4_cts.odb; }
 
 grade90_grt: grade90_cts
 	$(g90_orfs) grt
