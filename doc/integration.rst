@@ -14,6 +14,25 @@ below give those of the later releases. Every measured figure names the run that
 and registers, the handshakes and the resets are specified in the interface specification, and the clocking,
 floorplan and power grid in the specification.
 
+90 MHz grade (release 2.0)
+--------------------------
+
+Release 2.0 is the block for the 360 MS/s modulator, with clk_mod at 90 MHz (11.11 ns). Its function, registers
+and latencies in clk_mod cycles are release 1.2's, REVISION reads 0x0200, and every other clock, port budget in ns
+and limit is the 80 MHz grade's (specification, 90 MHz grade). It is a layout of its own, not a change of release
+1.2's: the outline, the macro plan, the power grid and the pin edges are the same, but the cells, the clock trees and
+the routes are new, and every bus stands in bit order along its edge, so the pin table of release 1.0 does not apply
+to it. ``make grade90_signoff`` writes its views into ``build/grade90/views`` with the same file names as release
+1.0's; its SDC is the grade's (clk_mod at 11.11 ns, and the one-period bounds of por_n and the crossings at 11.11
+ns), and its LEF abstract gives the pin positions. scan_out is gated by test_mode as in release 1.2, through an
+and2_4 beside each chain's end. All 4,336 functional flops are on the eight chains, release 1.1's ten included, and
+the 38 spare flops are off them.
+
+The chip's clk_mod must meet the grade's period at the pin, and the port budgets of the west bus (inputs valid 4.5
+ns after the clock, mod_dither 5.5 ns of output delay) leave 6.26 ns and 5.26 ns of the period inside the block.
+clk_out must stay above 45 MHz for the FIFO to drain in steady state, and a stop of clk_out that leaves at most
+100 ns between two edges drops nothing, as in the 80 MHz grade.
+
 Release 1.2
 -----------
 

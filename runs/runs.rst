@@ -203,3 +203,27 @@ at the fast corner.
      - 27,664 synthesized, 35,264 placed
      - 50.42% routed
      - run16_grade90_first.rst
+   * - 17
+     - 089a6cb (90 MHz grade, 11.11 ns)
+     - scan_out gated and repeated; GDS and sign-off on kennet_dbe_90: antenna failed on one long scan hop, every
+       other item passed
+     - +0.160
+     - 0.00
+     - +0.068 func, +0.068 shift
+     - 0
+     - 0
+     - 27,664 synthesized, 35,234 placed
+     - 50.42% routed
+     - run17_grade90_scan_gate.rst
+   * - 18
+     - babd7f8 (90 MHz grade, 11.11 ns)
+     - buses in bit order; GDS and sign-off on kennet_dbe_90 from an empty build folder: every item passed but record
+       (no row yet)
+     - +0.199
+     - 0.00
+     - +0.098 func, +0.098 shift
+     - 0
+     - 0
+     - 27,664 synthesized, 35,386 placed
+     - 50.49% routed
+     - run18_grade90_pins.rst
