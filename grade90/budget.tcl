@@ -1,6 +1,6 @@
 # setup budget at ss after global routing: propagated clocks, OCV, uncertainty and global-route parasitics, as the
 # flow's own stage reads them, with the failing endpoints counted by unit
-# usage: BUDGET_ODB=FILE BUDGET_SDC=FILE MACRO_VIEWS=DIR FLOW_HOME=DIR BUDGET_REPORT=FILE openroad -exit grade90/budget.tcl
+# make grade90_budget
 set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 read_liberty $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty $::env(MACRO_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib

@@ -124,3 +124,12 @@ G90_PICTURE_ODB ?= $(g90_results)/6_final.odb
 grade90_picture:
 	$(MAKE) --no-print-directory picture $(g90_checks) PICTURE_ODB=$(G90_PICTURE_ODB) \
 		PICTURE=$(G90_HOME)/kennet_dbe_90.png
+
+# the setup budget of run 15 at ss on the global-route database, by unit
+G90_BUDGET_ODB ?= $(g90_results)/5_1_grt.odb
+.PHONY: grade90_budget
+grade90_budget:
+	BUDGET_ODB=$(G90_BUDGET_ODB) BUDGET_SDC=constraints/kennet_dbe_90.func.sdc MACRO_VIEWS=$(abspath $(g90_macros)) \
+		FLOW_HOME=$(FLOW_HOME) BUDGET_REPORT=$(G90_HOME)/budget.rpt \
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit grade90/budget.tcl
+	head -8 $(G90_HOME)/budget.rpt

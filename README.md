@@ -242,7 +242,7 @@ checks.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing test: `make ci` |
-| `make ci` | `signoff run signoff/kennet_dbe.toml --only lock,design,bench,mutants,coverage`, the four-state and the stop and restart simulations of the RTL, the flow through detailed placement with `scripts/check_floorplan.tcl`, `signoff run --early` on the placed database, `make eco_ci` and `make eco2_ci` |
+| `make ci` | `signoff run signoff/kennet_dbe.toml --only lock,design,bench,mutants,coverage`, the four-state and the stop and restart simulations of the RTL, the flow through detailed placement with `scripts/check_floorplan.tcl`, `signoff run --early` on the placed database, `make eco_ci`, `make eco2_ci` and `make grade90_ci` |
 | `make flow` | synthesis through detailed placement in `build/flow`, then the floorplan and scan check |
 | `make final`, `make clock_check` | the flow to GDS, and the clock-tree check on its database (clk_mod insertion and skew, and the slew at every clock-tree pin at ss, tt and ff in both modes) |
 | `make signoff` | the flow to GDS, the sign-off run in both modes (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then clock_check, check_final, scan_sim, xstate_sim, restart_sim, views, abstract_check, xstate_gate and restart_gate; it fails if any step fails |
@@ -261,6 +261,10 @@ checks.
 | `make eco2_src`, `make eco2_ci` | release 1.2's patched copy in `build/eco2/src`, and its landing checks (lock, design, bench, mutants and coverage, four-state and stop and restart simulations, the overrun unit bench on release 1.1's and 1.2's RTL and on the clear-wins copy) |
 | `make overrun_unit`, `make overrun_unit_mutant` | the overrun flag's unit bench on the RTL folders in `OVERRUN_RTL`, and on a copy in which the clear wins, which must fail |
 | `make eco2_picture` | release 1.2's layout picture (used spares, REVISION tie cells and the changed nets' wires) |
+| `make grade90_signoff` | release 2.0, the 90 MHz grade: its source copy (`grade90_src`, in `build/grade90/src`), the flow from synthesis to GDS in `build/grade90/flow`, then `grade90_checks`: `signoff run signoff/kennet_dbe_90.toml` (`SIGNOFF_FLAGS=--record` renews its rows of runs/signoff.csv), clock_check, check_final, views and abstract_check on its layout, the scan shift, four-state and stop and restart simulations on its netlist and RTL with clk_mod at 11.11 ns, and the overrun unit bench; it fails if any step fails |
+| `make grade90_flow`, `make grade90_grt`, `make grade90_final` | the grade's flow through detailed placement with the floorplan check, through global routing, and to GDS; `make grade90_budget` reads the setup budget at ss on the global-route database by unit (run 15) |
+| `make grade90_ci` | the grade's landing checks: lock, design, bench at 11.11 ns, mutants and coverage, the RTL simulations and the overrun unit bench at 11.11 ns, the flow through placement with the floorplan check, and `signoff run --early` on the placed database |
+| `make grade90_picture` | the grade's layout picture |
 
 `build/` holds every generated file. Make it a link to a cache folder if you like; it is never committed.
 
@@ -273,10 +277,11 @@ checks.
 | `model/` | reference model, halfband coefficient generator, SRAM simulation model |
 | `tb/` | self-checking top-level testbench |
 | `tests/` | scan shift, four-state, and stop and restart simulations |
-| `constraints/` | SDC for the func and shift modes |
+| `constraints/` | SDC for the func and shift modes, for each grade |
 | `flow/` | ORFS configuration and the Tcl hooks by stage |
 | `scripts/` | floorplan and clock-tree checks, view checks and abstract comparison, SRAM run-time views, record scripts |
-| `signoff/` | the sign-off configurations of release 1.0 (`kennet_dbe.toml`), release 1.1 (`kennet_dbe-eco1.toml`) and release 1.2 (`kennet_dbe-eco2.toml`) and the specification's locked limits |
+| `signoff/` | the sign-off configurations of release 1.0 (`kennet_dbe.toml`), release 1.1 (`kennet_dbe-eco1.toml`) and release 1.2 (`kennet_dbe-eco2.toml`), release 2.0 (`kennet_dbe_90.toml`) and the specification's locked limits of each grade |
 | `eco/` | release 1.1: the RTL and bench patches, the cone extraction, the patch stage, the Makefile part and the picture scripts |
 | `eco2/` | release 1.2: the RTL, bench and views-check patches, the connect, route and splice stages with their wire encoding routines, the Makefile part, the picture script, and the overrun flag's unit bench (`eco2/overrun`) |
+| `grade90/` | release 2.0, the 90 MHz grade: the patches on release 1.2's copy (REVISION, bench, simulation harnesses, scan stitching, floorplan check band, pin order), its flow settings and hooks (REVISION tie cells, spare groups), its make targets and the budget script |
 | `runs/` | run table and records |
