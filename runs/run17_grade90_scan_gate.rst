@@ -26,6 +26,13 @@ and the router's own check still reported the net, with the met1 piece at the SC
 layout was clean. Run 18, with the pins in bit order, placed the design differently, and its antenna rounds ended
 with no violation; no stage was added for this net.
 
+Every own check of ``make grade90_signoff`` passed on this layout: the clock check, the final-layout check (50.42%
+in the grade's band, 38 listed flops without scan), the views, the abstract comparison, the scan shift simulation
+of 8 chains with the gate steps (capture, test_mode low and high, por_n low and released), the four-state
+simulation of the RTL and the netlist (1,590 and 1,598 samples, none unknown), the stop and restart simulation of
+the RTL (160 restarts, 79.61 to 81.39 cycles, 2,658 outputs equal to the model) and of the netlist (40 restarts),
+and the overrun unit bench (288 checks; the clear-wins copy fails 12). The target failed on sign-off alone.
+
 Timing
 ------
 
