@@ -399,3 +399,7 @@ Known weaknesses
   than the 177.8 ns of the 90 MHz grade. The comments in the RTL above REOPEN_CYCLES (``dbe_bridge.sv``) and on the
   monitor's counter bit (``dbe_crc.sv``) still give the 80 MHz grade's derivation; the specification's 90 MHz grade
   section holds the grade's figures.
+- The flow repairs antennas in its own rounds after detailed routing and has no stage after them. In run 17 a
+  517 um scan hop along a macro's halo, routed on met1, kept its violation through five rounds (ratio 2,282 against
+  400), and sign-off's antenna item failed. Run 19's placement, with the buses in bit order, ended its rounds with
+  none; a layout that does not will fail sign-off in the same way.

@@ -10,11 +10,18 @@ scan shift mode.
 
 <img src="runs/run09_routed.png" width="480" alt="routed kennet_dbe: two rows of three SRAMs, logic in the central band">
 
-**The current signed-off release is 1.2, commit 65174e5** (run 14: a clean clone next to the locked limits, in which
-`make eco_final NUM_CORES=10` rebuilt releases 1.0 and 1.1 from an empty build folder, then `make eco2_signoff
-NUM_CORES=10 SIGNOFF_FLAGS=--record` ended in SIGNOFF PASS on `signoff/kennet_dbe-eco2.toml` with every own check
-passing, and its `--release` run passed; runs/run14_release_signoff.rst). It is release 1.1 with the two changes
-below, made in metal only on release 1.1's routed database.
+The block comes in two grades. Each is signed off by `signoff` on its own configuration and level:
+
+- **80 MHz grade (320 MS/s modulator): release 1.2, commit 65174e5** (run 14: a clean clone next to the locked
+  limits, in which `make eco_final NUM_CORES=10` rebuilt releases 1.0 and 1.1 from an empty build folder, then `make
+  eco2_signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` ended in SIGNOFF PASS on `signoff/kennet_dbe-eco2.toml` with
+  every own check passing, and its `--release` run passed; runs/run14_release_signoff.rst). It is release 1.1 with
+  the two changes below, made in metal only on release 1.1's routed database.
+- **90 MHz grade (360 MS/s modulator): release 2.0, commit RELEASE20** (run 19: a clean clone next to the locked
+  limits with an empty build folder, in which `make grade90_signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` ended in
+  SIGNOFF PASS on `signoff/kennet_dbe_90.toml`, level kennet_dbe_90, with every own check passing, and its
+  `--release` run passed; runs/run19_grade90_release.rst). It is release 1.2's function, registers and latencies in
+  clk_mod cycles, implemented again from synthesis to GDS with clk_mod at 11.11 ns (see Release 2.0 below).
 
 **Release 1.1, commit 99d742a** (run 12: a clean clone next to the locked limits, `make eco_signoff NUM_CORES=10
 SIGNOFF_FLAGS=--record` ending in SIGNOFF PASS on `signoff/kennet_dbe-eco1.toml` with every own check passing, then
@@ -31,6 +38,64 @@ signoff` still builds it exactly: the clean builds of runs 11, 12 and 14 rebuilt
 Every release was built with `NUM_CORES=10`, the Makefile's default. The flow repeats its results exactly only at
 one thread count, so `make signoff`, `make eco_signoff` and `make eco2_signoff` rebuild the releases exactly as they
 stand; another `NUM_CORES` gives a different, equally valid layout that the records do not describe.
+
+## Release 2.0, the 90 MHz grade
+
+Release 2.0 is the block for the 360 MS/s modulator, whose clk_mod (the sample clock divided by 4) runs at 90 MHz
+(11.11 ns). Its function, register map and latencies in clk_mod cycles are release 1.2's, so it behaves at its pins
+cycle for cycle as release 1.2 does, one output sample every two clk_mod cycles (45 MS/s). REVISION reads 0x0200.
+Every other target is the 80 MHz grade's: the other clocks, the port budgets in ns, the die and the macro plan, the
+clock tree limits, met1 to met4 and 3% IR drop (specification, 90 MHz grade; locked level kennet_dbe_90).
+
+It is a new implementation, not a change of release 1.2's layout. `make grade90_signoff` writes a source copy of
+release 1.2's patched copy with the patches in `grade90/` and the grade's constraints
+(`constraints/kennet_dbe_90.*.sdc`), and runs the flow from synthesis to GDS in `build/grade90/flow`:
+
+- **RTL**: release 1.2's, with REVISION 0x0200 and nothing else. No pipeline stage was added: timing closed in
+  placement, the clock trees and routing (runs 16 to 19).
+- **Budget** (run 15): through the clock trees and global routing with propagated clocks, 15 endpoints failed at ss
+  by up to 0.087 ns against global-route parasitics (13 in the halfband, one in the LMS accumulator, one scan
+  input's functional budget), which read about 1 ns worse than sign-off's extraction on this design.
+- **Floorplan**: the 80 MHz grade's die, macro plan and pin edges, with every bus in bit order along its edge (no
+  timing item paid for it: run 18 against run 17). The grade starts at 48.12% (48.02% at the floorplan, spares
+  0.10 points), places at 49.23% and the floorplan check holds it to 48% to 50.5%.
+- **Spares and REVISION**: release 1.1's 38 spare groups placed as part of the design on its 200 um grid, and
+  REVISION's 16 tie cells held by name.
+- **Scan**: all 4,336 functional flops on the 8 chains, release 1.1's ten included; the 38 spare flops are listed
+  without scan. Each scan_out is its chain's end ANDed with test_mode, as in release 1.2.
+
+The grade's bench is release 1.2's locked bench with its REVISION patch, run with `+period_ns=11.11`; the stop and
+restart, four-state and overrun unit simulations run with clk_mod at 11.11 ns.
+
+### Release 2.0 (run 19) against release 1.2 (run 14)
+
+Run 19 built commit RELEASE20 from a clean clone with an empty build folder; its databases are byte for byte equal
+to run 18's. Figures come from its sign-off reports, `make clock_check` and the own checks that `make
+grade90_signoff` ran (runs/run19_grade90_release.rst).
+
+| Figure | Limit | Release 2.0, 11.11 ns, run 19 | Release 1.2, 12.5 ns, run 14 |
+|---|---|---|---|
+| setup slack, ss / tt / ff | >= 0 | func +0.199 / +2.496 / +3.451 ns; shift +1.451 / +3.126 / +3.773 ns | func +1.011 / +3.628 / +4.350 ns; shift +3.178 / +4.006 / +4.350 ns |
+| hold slack (hold rows), ss / tt / ff | >= 0 | func +0.488 / +0.198 / +0.098 ns; shift the same | func +0.569 / +0.245 / +0.119 ns; shift +0.569 / +0.245 / +0.116 ns |
+| recovery, ss / tt / ff | >= 0 | func +4.784 / +7.447 / +8.555 ns; shift +10.629 / +10.824 / +10.908 ns | func +6.019 / +8.795 / +9.930 ns; shift +11.482 / +11.918 / +12.108 ns |
+| removal, ss / tt / ff | >= 0 | func +0.528 / +0.279 / +0.174 ns | func +0.087 / +0.081 / +0.049 ns |
+| clk_mod insertion, ss / tt / ff (`make clock_check`) | under 3.5 ns | CLKINS | 2.997 / 1.670 / 1.119 ns |
+| clk_mod skew, ss / tt / ff | 0.6 ns | CLKSKEW | 0.373 / 0.224 / 0.159 ns |
+| clock-path slew per tree, every tree pin, ss / tt / ff | 0.5 ns | CLKSLEW | clk_mod 0.355 / 0.223 / 0.164; scan_clk and clk_reg 0.382 / 0.243 / 0.182; clk_out 0.236 / 0.148 / 0.107; clk_aon 0.234 / 0.145 / 0.106 ns |
+| register clock-pin slew at tt (sign-off's clocks check) | 150 ps | 127.0 ps, 23 ps of margin | 146.995 ps |
+| utilization | | 48.02% at the floorplan, 48.12% with the spares, 49.23% placed, 50.49% routed | 48.02% at the floorplan (run 2), 50.35% routed |
+| cells | | 27,664 synthesized, 35,386 placed | 27,664 synthesized, 33,944 placed |
+| static IR drop, 3.4 mW per SRAM at 90 MHz | 3% per rail | 0.29% (5.22 mV), an estimate | 0.25% (4.52 mV), 3 mW per SRAM |
+| power | estimate | 99.0 mW | 87.7 mW |
+| DRC, LVS | clean | 0 markers; LVS clean with the SRAMs as black boxes | the same |
+| own checks | pass | OWNCHECKS | pass |
+
+The worst setup paths at ss are the scan inputs' functional budget (scan_in[4] to u_cic.pair[53], +0.199 ns), the
+LMS accumulator (+0.227 ns) and the dither outputs (mod_dither[0], +0.238 ns); the halfband, which the budget put
+first, keeps +0.359 ns. The worst hold at ff is u_linearize.g_lane[1].u_loop.lookup_word[15] to the scan input of
+g_lane[3]'s lookup_word[0] (+0.098 ns), the worst recovery u_halfband.u_region_reset.stage2 to
+u_halfband.history[416] (+4.784 ns at ss), and the worst removal u_out_fifo.u_read_reset.stage2 to
+u_out_fifo.read_pointer[1] (+0.174 ns at ff).
 
 ## Release 1.2
 
@@ -178,6 +243,15 @@ slack passed.
 
 ## Status
 
+Closed for release 2.0, the 90 MHz grade: the grade's specification section with every period-dependent figure
+stated at 11.11 ns and the bridge's reopening derived again (specification, 90 MHz grade; interface corrections),
+its review (design review H1 to H14), the budget through global routing (run 15), the implementation from synthesis
+to GDS in its own variant and build folder with the buses in bit order, the spare groups and REVISION's tie cells,
+every functional flop on scan and the scan_out gate, and its sign-off: run 19, a clean clone of RELEASE20 with an
+empty build folder, ended in SIGNOFF PASS on `signoff/kennet_dbe_90.toml` with every own check of `make
+grade90_signoff` passing, and its `--release` run passed (RELEASERUN). Releases 1.2, 1.1 and 1.0 still rebuild
+exactly: REBUILD.
+
 Closed: release 1.0 as stated in run 9's record, and release 1.1 as stated in run 12's. For release 1.2: the scan_out
 gate and REVISION 0x0102 specified (specification and interface, Release 1.2, Scan, Revision), the change's review
 (design review G1 to G11), the RTL and bench patches (`eco2/`), the overrun flag's unit bench, which fails on a copy
@@ -188,6 +262,12 @@ eco2_signoff` passing, and its `--release` run passed (from 895bb31, which holds
 SIGNOFF PASS, 31 passed, record 19 of 19, release true). `tb/pending` is empty.
 
 Open, and listed in doc/verification.rst and doc/integration.rst:
+- For release 2.0: the bridge's latest arrival with a metastable first stage (3 cycles after the release) rests on
+  reading, and the review's sweeps of the bridge's reopening and of clk_out stops are not kept in the repository;
+  the locked bench bounds the clk_mod monitor with the 80 MHz grade's 200 ns, and two RTL comments (REOPEN_CYCLES,
+  the monitor's counter bit) still give the 80 MHz grade's derivation. The flow's antenna rounds left one long
+  scan hop over a macro edge in run 17, and no stage of the flow repairs such a net after its rounds; run 19's
+  layout has none. Power (99.0 mW) and IR drop rest on 3.4 mW per SRAM and its typical view.
 - The worst register clock-pin slew at tt rose from 146.977 ps (run 12) to 146.995 ps at the same pin
   (limit 150 ps). No clock wire changed; three new met2 wires cross under a clk_out met3 trunk, and two ways of
   keeping them off it did not route (runs/run13_eco2_trials.rst, design review G11).
@@ -215,8 +295,9 @@ against the specification's goal of at most 3,030,000 um2), with a starting util
 
 ## Hand-off
 
-`make eco2_signoff` writes the hand-off files of release 1.2, the current release, into `build/eco2/views` from the
-final database that sign-off judges; `make eco_signoff` writes release 1.1's into `build/eco1/views` and `make views`
+`make eco2_signoff` writes the hand-off files of release 1.2, the 80 MHz grade's current release, into
+`build/eco2/views` from the final database that sign-off judges, and `make grade90_signoff` those of release 2.0, the
+90 MHz grade, into `build/grade90/views`; `make eco_signoff` writes release 1.1's into `build/eco1/views` and `make views`
 release 1.0's into `build/flow/views`, with the same names:
 
 | File | View |
