@@ -10,7 +10,7 @@ was reviewed against the requirements, the interface specification and its scrip
 runs added four cases (G8 to G11). Each row gives the failing case, its severity, the fix, and the
 testbench run or flow run that covers it. The 90 MHz grade (release 2.0) was reviewed against the requirements, the
 specification's figures restated at 11.11 ns and the RTL by a review pass that had no part in its design, with four
-cases from the review of its plan (H1 to H11), and its runs added three cases (H12 to H14). Testbench runs are named
+cases from the review of its plan (H1 to H11), and its runs added four cases (H12 to H15). Testbench runs are named
 by their plusargs (see the verification plan).
 
 Serious
@@ -415,3 +415,10 @@ operation and the reset lengths found no fault.
        ss (limit 0.75 ns).
      - buf_8 repeaters at most 1,000 um apart on every chain end over 1,000 um from its pin.
      - Sign-off electrical (run 17)
+   * - H15
+     - Minor. Found by run 19's own checks: the timing model puts por_n's max_delay bound 0.106 ns more optimistic
+       than the flat routed block at func ss, against the abstract comparison's tolerance of 0.10 ns (run 17's
+       layout read 0.086 ns, the 80 MHz releases 0.075 ns).
+     - None found. The tolerance was not changed; the miss is listed, and the integration notes tell the chip to
+       allow 0.11 ns on por_n when it times the port from the model.
+     - ``make grade90_signoff`` (abstract comparison), run 19

@@ -227,3 +227,15 @@ at the fast corner.
      - 27,664 synthesized, 35,386 placed
      - 50.49% routed
      - run18_grade90_pins.rst
+   * - 19
+     - 2d2ae20 (release 2.0, 90 MHz grade, 11.11 ns, clean build)
+     - databases equal to run 18's; SIGNOFF PASS on kennet_dbe_90 (29 passed), --release passing; every own check
+       passing but the abstract comparison (por_n at func ss, 0.106 ns against 0.10 ns)
+     - +0.199
+     - 0.00
+     - +0.098 func, +0.098 shift
+     - 0
+     - 0
+     - 27,664 synthesized, 35,386 placed
+     - 50.49% routed
+     - run19_grade90_release.rst

@@ -17,10 +17,11 @@ The block comes in two grades. Each is signed off by `signoff` on its own config
   eco2_signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` ended in SIGNOFF PASS on `signoff/kennet_dbe-eco2.toml` with
   every own check passing, and its `--release` run passed; runs/run14_release_signoff.rst). It is release 1.1 with
   the two changes below, made in metal only on release 1.1's routed database.
-- **90 MHz grade (360 MS/s modulator): release 2.0, commit RELEASE20** (run 19: a clean clone next to the locked
+- **90 MHz grade (360 MS/s modulator): release 2.0, commit 2d2ae20** (run 19: a clean clone next to the locked
   limits with an empty build folder, in which `make grade90_signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` ended in
-  SIGNOFF PASS on `signoff/kennet_dbe_90.toml`, level kennet_dbe_90, with every own check passing, and its
-  `--release` run passed; runs/run19_grade90_release.rst). It is release 1.2's function, registers and latencies in
+  SIGNOFF PASS on `signoff/kennet_dbe_90.toml`, level kennet_dbe_90, and its `--release` run passed; every own
+  check passed but the abstract comparison, which misses its tolerance on one port, por_n, by 6 ps;
+  runs/run19_grade90_release.rst). It is release 1.2's function, registers and latencies in
   clk_mod cycles, implemented again from synthesis to GDS with clk_mod at 11.11 ns (see Release 2.0 below).
 
 **Release 1.1, commit 99d742a** (run 12: a clean clone next to the locked limits, `make eco_signoff NUM_CORES=10
@@ -69,7 +70,7 @@ restart, four-state and overrun unit simulations run with clk_mod at 11.11 ns.
 
 ### Release 2.0 (run 19) against release 1.2 (run 14)
 
-Run 19 built commit RELEASE20 from a clean clone with an empty build folder; its databases are byte for byte equal
+Run 19 built commit 2d2ae20 from a clean clone with an empty build folder; its databases are byte for byte equal
 to run 18's. Figures come from its sign-off reports, `make clock_check` and the own checks that `make
 grade90_signoff` ran (runs/run19_grade90_release.rst).
 
@@ -79,16 +80,16 @@ grade90_signoff` ran (runs/run19_grade90_release.rst).
 | hold slack (hold rows), ss / tt / ff | >= 0 | func +0.488 / +0.198 / +0.098 ns; shift the same | func +0.569 / +0.245 / +0.119 ns; shift +0.569 / +0.245 / +0.116 ns |
 | recovery, ss / tt / ff | >= 0 | func +4.784 / +7.447 / +8.555 ns; shift +10.629 / +10.824 / +10.908 ns | func +6.019 / +8.795 / +9.930 ns; shift +11.482 / +11.918 / +12.108 ns |
 | removal, ss / tt / ff | >= 0 | func +0.528 / +0.279 / +0.174 ns | func +0.087 / +0.081 / +0.049 ns |
-| clk_mod insertion, ss / tt / ff (`make clock_check`) | under 3.5 ns | CLKINS | 2.997 / 1.670 / 1.119 ns |
-| clk_mod skew, ss / tt / ff | 0.6 ns | CLKSKEW | 0.373 / 0.224 / 0.159 ns |
-| clock-path slew per tree, every tree pin, ss / tt / ff | 0.5 ns | CLKSLEW | clk_mod 0.355 / 0.223 / 0.164; scan_clk and clk_reg 0.382 / 0.243 / 0.182; clk_out 0.236 / 0.148 / 0.107; clk_aon 0.234 / 0.145 / 0.106 ns |
+| clk_mod insertion, ss / tt / ff (`make clock_check`) | under 3.5 ns | 2.958 / 1.652 / 1.096 ns | 2.997 / 1.670 / 1.119 ns |
+| clk_mod skew, ss / tt / ff | 0.6 ns | 0.521 / 0.329 / 0.216 ns | 0.373 / 0.224 / 0.159 ns |
+| clock-path slew per tree, every tree pin, ss / tt / ff | 0.5 ns | clk_mod and scan_clk 0.409 / 0.272 / 0.196; clk_reg 0.251 / 0.156 / 0.114; clk_out 0.141 / 0.091 / 0.067; clk_aon 0.193 / 0.119 / 0.086 ns | clk_mod 0.355 / 0.223 / 0.164; scan_clk and clk_reg 0.382 / 0.243 / 0.182; clk_out 0.236 / 0.148 / 0.107; clk_aon 0.234 / 0.145 / 0.106 ns |
 | register clock-pin slew at tt (sign-off's clocks check) | 150 ps | 127.0 ps, 23 ps of margin | 146.995 ps |
 | utilization | | 48.02% at the floorplan, 48.12% with the spares, 49.23% placed, 50.49% routed | 48.02% at the floorplan (run 2), 50.35% routed |
 | cells | | 27,664 synthesized, 35,386 placed | 27,664 synthesized, 33,944 placed |
 | static IR drop, 3.4 mW per SRAM at 90 MHz | 3% per rail | 0.29% (5.22 mV), an estimate | 0.25% (4.52 mV), 3 mW per SRAM |
 | power | estimate | 99.0 mW | 87.7 mW |
 | DRC, LVS | clean | 0 markers; LVS clean with the SRAMs as black boxes | the same |
-| own checks | pass | OWNCHECKS | pass |
+| own checks | pass | all pass but the abstract comparison: clock check, final-layout check (50.49% in the grade's band, 38 listed flops without scan), views (no scan_out arc in the functional models), scan shift (8 chains and the gate steps), four-state (1,590 RTL and 1,598 netlist samples, none unknown), stop and restart at 11.11 ns (RTL 160 restarts, 79.61 to 81.39 cycles; netlist 40 restarts, 705 outputs equal to the model) and the overrun unit bench (288 checks; the clear-wins copy fails 12). The abstract comparison fails one group: por_n at func ss, the model 0.106 ns more optimistic than the block against a tolerance of 0.10 ns (listed under Status) | pass |
 
 The worst setup paths at ss are the scan inputs' functional budget (scan_in[4] to u_cic.pair[53], +0.199 ns), the
 LMS accumulator (+0.227 ns) and the dither outputs (mod_dither[0], +0.238 ns); the halfband, which the budget put
@@ -247,9 +248,9 @@ Closed for release 2.0, the 90 MHz grade: the grade's specification section with
 stated at 11.11 ns and the bridge's reopening derived again (specification, 90 MHz grade; interface corrections),
 its review (design review H1 to H14), the budget through global routing (run 15), the implementation from synthesis
 to GDS in its own variant and build folder with the buses in bit order, the spare groups and REVISION's tie cells,
-every functional flop on scan and the scan_out gate, and its sign-off: run 19, a clean clone of RELEASE20 with an
-empty build folder, ended in SIGNOFF PASS on `signoff/kennet_dbe_90.toml` with every own check of `make
-grade90_signoff` passing, and its `--release` run passed (RELEASERUN). Releases 1.2, 1.1 and 1.0 still rebuild
+every functional flop on scan and the scan_out gate, and its sign-off: run 19, a clean clone of 2d2ae20 with an
+empty build folder, ended in SIGNOFF PASS on `signoff/kennet_dbe_90.toml`, and its `--release` run passed
+(RELEASERUN). Every own check of `make grade90_signoff` passed but one (below). Releases 1.2, 1.1 and 1.0 still rebuild
 exactly: REBUILD.
 
 Closed: release 1.0 as stated in run 9's record, and release 1.1 as stated in run 12's. For release 1.2: the scan_out
@@ -262,6 +263,10 @@ eco2_signoff` passing, and its `--release` run passed (from 895bb31, which holds
 SIGNOFF PASS, 31 passed, record 19 of 19, release true). `tb/pending` is empty.
 
 Open, and listed in doc/verification.rst and doc/integration.rst:
+- For release 2.0: the abstract comparison of run 19 fails one port group at func ss. The timing model puts
+  por_n's bound 0.106 ns more optimistic than the flat routed block, against the check's tolerance of 0.10 ns (run
+  17's layout read 0.086 ns, the 80 MHz releases 0.075 ns). The cause was not found, the tolerance is unchanged, and
+  `make grade90_signoff` ends with that error. An integrator who times por_n from the model should allow 0.11 ns.
 - For release 2.0: the bridge's latest arrival with a metastable first stage (3 cycles after the release) rests on
   reading, and the review's sweeps of the bridge's reopening and of clk_out stops are not kept in the repository;
   the locked bench bounds the clk_mod monitor with the 80 MHz grade's 200 ns, and two RTL comments (REOPEN_CYCLES,
