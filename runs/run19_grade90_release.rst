@@ -22,7 +22,13 @@ Sign-off::
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS kennet_dbe_90: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-RELEASELINE
+From a093569, which holds these rows of runs/signoff.csv, the release run ``signoff run signoff/kennet_dbe_90.toml
+--release`` on the same build passed::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS kennet_dbe_90: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and its report.json reads release true.
 
 Own checks
 ----------

@@ -239,3 +239,15 @@ at the fast corner.
      - 27,664 synthesized, 35,386 placed
      - 50.49% routed
      - run19_grade90_release.rst
+   * - 20
+     - 4d8c4f2 (releases 1.0, 1.1 and 1.2, clean build)
+     - make eco2_final: every final database byte for byte equal to run 14's, GDS equal in content; not signed off
+       again
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - run20_rebuild.rst

@@ -1,12 +1,12 @@
 # Kennet-DBE
 
-Kennet-DBE is the digital back end of a 320 MS/s VCO-quantizer MASH sigma-delta ADC with 16 MHz of bandwidth. It
-takes four modulator samples per 80 MHz clk_mod cycle, linearizes the VCO stage through four 256 x 32 SRAM tables,
-cancels the first-stage noise with a learned gain, decimates by 8 (CIC, then a 47-tap halfband) and delivers one
-16-bit sample every two clk_mod cycles on clk_out. An LMS engine calibrates the tables and the gain in the background
-from a dither that it drives into the modulator. The block is one flat level, `kennet_dbe`, in sky130hd with six
-`sky130_sram_1kbyte_1rw1r_32x256_8` macros, four asynchronous clocks, independent resets, clock stop and restart, and a
-scan shift mode.
+Kennet-DBE is the digital back end of a 320 MS/s (or 360 MS/s) VCO-quantizer MASH sigma-delta ADC with 16 MHz (18 MHz)
+of bandwidth. It takes four modulator samples per clk_mod cycle (80 MHz, or 90 MHz in the 90 MHz grade), linearizes
+the VCO stage through four 256 x 32 SRAM tables, cancels the first-stage noise with a learned gain, decimates by 8
+(CIC, then a 47-tap halfband) and delivers one 16-bit sample every two clk_mod cycles on clk_out. An LMS engine
+calibrates the tables and the gain in the background from a dither that it drives into the modulator. The block is one
+flat level, `kennet_dbe`, in sky130hd with six `sky130_sram_1kbyte_1rw1r_32x256_8` macros, four asynchronous clocks,
+independent resets, clock stop and restart, and a scan shift mode.
 
 <img src="runs/run09_routed.png" width="480" alt="routed kennet_dbe: two rows of three SRAMs, logic in the central band">
 
@@ -250,8 +250,11 @@ its review (design review H1 to H14), the budget through global routing (run 15)
 to GDS in its own variant and build folder with the buses in bit order, the spare groups and REVISION's tie cells,
 every functional flop on scan and the scan_out gate, and its sign-off: run 19, a clean clone of 2d2ae20 with an
 empty build folder, ended in SIGNOFF PASS on `signoff/kennet_dbe_90.toml`, and its `--release` run passed
-(RELEASERUN). Every own check of `make grade90_signoff` passed but one (below). Releases 1.2, 1.1 and 1.0 still rebuild
-exactly: REBUILD.
+(from a093569, which holds run 19's rows of runs/signoff.csv: SIGNOFF PASS, 30 passed, record 19 of 19,
+release true). Every own check of `make grade90_signoff` passed but one (below). Releases 1.2, 1.1 and 1.0 still rebuild
+exactly: in run 20, a clean clone of 4d8c4f2, `make eco2_final NUM_CORES=10` rebuilt the 4_cts, 5_route and
+6_final databases of release 1.0, the 5_1_eco and 6_final of release 1.1 and the 6_final of release 1.2 byte for
+byte equal to run 14's, and their GDS equal in content by KLayout's layout comparison (runs/run20_rebuild.rst).
 
 Closed: release 1.0 as stated in run 9's record, and release 1.1 as stated in run 12's. For release 1.2: the scan_out
 gate and REVISION 0x0102 specified (specification and interface, Release 1.2, Scan, Revision), the change's review
@@ -351,6 +354,9 @@ checks.
 | `make grade90_flow`, `make grade90_grt`, `make grade90_final` | the grade's flow through detailed placement with the floorplan check, through global routing, and to GDS; `make grade90_budget` reads the setup budget at ss on the global-route database by unit (run 15) |
 | `make grade90_ci` | the grade's landing checks: lock, design, bench at 11.11 ns, mutants and coverage, the RTL simulations and the overrun unit bench at 11.11 ns, the flow through placement with the floorplan check, and `signoff run --early` on the placed database |
 | `make grade90_picture` | the grade's layout picture |
+
+`bash .ci/run` took 1,237 s on 9bc8eb2, before the 90 MHz grade's landing checks joined `make ci`, and 1,652 s on a
+clean clone of a093569 with them, beside other builds on the same machine (CI_FINAL).
 
 `build/` holds every generated file. Make it a link to a cache folder if you like; it is never committed.
 
