@@ -356,7 +356,7 @@ checks.
 | `make grade90_picture` | the grade's layout picture |
 
 `bash .ci/run` took 1,237 s on 9bc8eb2, before the 90 MHz grade's landing checks joined `make ci`, and 1,652 s on a
-clean clone of a093569 with them, beside other builds on the same machine (CI_FINAL).
+clean clone of a093569 with them, beside other builds on the same machine.
 
 `build/` holds every generated file. Make it a link to a cache folder if you like; it is never committed.
 
