@@ -342,7 +342,8 @@ operation and the reset lengths found no fault.
      - Serious. From the plan's review: an extra halfband stage, which the restart latency's room (81 of 96 cycles)
        seems to allow, moves the
        FIFO write past edge 18, and the locked bench fails ("no out_valid for group ..." at a standby).
-     - No stage is added. The grade's only RTL patch changes REVISION; timing was met physically.
+     - No stage is added. The grade's only RTL patch (``grade90/01_rtl.patch``) changes REVISION, and its only
+       bench patch (``grade90/02_bench.patch``) the expected REVISION value; timing was met physically.
      - The locked bench at 11.11 ns on the grade's RTL and netlist (sign-off bench and gatesim, runs 17 to 19)
    * - H3
      - Moderate. From the plan's review: the same die cannot start at 48% with the spares, and the floorplan check's
