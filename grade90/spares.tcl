@@ -1,6 +1,27 @@
 # After global placement: the SRAM read registers beside their pins (release 1.0's hook), then the spare groups.
 source [file join [file dirname [info script]] read_registers.tcl]
 
+# por_n and stby_req beside their pins
+# Their only timing is a max_delay to the synchronizers, which a timing model holds as arcs made with ideal input
+# slews. Placement pulled por_n's port buffer 530 um into the band (run 19), and the slew of the port's long net put
+# the model 0.106 ns over the block. The port buffers go back beside their pins, where the port nets stay short.
+foreach port {por_n stby_req} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    utl::error FLW 943 "$port does not enter through one port buffer"
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  [lindex $loads 0] setLocation [expr {max([$core xMin], min([$pin xMin], [$core xMax] - 10000))}] [$core yMin]
+  [lindex $loads 0] setPlacementStatus PLACED
+}
+
 # Spare groups as release 1.1 placed them (specification, Engineering changes): two inverters, two NAND2, two
 # NOR2, a mux, a buffer and a resettable flop, every input on the group's own tie cell (reset high, the rest
 # low), on a grid of SPARE_PITCH um over the core wherever the point is clear of the macros and a 20 um halo.
