@@ -344,13 +344,13 @@ operation and the reset lengths found no fault.
        FIFO write past edge 18, and the locked bench fails ("no out_valid for group ..." at a standby).
      - No stage is added. The grade's only RTL patch (``grade90/01_rtl.patch``) changes REVISION, and its only
        bench patch (``grade90/02_bench.patch``) the expected REVISION value; timing was met physically.
-     - The locked bench at 11.11 ns on the grade's RTL and netlist (sign-off bench and gatesim, runs 17 to 19)
+     - The locked bench at 11.11 ns on the grade's RTL and netlist (sign-off bench and gatesim, runs 17 to 21)
    * - H3
      - Moderate. From the plan's review: the same die cannot start at 48% with the spares, and the floorplan check's
        47 to 50% band was set for the 80 MHz grade's netlist.
      - Measured: 48.02% at the floorplan and 48.12% with the spare groups; the grade's copy of the check holds
        the placed layout to 48% to 50.5% and the final one to 48% to 58%, with the reason in the check.
-     - ``make grade90_flow`` in CI (49.23% placed), ``check_final`` in ``make grade90_signoff`` (50.49%, run 19)
+     - ``make grade90_flow`` in CI (49.23% placed), ``check_final`` in ``make grade90_signoff`` (50.46%, run 21)
    * - H4
      - Moderate. From the plan's review: the interface derived the bridge's reopening window from a datapath reset of at
        least 8 cycles and a status crossing of three clk_reg cycles (12 clk_mod cycles). Restated at 90 MHz (13.5
@@ -367,12 +367,12 @@ operation and the reset lengths found no fault.
      - Moderate. The dither output budget at 11.11 ns is 5.26 ns from the clock pin (6.65 ns at 80 MHz). On release
        1.2's placement, with the LFSR about 1.2 mm from the west pins, mod_dither[3] misses it by 0.30 ns.
      - The grade's own placement and repair; the limit keeps 5.5 ns.
-     - Sign-off slack at ss: mod_dither[0] +0.238 ns in run 19
+     - Sign-off slack at ss: mod_dither[3] +0.148 ns in run 21
    * - H6
      - Moderate. The functional budget of the scan inputs (5 ns on clk_mod) leaves about 5.2 ns at 11.11 ns. On
        release 1.2's layout scan_in[5] misses it by 0.28 ns and scan_in[3] by 0.16 ns.
      - The grade's own placement and repair; the limit keeps 5 ns.
-     - Sign-off slack at ss: scan_in[4] +0.199 ns in run 19
+     - Sign-off slack at ss: scan_in[4] +0.158 ns in run 21
    * - H7
      - Minor. The interface's reasoning for the longest clk_out stop (three clk_out edges and four clk_mod edges,
        100 ns as 8 clk_mod cycles and 4 samples) does not match the FIFO's RTL. The exact limit is 14 clk_mod cycles
@@ -400,26 +400,27 @@ operation and the reset lengths found no fault.
      - Minor. The standby entry and restart times, the output rate, the FIFO's lowest clk_out, the overrun clear and
        the port budgets were stated only at 12.5 ns.
      - Stated again at 11.11 ns in the specification (90 MHz grade, Figures at 11.11 ns).
-     - The bench's figures at 11.11 ns: standby acknowledge 10 cycles, restart latency 82 cycles (run 19)
+     - The bench's figures at 11.11 ns: standby acknowledge 10 cycles, restart latency 82 cycles (run 21)
    * - H12
      - Moderate. Found by run 15: the floorplan check found 1,432 supply pins unconnected, because the flow's
        global_connect passes over dont_touch cells (the spare gates and tie cells and REVISION's tie cells).
      - The spare step releases every dont_touch cell while the supply pins are joined.
-     - Floorplan check (supply pins), sign-off grid and LVS (run 19)
+     - Floorplan check (supply pins), sign-off grid and LVS (run 21)
    * - H13
      - Serious. Found by run 16: the grade's stitching was release 1.0's, so scan_out followed the chain ends in
        functional mode. The locked bench failed on the netlist in all 12 tests.
      - The stitch drives each scan_out from an and2_4 with test_mode behind its port buffer.
-     - Sign-off gatesim, the scan shift simulation's gate steps (runs 17 and 19)
+     - Sign-off gatesim, the scan shift simulation's gate steps (runs 17, 19 and 21)
    * - H14
      - Moderate. Found by run 16: chain 1 ends 2.2 mm from its pin, and the flow left that net at 1.256 ns of slew at
        ss (limit 0.75 ns).
      - buf_8 repeaters at most 1,000 um apart on every chain end over 1,000 um from its pin.
-     - Sign-off electrical (runs 17 to 19)
+     - Sign-off electrical (runs 17 to 21)
    * - H15
-     - Minor. Found by run 19's own checks: the timing model puts por_n's max_delay bound 0.106 ns more optimistic
-       than the flat routed block at func ss, against the abstract comparison's tolerance of 0.10 ns (run 17's
-       layout read 0.086 ns, the 80 MHz releases 0.075 ns).
-     - None found. The tolerance was not changed; the miss is listed, and the integration notes tell the chip to
-       allow 0.11 ns on por_n when it times the port from the model.
-     - ``make grade90_signoff`` (abstract comparison), run 19
+     - Moderate. Found by run 19's own checks: the timing model put por_n's max_delay bound 0.106 ns more optimistic
+       than the flat routed block at func ss, against the abstract comparison's tolerance of 0.10 ns. Placement had
+       pulled por_n's port buffer (a buf_2) 530 um into the band, so the port net carried 81 fF and a 0.36 ns slew
+       into the buffer, which the model, made with ideal input slews, does not see.
+     - After global placement the port buffers of por_n and stby_req, whose only timing is a max_delay, go back
+       beside their pins. The tolerance was not changed.
+     - ``make grade90_signoff`` (abstract comparison): the reset and standby ports within 0.026 ns in run 21

@@ -33,9 +33,8 @@ ns after the clock, mod_dither 5.5 ns of output delay) leave 6.26 ns and 5.26 ns
 clk_out must stay above 45 MHz for the FIFO to drain in steady state, and a stop of clk_out that leaves at most
 100 ns between two edges drops nothing, as in the 80 MHz grade.
 
-The grade's timing models agree with its flat routed block within 0.10 ns on every port group but one: at func
-ss the model puts por_n's bound 0.106 ns more optimistic than the block (run 19). A chip that times por_n from the
-model should allow 0.11 ns there.
+The grade's timing models agree with its flat routed block within 0.10 ns on every port group, at ss and ff in
+both modes (largest difference 0.092 ns, out_valid setup at func ss, run 21).
 
 Release 1.2
 -----------

@@ -765,7 +765,7 @@ for delay, takes no delay target, so the netlist is release 1.2's resynthesized 
 changed. Timing is closed in placement, the clock trees and routing, by the flow's own repairs at both corners.
 Against global-route parasitics, which read about 1 ns worse than sign-off's extraction on this design (run 15), the
 repair at global routing leaves the halfband's partial sums and the LMS accumulator within 0.1 ns of zero. At
-sign-off the halfband keeps +0.36 ns and the LMS accumulator +0.23 ns (run 19).
+sign-off the halfband keeps +0.53 ns and the LMS accumulator +0.17 ns (run 21).
 
 The floorplan and macro plan are the 80 MHz grade's, and the pins stand on the same edges, each bus in bit order
 along its edge (the 80 MHz grade and runs 15 to 17 let the pin placer order the bits by connectivity). The failing
@@ -789,5 +789,10 @@ is low in functional mode from por_n on, as in release 1.2. A chain end more tha
 repeaters evenly along the way, at most 1,000 um apart, because run 16 left a 2.2 mm scan_out net at 1.26 ns of
 slew at ss.
 
-The clock trees are built as in the 80 MHz grade. The worst register clock-pin slew at tt is 127.0 ps, 23 ps under
-sign-off's 150 ps (run 19), where releases 1.1 and 1.2 sat at 147 ps.
+The clock trees are built as in the 80 MHz grade. The worst register clock-pin slew at tt is 121.8 ps, 28 ps under
+sign-off's 150 ps (run 21), where releases 1.1 and 1.2 sat at 147 ps.
+
+The port buffers of por_n and stby_req, whose only timing is a max_delay to their synchronizers, are put back
+beside their pins after global placement. Placement had pulled por_n's 530 um into the band (run 19), and the slew
+of the long port net put the timing model's por_n bound 0.106 ns over the block's, outside the abstract
+comparison's 0.10 ns.

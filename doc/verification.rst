@@ -401,9 +401,5 @@ Known weaknesses
   section holds the grade's figures.
 - The flow repairs antennas in its own rounds after detailed routing and has no stage after them. In run 17 a
   517 um scan hop along a macro's halo, routed on met1, kept its violation through five rounds (ratio 2,282 against
-  400), and sign-off's antenna item failed. Run 19's placement, with the buses in bit order, ended its rounds with
-  none; a layout that does not will fail sign-off in the same way.
-- On release 2.0's layout (run 19) the abstract comparison fails one port group: at func ss the model puts
-  por_n's bound 0.106 ns more optimistic than the block, against 0.10 ns. The check's reasoning for its tolerance
-  covers ideal input slews and the hand-off load on output drivers, not a port whose only timing is a max_delay to
-  reset pins, and the cause was not found. It is a listed miss, and ``make grade90_signoff`` ends with that error.
+  400), and sign-off's antenna item failed. Run 18's placement, with the buses in bit order, ended its rounds with
+  none, and so did run 21's; a layout that does not will fail sign-off in the same way.

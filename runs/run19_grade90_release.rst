@@ -1,8 +1,11 @@
-Run 19: release 2.0, the 90 MHz grade, signed off from a clean build
-=====================================================================
+Run 19: the 90 MHz grade signed off from a clean build, with one own check failing
+==================================================================================
 
 .. image:: run18_grade90.png
    :width: 480
+
+Run 21 superseded this run as release 2.0, once the abstract comparison's miss below was traced to por_n's port
+buffer and mended.
 
 Run 19 was a clean clone of 2d2ae20 next to the locked limits, with its build folder a new, empty folder under
 /var/cache, in which ``make grade90_signoff NUM_CORES=10 SIGNOFF_FLAGS=--record`` ran the whole grade: the source
@@ -41,11 +44,12 @@ func ss, and the target therefore ended with an error::
     make grade90_signoff: abstract_check failed
 
 The timing model puts por_n's bound 0.106 ns more optimistic than the flat routed block, against the check's
-tolerance of 0.10 ns. Run 17's layout read 0.086 ns at the same port and the 80 MHz releases 0.075 ns. The cause
-was not found in this run: por_n enters through a buf_2 that drives eight reset synchronizer flops and an
-inverter, and the check's own reasoning for its tolerance (ideal slews at the model's inputs, the hand-off load on
-the output drivers) does not cover a port whose only timing is a max_delay to reset pins. The miss is listed; the
-tolerance was not changed. Every other group at func ss, and every group at func ff, shift ss and shift ff, passed.
+tolerance of 0.10 ns. Run 17's layout read 0.086 ns at the same port and the 80 MHz releases 0.075 ns. The cause was
+not found in this run: por_n enters through a buf_2 that drives eight reset synchronizer flops and an inverter, and
+the check's own reasoning for its tolerance (ideal slews at the model's inputs, the hand-off load on the output
+drivers) does not cover a port whose only timing is a max_delay to reset pins. The tolerance was not changed; run 21
+found the cause (por_n's port buffer 530 um from its pin) and mended it. Every other group at func ss, and every
+group at func ff, shift ss and shift ff, passed.
 
 .. list-table::
    :header-rows: 1

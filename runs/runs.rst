@@ -251,3 +251,15 @@ at the fast corner.
      -
      -
      - run20_rebuild.rst
+   * - 21
+     - e28fa8b (release 2.0, 90 MHz grade, 11.11 ns, clean build)
+     - por_n's and stby_req's port buffers beside their pins; SIGNOFF PASS on kennet_dbe_90 (29 passed), --release
+       passing; every own check passing
+     - +0.148
+     - 0.00
+     - +0.115 func, +0.115 shift
+     - 0
+     - 0
+     - 27,664 synthesized, 35,192 placed
+     - 50.46% routed
+     - run21_grade90_release.rst

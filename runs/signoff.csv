@@ -54,16 +54,16 @@ kennet_dbe_90,bench_restart_latency_cycles,82
 kennet_dbe_90,bench_samples_per_kcycle,500
 kennet_dbe_90,bench_standby_ack_cycles,10
 kennet_dbe_90,bench_update_latency_cycles,4
-kennet_dbe_90,cell_area_um2,319704
+kennet_dbe_90,cell_area_um2,318996
 kennet_dbe_90,core_area_um2,2.95601e+06
 kennet_dbe_90,die_area_um2,3.02982e+06
 kennet_dbe_90,excepted_endpoints,406
 kennet_dbe_90,exceptions,33
-kennet_dbe_90,hold_slack_ns,0.097815
+kennet_dbe_90,hold_slack_ns,0.11457
 kennet_dbe_90,max_delays_ns,86.11
 kennet_dbe_90,period_ns,11.11
-kennet_dbe_90,power_mw,98.9911
-kennet_dbe_90,setup_slack_ns,0.198949
+kennet_dbe_90,power_mw,98.86
+kennet_dbe_90,setup_slack_ns,0.148317
 kennet_dbe_90,synth_cells,27664
 kennet_dbe_90,timed_endpoints,21869
-kennet_dbe_90,wire_length_um,1.4126e+06
+kennet_dbe_90,wire_length_um,1.41277e+06

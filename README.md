@@ -17,11 +17,10 @@ The block comes in two grades. Each is signed off by `signoff` on its own config
   eco2_signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` ended in SIGNOFF PASS on `signoff/kennet_dbe-eco2.toml` with
   every own check passing, and its `--release` run passed; runs/run14_release_signoff.rst). It is release 1.1 with
   the two changes below, made in metal only on release 1.1's routed database.
-- **90 MHz grade (360 MS/s modulator): release 2.0, commit 2d2ae20** (run 19: a clean clone next to the locked
+- **90 MHz grade (360 MS/s modulator): release 2.0, commit e28fa8b** (run 21: a clean clone next to the locked
   limits with an empty build folder, in which `make grade90_signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` ended in
-  SIGNOFF PASS on `signoff/kennet_dbe_90.toml`, level kennet_dbe_90, and its `--release` run passed; every own
-  check passed but the abstract comparison, which misses its tolerance on one port, por_n, by 6 ps;
-  runs/run19_grade90_release.rst). It is release 1.2's function, registers and latencies in
+  SIGNOFF PASS on `signoff/kennet_dbe_90.toml`, level kennet_dbe_90, with every own check passing, and its
+  `--release` run passed; runs/run21_grade90_release.rst). It is release 1.2's function, registers and latencies in
   clk_mod cycles, implemented again from synthesis to GDS with clk_mod at 11.11 ns (see Release 2.0 below).
 
 **Release 1.1, commit 99d742a** (run 12: a clean clone next to the locked limits, `make eco_signoff NUM_CORES=10
@@ -53,13 +52,14 @@ release 1.2's patched copy with the patches in `grade90/` and the grade's constr
 (`constraints/kennet_dbe_90.*.sdc`), and runs the flow from synthesis to GDS in `build/grade90/flow`:
 
 - **RTL**: release 1.2's, with REVISION 0x0200 and nothing else. No pipeline stage was added: timing closed in
-  placement, the clock trees and routing (runs 16 to 19).
+  placement, the clock trees and routing (runs 16 to 21).
 - **Budget** (run 15): through the clock trees and global routing with propagated clocks, 15 endpoints failed at ss
   by up to 0.087 ns against global-route parasitics (13 in the halfband, one in the LMS accumulator, one scan
   input's functional budget), which read about 1 ns worse than sign-off's extraction on this design.
 - **Floorplan**: the 80 MHz grade's die, macro plan and pin edges, with every bus in bit order along its edge (no
   timing item paid for it: run 18 against run 17). The grade starts at 48.12% (48.02% at the floorplan, spares
-  0.10 points), places at 49.23% and the floorplan check holds it to 48% to 50.5%.
+  0.10 points), places at 49.23% and the floorplan check holds it to 48% to 50.5%. The port buffers of por_n and
+  stby_req stand beside their pins, so that the timing models hold those ports' bounds (run 21 against run 19).
 - **Spares and REVISION**: release 1.1's 38 spare groups placed as part of the design on its 200 um grid, and
   REVISION's 16 tie cells held by name.
 - **Scan**: all 4,336 functional flops on the 8 chains, release 1.1's ten included; the 38 spare flops are listed
@@ -68,35 +68,33 @@ release 1.2's patched copy with the patches in `grade90/` and the grade's constr
 The grade's bench is release 1.2's locked bench with its REVISION patch, run with `+period_ns=11.11`; the stop and
 restart, four-state and overrun unit simulations run with clk_mod at 11.11 ns.
 
-### Release 2.0 (run 19) against release 1.2 (run 14)
+### Release 2.0 (run 21) against release 1.2 (run 14)
 
-Run 19 built commit 2d2ae20 from a clean clone with an empty build folder; its databases are byte for byte equal
-to run 18's. Figures come from its sign-off reports, `make clock_check` and the own checks that `make
-grade90_signoff` ran (runs/run19_grade90_release.rst).
+Run 21 built commit e28fa8b from a clean clone with an empty build folder. Figures come from its sign-off reports,
+`make clock_check` and the own checks that `make grade90_signoff` ran (runs/run21_grade90_release.rst).
 
-| Figure | Limit | Release 2.0, 11.11 ns, run 19 | Release 1.2, 12.5 ns, run 14 |
+| Figure | Limit | Release 2.0, 11.11 ns, run 21 | Release 1.2, 12.5 ns, run 14 |
 |---|---|---|---|
-| setup slack, ss / tt / ff | >= 0 | func +0.199 / +2.496 / +3.451 ns; shift +1.451 / +3.126 / +3.773 ns | func +1.011 / +3.628 / +4.350 ns; shift +3.178 / +4.006 / +4.350 ns |
-| hold slack (hold rows), ss / tt / ff | >= 0 | func +0.488 / +0.198 / +0.098 ns; shift the same | func +0.569 / +0.245 / +0.119 ns; shift +0.569 / +0.245 / +0.116 ns |
-| recovery, ss / tt / ff | >= 0 | func +4.784 / +7.447 / +8.555 ns; shift +10.629 / +10.824 / +10.908 ns | func +6.019 / +8.795 / +9.930 ns; shift +11.482 / +11.918 / +12.108 ns |
-| removal, ss / tt / ff | >= 0 | func +0.528 / +0.279 / +0.174 ns | func +0.087 / +0.081 / +0.049 ns |
-| clk_mod insertion, ss / tt / ff (`make clock_check`) | under 3.5 ns | 2.958 / 1.652 / 1.096 ns | 2.997 / 1.670 / 1.119 ns |
-| clk_mod skew, ss / tt / ff | 0.6 ns | 0.521 / 0.329 / 0.216 ns | 0.373 / 0.224 / 0.159 ns |
-| clock-path slew per tree, every tree pin, ss / tt / ff | 0.5 ns | clk_mod and scan_clk 0.409 / 0.272 / 0.196; clk_reg 0.251 / 0.156 / 0.114; clk_out 0.141 / 0.091 / 0.067; clk_aon 0.193 / 0.119 / 0.086 ns | clk_mod 0.355 / 0.223 / 0.164; scan_clk and clk_reg 0.382 / 0.243 / 0.182; clk_out 0.236 / 0.148 / 0.107; clk_aon 0.234 / 0.145 / 0.106 ns |
-| register clock-pin slew at tt (sign-off's clocks check) | 150 ps | 127.0 ps, 23 ps of margin | 146.995 ps |
-| utilization | | 48.02% at the floorplan, 48.12% with the spares, 49.23% placed, 50.49% routed | 48.02% at the floorplan (run 2), 50.35% routed |
-| cells | | 27,664 synthesized, 35,386 placed | 27,664 synthesized, 33,944 placed |
-| static IR drop, 3.4 mW per SRAM at 90 MHz | 3% per rail | 0.29% (5.22 mV), an estimate | 0.25% (4.52 mV), 3 mW per SRAM |
-| power | estimate | 99.0 mW | 87.7 mW |
+| setup slack, ss / tt / ff | >= 0 | func +0.148 / +2.435 / +3.418 ns; shift +1.179 / +2.974 / +3.687 ns | func +1.011 / +3.628 / +4.350 ns; shift +3.178 / +4.006 / +4.350 ns |
+| hold slack (hold rows), ss / tt / ff | >= 0 | func +0.599 / +0.223 / +0.115 ns; shift the same | func +0.569 / +0.245 / +0.119 ns; shift +0.569 / +0.245 / +0.116 ns |
+| recovery, ss / tt / ff | >= 0 | func +5.027 / +7.581 / +8.644 ns; shift +10.681 / +10.854 / +10.926 ns | func +6.019 / +8.795 / +9.930 ns; shift +11.482 / +11.918 / +12.108 ns |
+| removal, ss / tt / ff | >= 0 | func +0.571 / +0.285 / +0.170 ns | func +0.087 / +0.081 / +0.049 ns |
+| clk_mod insertion, ss / tt / ff (`make clock_check`) | under 3.5 ns | 3.043 / 1.691 / 1.117 ns | 2.997 / 1.670 / 1.119 ns |
+| clk_mod skew, ss / tt / ff | 0.6 ns | 0.413 / 0.236 / 0.149 ns | 0.373 / 0.224 / 0.159 ns |
+| clock-path slew per tree, every tree pin, ss / tt / ff | 0.5 ns | clk_mod and scan_clk 0.404 / 0.261 / 0.187; clk_reg 0.259 / 0.160 / 0.116; clk_out 0.144 / 0.093 / 0.068; clk_aon 0.196 / 0.121 / 0.087 ns | clk_mod 0.355 / 0.223 / 0.164; scan_clk and clk_reg 0.382 / 0.243 / 0.182; clk_out 0.236 / 0.148 / 0.107; clk_aon 0.234 / 0.145 / 0.106 ns |
+| register clock-pin slew at tt (sign-off's clocks check) | 150 ps | 121.8 ps, 28 ps of margin | 146.995 ps |
+| utilization | | 48.02% at the floorplan, 48.12% with the spares, 49.23% placed, 50.46% routed | 48.02% at the floorplan (run 2), 50.35% routed |
+| cells | | 27,664 synthesized, 35,192 placed | 27,664 synthesized, 33,944 placed |
+| static IR drop, 3.4 mW per SRAM at 90 MHz | 3% per rail | 0.29% (5.21 mV), an estimate | 0.25% (4.52 mV), 3 mW per SRAM |
+| power | estimate | 98.9 mW | 87.7 mW |
 | DRC, LVS | clean | 0 markers; LVS clean with the SRAMs as black boxes | the same |
-| own checks | pass | all pass but the abstract comparison: clock check, final-layout check (50.49% in the grade's band, 38 listed flops without scan), views (no scan_out arc in the functional models), scan shift (8 chains and the gate steps), four-state (1,590 RTL and 1,598 netlist samples, none unknown), stop and restart at 11.11 ns (RTL 160 restarts, 79.61 to 81.39 cycles; netlist 40 restarts, 705 outputs equal to the model) and the overrun unit bench (288 checks; the clear-wins copy fails 12). The abstract comparison fails one group: por_n at func ss, the model 0.106 ns more optimistic than the block against a tolerance of 0.10 ns (listed under Status) | pass |
+| own checks | pass | all pass: clock check, floorplan and final-layout checks (49.23% placed and 50.46% final in the grade's bands, 38 listed flops without scan), views (no scan_out arc in the functional models), abstract comparison (largest difference 0.092 ns), scan shift (8 chains and the gate steps), four-state (1,590 RTL and 1,598 netlist samples, none unknown), stop and restart at 11.11 ns (RTL 160 restarts, 79.61 to 81.39 cycles; netlist 40 restarts, 79.73 to 81.45 cycles, 705 outputs equal to the model) and the overrun unit bench (288 checks; the clear-wins copy fails 12) | pass |
 
-The worst setup paths at ss are the scan inputs' functional budget (scan_in[4] to u_cic.pair[53], +0.199 ns), the
-LMS accumulator (+0.227 ns) and the dither outputs (mod_dither[0], +0.238 ns); the halfband, which the budget put
-first, keeps +0.359 ns. The worst hold at ff is u_linearize.g_lane[1].u_loop.lookup_word[15] to the scan input of
-g_lane[3]'s lookup_word[0] (+0.098 ns), the worst recovery u_halfband.u_region_reset.stage2 to
-u_halfband.history[416] (+4.784 ns at ss), and the worst removal u_out_fifo.u_read_reset.stage2 to
-u_out_fifo.read_pointer[1] (+0.174 ns at ff).
+The worst setup paths at ss are the dither outputs (u_lms.lfsr[3] to mod_dither[3], +0.148 ns), the scan inputs'
+functional budget (scan_in[4] to u_cic.pair[53], +0.158 ns) and the LMS accumulator (+0.171 ns); the halfband,
+which the budget put first, keeps +0.530 ns. The worst hold at ff is u_linearize.g_lane[1].u_loop.read_inc[11] to
+data_inc[11] (+0.115 ns), the worst recovery u_halfband.u_region_reset.stage2 to u_halfband.history[460] (+5.027 ns
+at ss), and the worst removal u_capture.u_region_reset.stage2 to u_capture.table_addr[25] (+0.170 ns at ff).
 
 ## Release 1.2
 
@@ -246,13 +244,14 @@ slack passed.
 
 Closed for release 2.0, the 90 MHz grade: the grade's specification section with every period-dependent figure
 stated at 11.11 ns and the bridge's reopening derived again (specification, 90 MHz grade; interface corrections),
-its review (design review H1 to H14), the budget through global routing (run 15), the implementation from synthesis
+its review (design review H1 to H15), the budget through global routing (run 15), the implementation from synthesis
 to GDS in its own variant and build folder with the buses in bit order, the spare groups and REVISION's tie cells,
-every functional flop on scan and the scan_out gate, and its sign-off: run 19, a clean clone of 2d2ae20 with an
-empty build folder, ended in SIGNOFF PASS on `signoff/kennet_dbe_90.toml`, and its `--release` run passed
-(from a093569, which holds run 19's rows of runs/signoff.csv: SIGNOFF PASS, 30 passed, record 19 of 19,
-release true). Every own check of `make grade90_signoff` passed but one (below). Releases 1.2, 1.1 and 1.0 still rebuild
-exactly: in run 20, a clean clone of 4d8c4f2, `make eco2_final NUM_CORES=10` rebuilt the 4_cts, 5_route and
+every functional flop on scan and the scan_out gate, and its sign-off: run 21, a clean clone of e28fa8b with an
+empty build folder, ended in SIGNOFF PASS on `signoff/kennet_dbe_90.toml` with every own check of `make
+grade90_signoff` passing, and its `--release` run passed (RELEASERUN). Run 19, of 2d2ae20, had also passed sign-off
+and its release run, with the abstract comparison failing on por_n (0.106 ns against 0.10 ns); run 21 moved
+por_n's port buffer back beside its pin and the difference fell under 0.03 ns. Releases 1.2, 1.1 and 1.0 still
+rebuild exactly: in run 20, a clean clone of 4d8c4f2, `make eco2_final NUM_CORES=10` rebuilt the 4_cts, 5_route and
 6_final databases of release 1.0, the 5_1_eco and 6_final of release 1.1 and the 6_final of release 1.2 byte for
 byte equal to run 14's, and their GDS equal in content by KLayout's layout comparison (runs/run20_rebuild.rst).
 
@@ -266,16 +265,12 @@ eco2_signoff` passing, and its `--release` run passed (from 895bb31, which holds
 SIGNOFF PASS, 31 passed, record 19 of 19, release true). `tb/pending` is empty.
 
 Open, and listed in doc/verification.rst and doc/integration.rst:
-- For release 2.0: the abstract comparison of run 19 fails one port group at func ss. The timing model puts
-  por_n's bound 0.106 ns more optimistic than the flat routed block, against the check's tolerance of 0.10 ns (run
-  17's layout read 0.086 ns, the 80 MHz releases 0.075 ns). The cause was not found, the tolerance is unchanged, and
-  `make grade90_signoff` ends with that error. An integrator who times por_n from the model should allow 0.11 ns.
 - For release 2.0: the bridge's latest arrival with a metastable first stage (3 cycles after the release) rests on
   reading, and the review's sweeps of the bridge's reopening and of clk_out stops are not kept in the repository;
   the locked bench bounds the clk_mod monitor with the 80 MHz grade's 200 ns, and two RTL comments (REOPEN_CYCLES,
   the monitor's counter bit) still give the 80 MHz grade's derivation. The flow's antenna rounds left one long
-  scan hop over a macro edge in run 17, and no stage of the flow repairs such a net after its rounds; run 19's
-  layout has none. Power (99.0 mW) and IR drop rest on 3.4 mW per SRAM and its typical view.
+  scan hop over a macro edge in run 17, and no stage of the flow repairs such a net after its rounds; run 21's
+  layout has none. Power (98.9 mW) and IR drop rest on 3.4 mW per SRAM and its typical view.
 - The worst register clock-pin slew at tt rose from 146.977 ps (run 12) to 146.995 ps at the same pin
   (limit 150 ps). No clock wire changed; three new met2 wires cross under a clk_out met3 trunk, and two ways of
   keeping them off it did not route (runs/run13_eco2_trials.rst, design review G11).
