@@ -20,7 +20,13 @@ Sign-off, and ``make grade90_signoff`` ended without error (54 minutes)::
     PASS  drc          3 of 3 items passed, 603 s
     SIGNOFF PASS kennet_dbe_90: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-RELEASELINE
+From 8aae0ca, which holds run 21's rows of runs/signoff.csv, the release run ``signoff run
+signoff/kennet_dbe_90.toml --release`` on the same build passed::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS kennet_dbe_90: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and its report.json reads release true.
 
 The flow's antenna rounds after detailed routing ended with no violation (38 diodes, then one). The picture shows
 cells blue, scan flops green, clock gates, clock muxes and tie wrappers red, and the macros grey.

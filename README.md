@@ -248,8 +248,9 @@ its review (design review H1 to H15), the budget through global routing (run 15)
 to GDS in its own variant and build folder with the buses in bit order, the spare groups and REVISION's tie cells,
 every functional flop on scan and the scan_out gate, and its sign-off: run 21, a clean clone of e28fa8b with an
 empty build folder, ended in SIGNOFF PASS on `signoff/kennet_dbe_90.toml` with every own check of `make
-grade90_signoff` passing, and its `--release` run passed (RELEASERUN). Run 19, of 2d2ae20, had also passed sign-off
-and its release run, with the abstract comparison failing on por_n (0.106 ns against 0.10 ns); run 21 moved
+grade90_signoff` passing, and its `--release` run passed (from 8aae0ca, which holds run 21's rows of
+runs/signoff.csv: SIGNOFF PASS, 30 passed, record 19 of 19, release true). Run 19, of 2d2ae20, had also passed
+sign-off and its release run, with the abstract comparison failing on por_n (0.106 ns against 0.10 ns); run 21 moved
 por_n's port buffer back beside its pin and the difference fell under 0.03 ns. Releases 1.2, 1.1 and 1.0 still
 rebuild exactly: in run 20, a clean clone of 4d8c4f2, `make eco2_final NUM_CORES=10` rebuilt the 4_cts, 5_route and
 6_final databases of release 1.0, the 5_1_eco and 6_final of release 1.1 and the 6_final of release 1.2 byte for
