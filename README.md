@@ -351,8 +351,9 @@ checks.
 | `make grade90_ci` | the grade's landing checks: lock, design, bench at 11.11 ns, mutants and coverage, the RTL simulations and the overrun unit bench at 11.11 ns, the flow through placement with the floorplan check, and `signoff run --early` on the placed database |
 | `make grade90_picture` | the grade's layout picture |
 
-`bash .ci/run` took 1,237 s on 9bc8eb2, before the 90 MHz grade's landing checks joined `make ci`, and 1,652 s on a
-clean clone of a093569 with them, beside other builds on the same machine.
+`bash .ci/run` took 1,237 s on 9bc8eb2, before the 90 MHz grade's landing checks joined `make ci`, and 1,584 s on a
+clean clone of 1c31164 with them, with an empty HOME and nothing else running, well inside CI's limit of 180
+minutes.
 
 `build/` holds every generated file. Make it a link to a cache folder if you like; it is never committed.
 
