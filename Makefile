@@ -205,3 +205,4 @@ abstract_check: macros
 include eco/eco.mk
 include eco2/eco2.mk
 include grade90/grade90.mk
+include lowpower/lowpower.mk

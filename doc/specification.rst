@@ -796,3 +796,88 @@ The port buffers of por_n and stby_req, whose only timing is a max_delay to thei
 beside their pins after global placement. Placement had pulled por_n's 530 um into the band (run 19), and the slew
 of the long port net put the timing model's por_n bound 0.106 ns over the block's, outside the abstract
 comparison's 0.10 ns.
+
+Low-power build
+---------------
+
+Release 3.0 is the 80 MHz grade implemented again for lower power: release 1.2's function, register map and cycle
+behaviour at the pins, REVISION 0x0300, in the same die and macro plan, with total power on the workload at most
+78.9 mW. That target is 10% below release 1.2's 87.7 mW (run 14). Every limit of the 80 MHz grade holds unchanged.
+The testbench is release 1.2's, with the expected REVISION value as its only change, so the workload that sets the
+activity for power is the same.
+
+Power of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check runs the workload on the final netlist at tt with extracted parasitics, and adds an assumed
+3 mW to the Liberty power of each SRAM. The macros' own Liberty power is clock power on clk0 and clk1 (9.59 pJ per
+edge at tt, whatever csb and web are), so each clock pin costs about 1.5 mW at 80 MHz. Run 14's 87.7 mW breaks down
+as below (scripts/power_breakdown.py on run 14's power/instances.tsv, runs/run22_power_breakdown.tsv).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Class
+     - mW
+     - Content
+   * - SRAMs, assumed
+     - 18.0
+     - 3 mW for each of the six macros
+   * - SRAMs, Liberty
+     - 18.4
+     - twelve clock pins, every one clocked in every cycle
+   * - registers
+     - 20.9
+     - 4,378 flops, mostly clock-pin power (4.9 uW a flop)
+   * - clock tree
+     - 14.0
+     - 278 leaf buffers (7.9 mW), 45 taps (1.5 mW), 74 root, trunk and repeater buffers (3.6 mW), delay cells
+   * - combinational logic
+     - 8.6
+     - 23,302 cells
+   * - buffers
+     - 7.9
+     - 4,664 repair, port and hold buffers
+
+By unit, counting each combinational cell with the nearest register or SRAM that it feeds, the linearization
+(19.8 mW, of which 12.2 mW are its four tables), the halfband (12.5 mW) and the LMS engine (10.6 mW, 6.1 mW of it
+its two delay lines) lead, then the cancellation (5.6 mW) and the CIC (2.1 mW). The halfband's registers alone take
+6.8 mW, because its sample history of 46 x 22 flops shifts in every cycle.
+
+The workload accesses each table's port 0 in 19% of the cycles (an update or host slot read and its write-back),
+while its port 1 reads in every cycle. Each delay line is written and read in every cycle. Per register group, the
+share of cycles in which the group holds its value is measured on the RTL with the workload by
+scripts/hold_share.py (runs/run22_hold_share.tsv).
+
+Budget
+~~~~~~
+
+The 8.8 mW are found by the methods below, each with its estimate from the breakdown, largest first. A clocked flop
+costs about 6.6 uW at 80 MHz (its clock pin and its share of a leaf net), and a clock gate about 8 uW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Method
+     - Estimate
+     - Derivation
+   * - port 0 clock of each table gated to its access cycles
+     - 4.9 mW
+     - 4 x 1.53 mW x 81% idle cycles, less 6 gates
+   * - halfband history as two half-rate polyphase lines, clock gated
+     - 4.0 mW
+     - 1,012 flops each cycle become 770 flops each second cycle; 63 leaf buffers become about 97 gates
+   * - clock gates on register groups that hold
+     - 1.5 mW
+     - from the measured hold shares, less the gates
+   * - repair against parasitics correlated with sign-off's extraction, then power recovery
+     - 1.0 mW
+     - fewer repair buffers and upsized cells, of 7.9 mW of buffers
+   * - total
+     - 11.4 mW
+     - 2.6 mW over the 8.8 mW needed
+
+The delay lines' ports stay clocked in every cycle, since both are used in every cycle, and the tables' port 1
+likewise. The clock tree's trunks keep their shape, since they set the skew.
