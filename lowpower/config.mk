@@ -7,3 +7,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export PRE_FLOORPLAN_TCL = $(flow_dir)/grade90_ties.tcl
 export POST_GLOBAL_PLACE_TCL = $(flow_dir)/grade90_spares.tcl
 export SPARE_PITCH = 200
+
+# the antenna stage after the router's repair rounds
+export POST_DETAIL_ROUTE_TCL = $(flow_dir)/antenna_eco.tcl
+
+# global route: the correlated layer values, then power recovery on every path with slack left (cells downsized
+# within the setup, slew and capacitance limits)
+export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/lowpower_grt.tcl
+export RECOVER_POWER = 100
