@@ -113,19 +113,38 @@ pin_table:
 
 # landing checks: lock, design, bench, mutants and coverage, the flow through placement with the
 # floorplan check, the early sign-off on the placed database, the same function checks on release 1.1's and
-# release 1.2's patched copies, and the 90 MHz grade's landing checks
+# release 1.2's patched copies, and the landing checks of the 90 MHz grade and of the low-power build. The five
+# groups run side by side, each in its own build and output folders: the ECO copies that a group writes for
+# itself go under build/ci/, so that no group deletes a copy that another reads.
 SIGNOFF_CONFIG = signoff/kennet_dbe.toml
 CI_CHECKS ?= lock,design,bench,mutants,coverage
+CI_CORES ?= 3
+ci_groups = ci_base ci_eco ci_eco2 ci_grade90 ci_lowpower
 
+.PHONY: ci $(ci_groups)
 ci:
+	$(MAKE) --no-print-directory -j 5 --output-sync=target $(ci_groups)
+
+ci_base:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
 	$(MAKE) --no-print-directory xstate_sim
 	$(MAKE) --no-print-directory restart_sim
-	$(MAKE) --no-print-directory flow
+	$(MAKE) --no-print-directory flow NUM_CORES=$(CI_CORES)
 	signoff run $(SIGNOFF_CONFIG) --early $(results)/3_place.odb
+
+ci_eco:
 	$(MAKE) --no-print-directory eco_ci
-	$(MAKE) --no-print-directory eco2_ci
-	$(MAKE) --no-print-directory grade90_ci
+
+ci_eco2:
+	$(MAKE) --no-print-directory eco2_ci ECO_HOME=build/ci/eco2/eco1
+
+ci_grade90:
+	$(MAKE) --no-print-directory grade90_ci ECO_HOME=build/ci/grade90/eco1 ECO2_HOME=build/ci/grade90/eco2 \
+		NUM_CORES=$(CI_CORES)
+
+ci_lowpower:
+	$(MAKE) --no-print-directory lowpower_ci ECO_HOME=build/ci/lowpower/eco1 ECO2_HOME=build/ci/lowpower/eco2 \
+		NUM_CORES=$(CI_CORES)
 
 # scan shift simulation of the stitched netlist after detailed placement
 scan_netlist = $(results)/3_place.v

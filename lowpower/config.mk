@@ -11,7 +11,6 @@ export SPARE_PITCH = 200
 # the antenna stage after the router's repair rounds
 export POST_DETAIL_ROUTE_TCL = $(flow_dir)/antenna_eco.tcl
 
-# global route: the correlated layer values, then power recovery on every path with slack left (cells downsized
-# within the setup, slew and capacitance limits)
+# global route: the correlated layer values before it, and power recovery before the antenna repair after it
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/lowpower_grt.tcl
-export RECOVER_POWER = 100
+export POST_GLOBAL_ROUTE_TCL = $(flow_dir)/lowpower_grt_post.tcl

@@ -30,6 +30,9 @@ module overrun_flag_tb;
     .read_clk              (read_clk),
     .rst_n_src             (rst_n_src),
     .test_mode             (1'b0),
+`ifdef GATED_WRITE_SIDE
+    .scan_en               (1'b0),
+`endif
     .hb_write              (hb_write),
     .hb_data               (hb_data),
     .overrun               (overrun),

@@ -12,6 +12,13 @@ bench=$(dirname "${BASH_SOURCE[0]}")/overrun_flag_tb.sv
 
 # the write side and the synchronizers it instantiates
 sources=("$rtl/dbe_sync.sv" "$rtl/dbe_reset_sync.sv" "$rtl/dbe_out_fifo.sv" "$bench")
+# a write side with clock gates (the low-power build) takes the gate wrapper and the kit's cell models
+defines=()
+if grep -q "dbe_clock_gate" "$rtl/dbe_out_fifo.sv"; then
+  cells=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+  sources+=("$rtl/dbe_clock_gate.sv" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v")
+  defines=(-DFUNCTIONAL -DUNIT_DELAY= -DGATED_WRITE_SIDE)
+fi
 for file in "${sources[@]}"; do
   [ -r "$file" ] || { echo "OVERRUN UNIT ERROR: cannot read $file"; exit 2; }
 done
@@ -26,7 +33,7 @@ period=()
 mkdir -p "$out"
 rm -f "$out/overrun_unit.vvp" "$out/compile.log" "$out/sim.log"
 
-iverilog -g2012 "${period[@]}" -s overrun_flag_tb -o "$out/overrun_unit.vvp" "${sources[@]}" > "$out/compile.log" 2>&1 || {
+iverilog -g2012 "${defines[@]}" "${period[@]}" -s overrun_flag_tb -o "$out/overrun_unit.vvp" "${sources[@]}" > "$out/compile.log" 2>&1 || {
   cat "$out/compile.log"
   echo "OVERRUN UNIT ERROR: compile"
   exit 2
