@@ -424,3 +424,98 @@ operation and the reset lengths found no fault.
      - After global placement the port buffers of por_n and stby_req, whose only timing is a max_delay, go back
        beside their pins. The tolerance was not changed.
      - ``make grade90_signoff`` (abstract comparison): the reset and standby ports within 0.026 ns in run 21
+
+Release 3.0, low-power build
+----------------------------
+
+The plan's review recomputed the power split from the power check's own description and the macro's Liberty, and
+worked the clock gates' depth, slew and test enable. A second review, by a reviewer with no part in the design,
+worked the patched RTL and flow through standby and restart with the gates, each reset alone, scan shift and
+capture, a table read and an update in the cycle after a gate opens, four-state after por_n, the halfband's first
+outputs after a reset, the FIFO words across the crossing, a bridge request in standby, hold between groups under
+different gates and the clock tree script. It found no functional fault. It ran the locked bench (12 of 12), the
+four-state and the stop and restart simulations with a probe on every gate (no unknown GATE or GCLK), and two
+mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - Serious. The plan took the SRAMs as a fixed 18 mW. The power check adds the assumed 3 mW to each macro's
+       Liberty power, which is 9.59 pJ a clock edge at tt (about 1.5 mW a pin at 80 MHz), so the macros are about
+       36 mW and the logic about 51 mW, and the SRAM clocks are a lever.
+     - The split is read from sign-off's figures on run 14. Port 0 of each macro is gated to its access cycles.
+     - Breakdown (run 22), the SRAM gates alone at 82.9 mW (run 24), the table by class in the run records
+   * - P2
+     - Serious. Gating only the registers that already hold gives about 2 mW of the 8.8 mW: 422 flops hold in at
+       least 90% of the cycles and 598 in about half (run 22), while the halfband history (1,012 flops), the CIC,
+       the capture and the cancellation load in every cycle.
+     - A budget by method before any change, with the halfband history restructured as two half-rate lines.
+     - Budget (specification, Low-power build), measured saving of each method in the run records
+   * - P3
+     - Serious. A gate added as a new level costs about 0.5 ns at ss, which puts insertion at about 3.55 ns against
+       3.5 ns. A gate driving a 16-register leaf gives about 190 ps at the clock pins at tt against 150 ps. Removal
+       at ff had 49 ps from clk_mod_free in release 1.2.
+     - Gates take the leaf position and drive at most 8 registers. The tap balancing counts the registers behind
+       the gates, so the gated leaves and the free branch are balanced together.
+     - ``make clock_check`` and sign-off's clocks and removal items on each full run
+   * - P4
+     - Moderate. With the new gates' test enable on test_mode, a gated register loads in every capture cycle where
+       release 1.2's hold multiplexer kept it, so the enable logic is never tested and a gate stuck open passes.
+     - The new gates' test enable is scan_en. The root gate keeps test_mode.
+     - The scan shift simulation's capture step (62 gates, 487 flops on a placed netlist, and the final netlist of
+       each full run). It failed with 80 wrong flops on a copy with every leaf gate's SCE on test_mode.
+   * - P5
+     - Minor. The locked bench expects REVISION 0x0102, and a third build's landing checks would add about 350 s
+       to ``make ci``.
+     - A bench patch of the expected REVISION only. The five groups of landing checks run side by side.
+     - The bench on the build's RTL and netlist, the CI time in the README
+   * - L1
+     - Moderate. The four-state simulation checks the control outputs only, so an unknown gate enable after por_n
+       is not seen: a copy whose update-loop enable read a register without a reset put X on 32 GATE pins and
+       still passed.
+     - None in the design, which showed no unknown GATE or GCLK with the reviewer's probe in the four-state and
+       restart simulations. A check on every gate in the four-state simulation is not written.
+     - Listed as open (README, Status)
+   * - L2
+     - Minor. The SRAM model's port 0 use check samples the request on the free clk1, so a gate that stays closed
+       for a write passes it, and the lost write is seen only in the data (a copy that blocked writes to word 0
+       failed the workload test, and passed the update test).
+     - The model reports a cycle in which port 0 is enabled and clk0 has no edge.
+     - The locked bench on the build's RTL, which passes. The same copy fails the update test with that report.
+   * - L3
+     - Minor. Some gate enables read registers without a reset (the bridge's host_target and host_write, the
+       tables' host_table). After por_n they are masked by host_valid, which is reset, but a netlist could in
+       principle restructure the mask.
+     - Accepted: the mask is a plain AND in the RTL, and the gate-level four-state simulation runs on each build.
+     - ``make lowpower_signoff`` (four-state on the netlist)
+   * - L4
+     - Minor. The specification said that the delay lines' ports stay clocked in every cycle, while the wrapper
+       gates port 0 of every macro, the delay lines' too, with an enable that is low only in reset.
+     - The specification says so. The two gates save nothing and are counted in the budget.
+     - Specification, Low-power build
+   * - L5
+     - Minor. The antenna stage would put a buffer on a clock net after the tree's hold repair.
+     - A clock net still violating after the jumper round stops the stage.
+     - The antenna stage in each full run's log
+   * - L6
+     - Minor. A scan lockup latch takes the clock of the flop before it, so a gated group at the end of a domain's
+       run in a chain would drive its 8 flops and the latch.
+     - None: none of the build's 4 lockup latches sits on a gated clock (the capture step counts them).
+     - The scan shift simulation's generator, which counts latches on gated clocks
+   * - L7
+     - Moderate. Found by the overrun unit bench's first run on the gated output FIFO: the bench leaves the new
+       scan_en input open, so every gate's latch read X and the pointers moved at every edge (43 of 288 checks
+       failed).
+     - The unit bench ties scan_en low where the write side has gates.
+     - ``make overrun_unit`` on the build's RTL (288 checks pass) and its clear-wins copy (fails as intended)
+   * - L8
+     - Moderate. Found by run 25's clock tree: the halfband's gates cluster in one place, so one tap drove 29 gates
+       and two leaves, became the latest tap by 0.24 ns, and every other tap took delay cells to match it.
+     - A region with more than 12 leaves and gates is split among more taps.
+     - Run 26's clock tree

@@ -841,7 +841,7 @@ as below (scripts/power_breakdown.py on run 14's power/instances.tsv, runs/run22
      - 4,664 repair, port and hold buffers
 
 By unit, counting each combinational cell with the nearest register or SRAM that it feeds, the linearization
-(19.8 mW, of which 12.2 mW are its four tables), the halfband (12.5 mW) and the LMS engine (10.6 mW, 6.1 mW of it
+(19.8 mW, of which 12.2 mW are its four tables), the halfband (12.7 mW) and the LMS engine (10.6 mW, 6.1 mW of it
 its two delay lines) lead, then the cancellation (5.6 mW) and the CIC (2.1 mW). The halfband's registers alone take
 6.8 mW, because its sample history of 46 x 22 flops shifts in every cycle.
 
@@ -879,5 +879,78 @@ costs about 6.6 uW at 80 MHz (its clock pin and its share of a leaf net), and a 
      - 11.4 mW
      - 2.6 mW over the 8.8 mW needed
 
-The delay lines' ports stay clocked in every cycle, since both are used in every cycle, and the tables' port 1
-likewise. The clock tree's trunks keep their shape, since they set the skew.
+The delay lines' ports are used in every cycle and the tables' port 1 likewise, so they save nothing. The wrapper
+gates port 0 of every macro alike, and a delay line's gate closes only in reset. The clock tree's trunks keep their
+shape, since they set the skew.
+
+Changes
+~~~~~~~
+
+Each change below comes from the breakdown. The pins see release 1.2's behaviour cycle for cycle, no pipeline stage
+is added or removed, and the reset structure, the synchronizers and the standby root gate are unchanged. Every new
+clock gate is a dbe_clock_gate (sky130_fd_sc_hd__sdlclkp_4) driving at most 8 registers, with its test enable on
+scan_en, so that every flop shifts in scan shift and the functional enable decides in a capture cycle. The flops
+behind a gate load at every edge of the gated clock, so that synthesis adds no hold multiplexer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 18 30
+
+   * - Unit
+     - Change
+     - Gates, flops
+     - Enable
+   * - SRAM wrapper
+     - port 0 clock gated (port 1 stays on the free clock)
+     - 6 gates, 6 clock pins
+     - the port's enable (the inverse of csb0)
+   * - halfband
+     - history as an even line of 23 samples and an odd line of 12 (centre tap only), each loaded every second
+       cycle, in place of 46 samples shifted every cycle
+     - 97 gates, 770 flops (1,012 before)
+     - phase (even line), not phase (odd line)
+   * - update loops
+     - sum, sum_addr, previous_level and previous_addr
+     - 32 gates, 256 flops
+     - the slot flag
+   * - output FIFO
+     - each word, and the write pointers
+     - 17 gates, 135 flops
+     - a push to that word; a push or the write reset
+   * - bridge
+     - command, write data and read data registers, the reopening count
+     - 11 gates, 80 flops
+     - the request taken in the idle state; the done in the perform state; refusing or reset
+   * - LMS engine
+     - gain
+     - 2 gates, 16 flops
+     - a block end, a host write or the gain reset
+
+The halfband's sum reads the samples at even offsets from its newest sample x(n) and the centre sample x(n - 23)
+only. While phase is high, cic_out holds x(n) and entry k of the even line holds x(n - 2 - 2k). The even line takes
+x(n) at that edge, so in the second cycle of the sum entry k + 1 holds x(n - 2k). The odd line takes the samples of
+the other phase, and its last entry holds x(n - 23) in both cycles. Both lines reset to zero, as the history did.
+The pre-adders see the same values in the same cycles as in release 1.2, which a comparison of the two modules on
+random input with resets showed for every legal tap count.
+
+A gate whose group has an asynchronous reset is also open while that reset is asserted (FIFO pointers, gain,
+reopening count). In silicon the reset wins either way, but a simulation that starts with the reset already low
+sees no falling reset edge, and the flops then take their reset value only at a clock edge, as with the free
+clock. Gate enables that read registers without a reset (the bridge's host_target and host_write, the tables'
+host_table) are masked by host_valid, which is reset, from por_n on.
+
+The SRAM model samples port 0's enable at each edge of the free clk1 and reports a cycle in which port 0 is enabled
+and clk0 has no edge. Its collision check on port 1 counts only a cycle in which clk0 had an edge, because port 0's
+registered inputs are stale in the others. Its port 0 use check counts clk1 edges, since clk0 no longer runs in
+every cycle.
+
+Clock tree
+~~~~~~~~~~
+
+Each new gate takes the place of a leaf buffer. The tap drives the gate directly, and the gate drives its registers,
+so a gated register is no deeper than the others and insertion keeps release 1.2's four buffers below the root gate.
+An sdlclkp_4 is about as fast as a clkbuf_16 leaf into 8 registers (0.2 to 0.3 ns at ss), and its 4.3 fF input
+loads the tap less than a leaf buffer's 7.4 fF. The gated leaves and the free branch of clk_mod are balanced
+together by the tap balancing after the tree is built, which counts the registers behind the gates. Each SRAM port
+gate is placed beside its macro's clk0 pin, just outside the halo. In the band, a gate drove up to 500 um to a north
+macro, and its tap became the latest by 0.12 ns (run 24's first placement).

@@ -93,7 +93,7 @@ lowpower_signoff: lowpower_final
 
 lowpower_checks: lowpower_src
 	status=0; \
-	signoff run signoff/kennet_dbe-low_power.toml -j $(NUM_CORES) --out $(LP_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/kennet_dbe-low_power.toml -D home=$(LP_HOME) -j $(NUM_CORES) --out $(LP_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in clock_check check_final views abstract_check; do \
 		$(MAKE) --no-print-directory $$check $(lp_layout) || { echo "make lowpower_signoff: $$check failed"; status=1; }; \
 	done; \
@@ -110,12 +110,12 @@ LP_CI_OUT ?= build/signoff/kennet_dbe-low_power-ci
 
 .PHONY: lowpower_ci
 lowpower_ci: lowpower_src
-	signoff run signoff/kennet_dbe-low_power.toml --only lock,design,bench,mutants,coverage --out $(LP_CI_OUT)
+	signoff run signoff/kennet_dbe-low_power.toml -D home=$(LP_HOME) --only lock,design,bench,mutants,coverage --out $(LP_CI_OUT)
 	cd $(lp_src) && scripts/xstate_sim.sh $(lp_out)/xstate
 	cd $(lp_src) && scripts/restart_sim.sh $(lp_out)/restart_sim
 	$(MAKE) --no-print-directory overrun_unit overrun_unit_mutant $(lp_overrun)
 	$(MAKE) --no-print-directory lowpower_flow
-	signoff run signoff/kennet_dbe-low_power.toml --early $(lp_results)/3_place.odb --out $(LP_CI_OUT)-early
+	signoff run signoff/kennet_dbe-low_power.toml -D home=$(LP_HOME) --early $(lp_results)/3_place.odb --out $(LP_CI_OUT)-early
 
 # the layout picture of the run record
 LP_PICTURE_ODB ?= $(lp_results)/6_final.odb

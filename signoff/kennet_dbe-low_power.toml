@@ -4,16 +4,16 @@
 include = "signoff/kennet_dbe.limits.toml"
 name = "kennet_dbe-low_power"
 # the build's source copy, written by make lowpower_src
-design = "build/lowpower/src/design.json"
+design = "$home/src/design.json"
 
-# the build's flow work folder
+# the build's folder (make's LP_HOME): its source copy and its flow work folder
 [vars]
-work = "build/lowpower/flow"
+home = "build/lowpower"
 
 [files]
-synth = "$work/results/sky130hd/kennet_dbe/lowpower/1_2_yosys.v"
-odb = "$work/results/sky130hd/kennet_dbe/lowpower/6_final.odb"
-gds = "$work/results/sky130hd/kennet_dbe/lowpower/6_final.gds"
+synth = "$home/flow/results/sky130hd/kennet_dbe/lowpower/1_2_yosys.v"
+odb = "$home/flow/results/sky130hd/kennet_dbe/lowpower/6_final.odb"
+gds = "$home/flow/results/sky130hd/kennet_dbe/lowpower/6_final.gds"
 
 # 10% below release 1.2's 87.7 mW on the workload (run 14)
 [[goal]]
@@ -32,8 +32,8 @@ sdc = ["constraints/kennet_dbe.shift.sdc"]
 # model, whose port 0 checks count the ungated port 1 clock
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-model = ["build/lowpower/src/model/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-lef = "$work/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["$home/src/model/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "$home/flow/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # The kit's Liberty limits the slew on the SRAM address and write-mask pins to 0.04 ns, which no standard cell
 # meets. The flow's copy leaves that limit out, and the SDC's 0.75 ns holds these pins.
