@@ -123,3 +123,15 @@ LP_PICTURE_ODB ?= $(lp_results)/6_final.odb
 lowpower_picture:
 	$(MAKE) --no-print-directory picture $(lp_checks) PICTURE_ODB=$(LP_PICTURE_ODB) \
 		PICTURE=$(LP_HOME)/kennet_dbe_low_power.png
+
+# the build's picture: cells coloured by unit (from the power breakdown's attribution), macros grey, clock gates
+# black; fill and tap cells left out
+LP_POWER_TSV ?= $(LP_SIGNOFF_OUT)/power/instances.tsv
+.PHONY: lowpower_units_picture
+lowpower_units_picture:
+	python3 scripts/power_breakdown.py $(LP_POWER_TSV) $(lp_netlist) $(LP_HOME)/power_breakdown.tsv \
+		$(LP_HOME)/units.tsv
+	PLACED_ODB=$(LP_PICTURE_ODB) BOXES=$(LP_HOME)/unit_boxes.txt openroad -no_init -no_splash -exit \
+		lowpower/picture_boxes.tcl
+	klayout -zz -r lowpower/picture.py -rd boxes=$(LP_HOME)/unit_boxes.txt -rd units=$(LP_HOME)/units.tsv \
+		-rd png=$(LP_HOME)/kennet_dbe_low_power.png
