@@ -11,6 +11,7 @@ export SPARE_PITCH = 200
 # the antenna stage after the router's repair rounds
 export POST_DETAIL_ROUTE_TCL = $(flow_dir)/antenna_eco.tcl
 
-# global route: the correlated layer values before it, and power recovery before the antenna repair after it
+# global route: the layer values fitted to the extraction. Power recovery after global routing is not used: in run
+# 25 it resized 2,564 cells against the global-route estimate, and sign-off then failed hold at two modulator
+# inputs, where a hold buffer had become a buf_2, one slew and two scan_out port buffers.
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/lowpower_grt.tcl
-export POST_GLOBAL_ROUTE_TCL = $(flow_dir)/lowpower_grt_post.tcl
