@@ -134,3 +134,9 @@ lowpower_units_picture:
 		lowpower/picture_boxes.tcl
 	klayout -zz -r lowpower/picture.py -rd boxes=$(LP_HOME)/unit_boxes.txt -rd units=$(LP_HOME)/units.tsv \
 		-rd png=$(LP_HOME)/kennet_dbe_low_power.png
+
+# the halfband's two half-rate lines against release 1.2's history, for every legal tap count: output, operand
+# registers, partial sums and control compared before every edge, on random input with resets and clock stops
+.PHONY: lowpower_halfband
+lowpower_halfband: lowpower_src
+	lowpower/halfband/compare.sh $(eco2_src)/rtl $(lp_src)/rtl $(LP_HOME)/halfband $(SEED)
