@@ -115,36 +115,43 @@ pin_table:
 # floorplan check, the early sign-off on the placed database, the same function checks on release 1.1's and
 # release 1.2's patched copies, and the landing checks of the 90 MHz grade and of the low-power build. The five
 # groups run side by side, each in its own build and output folders: the ECO copies that a group writes for
-# itself go under build/ci/, so that no group deletes a copy that another reads.
+# itself go under build/ci/, so that no group deletes a copy that another reads. Each group writes its own log,
+# and its end (or, where it failed, its last 80 lines) is printed. The flow itself fails under make's
+# --output-sync, so the groups' output is kept apart by their logs instead.
 SIGNOFF_CONFIG = signoff/kennet_dbe.toml
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_CORES ?= 3
 ci_groups = ci_base ci_eco ci_eco2 ci_grade90 ci_lowpower
 
-.PHONY: ci $(ci_groups)
+.PHONY: ci ci_base_checks $(ci_groups)
 ci:
-	$(MAKE) --no-print-directory -j 5 --output-sync=target $(ci_groups)
+	mkdir -p build/ci
+	$(MAKE) --no-print-directory -j 5 $(ci_groups)
 
-ci_base:
+ci_base_checks:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
 	$(MAKE) --no-print-directory xstate_sim
 	$(MAKE) --no-print-directory restart_sim
 	$(MAKE) --no-print-directory flow NUM_CORES=$(CI_CORES)
 	signoff run $(SIGNOFF_CONFIG) --early $(results)/3_place.odb
 
+ci_group = $(MAKE) --no-print-directory -j 1 $(1) > build/ci/$@.log 2>&1 && tail -n 4 build/ci/$@.log || \
+	{ tail -n 80 build/ci/$@.log; echo "make ci: $@ failed, see build/ci/$@.log"; exit 1; }
+
+ci_base:
+	$(call ci_group,ci_base_checks)
+
 ci_eco:
-	$(MAKE) --no-print-directory eco_ci
+	$(call ci_group,eco_ci)
 
 ci_eco2:
-	$(MAKE) --no-print-directory eco2_ci ECO_HOME=build/ci/eco2/eco1
+	$(call ci_group,eco2_ci ECO_HOME=build/ci/eco2/eco1)
 
 ci_grade90:
-	$(MAKE) --no-print-directory grade90_ci ECO_HOME=build/ci/grade90/eco1 ECO2_HOME=build/ci/grade90/eco2 \
-		NUM_CORES=$(CI_CORES)
+	$(call ci_group,grade90_ci ECO_HOME=build/ci/grade90/eco1 ECO2_HOME=build/ci/grade90/eco2 NUM_CORES=$(CI_CORES))
 
 ci_lowpower:
-	$(MAKE) --no-print-directory lowpower_ci ECO_HOME=build/ci/lowpower/eco1 ECO2_HOME=build/ci/lowpower/eco2 \
-		NUM_CORES=$(CI_CORES)
+	$(call ci_group,lowpower_ci ECO_HOME=build/ci/lowpower/eco1 ECO2_HOME=build/ci/lowpower/eco2 NUM_CORES=$(CI_CORES))
 
 # scan shift simulation of the stitched netlist after detailed placement
 scan_netlist = $(results)/3_place.v
