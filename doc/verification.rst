@@ -330,6 +330,50 @@ that period. At 12.5 ns the parameters give the earlier benches exactly. The sca
 The grade's RTL differs from release 1.2's in REVISION alone, so the mutants and coverage of its bench are those of
 release 1.2's RTL, run again at 11.11 ns.
 
+Low-power build
+---------------
+
+The build's bench is release 1.2's, built from the locked testbench files, the locked model and the locked patches
+of releases 1.1 and 1.2, with one patch of its own (``lowpower/02_bench.patch``) that expects REVISION to read
+0x0300. Every run is at 12.5 ns, and the sustained run is the workload whose activity sign-off's power check uses.
+The changes of the build are checked as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+     - Where it runs
+   * - testbench, 11 runs and +test=overrun, with mutants and coverage
+     - release 1.2's behaviour at the pins, REVISION 0x0300
+     - ``make lowpower_ci`` (CI) and sign-off on ``signoff/kennet_dbe-low_power.toml``
+   * - gate-level bench
+     - the same runs on the build's netlist, through the real gate cells
+     - sign-off (gatesim)
+   * - halfband comparison
+     - the two half-rate lines against release 1.2's history for every legal tap count: output, operand registers,
+       partial sums and control equal before every edge over 200,000 cycles with random input, resets and clock
+       stops; a copy with the odd line's enable inverted fails
+     - ``make lowpower_halfband``
+   * - SRAM model
+     - a port 0 enabled in a cycle without a clk0 edge is reported; a copy whose gate blocks writes to word 0
+       fails the update run with that report
+     - every bench run
+   * - scan shift simulation with the capture step
+     - every gated group's flops keep their value behind a closed gate and load behind an open one in one capture
+       cycle; it fails with every leaf gate's test enable on test_mode
+     - ``make lowpower_signoff``
+   * - four-state and stop and restart simulations, overrun unit bench
+     - as for release 1.2; the unit bench ties the new scan_en low
+     - ``make lowpower_ci`` (RTL) and ``make lowpower_signoff`` (both)
+   * - floorplan, final-layout, clock tree, views and abstract checks
+     - the build's utilization band (47.8 to 50% placed)
+     - ``make lowpower_flow`` (CI, placed) and ``make lowpower_signoff``
+
+The four-state simulation checks the control outputs only. The review's probe on every gate's GATE and GCLK found
+no unknown value after por_n in the four-state and the stop and restart simulations, but that probe is not kept,
+so an unknown gate enable would pass the build's own checks unless it reached an output (design review L1).
+
 Known weaknesses
 ----------------
 
