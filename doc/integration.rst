@@ -36,6 +36,23 @@ clk_out must stay above 45 MHz for the FIFO to drain in steady state, and a stop
 The grade's timing models agree with its flat routed block within 0.10 ns on every port group, at ss and ff in
 both modes (largest difference 0.092 ns, out_valid setup at func ss, run 21).
 
+Low-power build (release 3.0)
+-----------------------------
+
+Release 3.0 is the 80 MHz grade implemented again for lower power. Its function, registers, latencies and periods
+are release 1.2's, REVISION reads 0x0300, and every limit of the 80 MHz grade holds (specification, Low-power
+build). Like release 2.0 it is a layout of its own in release 1.2's outline, macro plan, power grid and pin edges,
+with every bus in bit order along its edge, so the pin table of release 1.0 does not apply to it. ``make
+lowpower_signoff`` writes its views into ``build/lowpower/views`` with the same file names as release 1.0's; its
+SDC is release 1.2's.
+
+Inside, port 0 of each SRAM is clocked only in its access cycles, the halfband keeps its history in two half-rate
+lines, and 173 sky130_fd_sc_hd__sdlclkp_4 clock gates with their test enable on scan_en stand in the clk_mod tree
+at the leaf position. For chip test this means that scan_en, not only test_mode, must be high through every shift
+cycle, as it is in the shift mode's constraints, and that a capture cycle with scan_en low loads a gated group only
+where its functional enable is high. scan_out is gated by test_mode as in release 1.2 and leaves each chain through
+a port buffer beside its pin.
+
 Release 1.2
 -----------
 

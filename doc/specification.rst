@@ -907,7 +907,7 @@ behind a gate load at every edge of the gated clock, so that synthesis adds no h
    * - halfband
      - history as an even line of 23 samples and an odd line of 12 (centre tap only), each loaded every second
        cycle, in place of 46 samples shifted every cycle
-     - 97 gates, 770 flops (1,012 before)
+     - 105 gates (one for each byte of a sample), 770 flops (1,012 before)
      - phase (even line), not phase (odd line)
    * - update loops
      - sum, sum_addr, previous_level and previous_addr
@@ -951,6 +951,12 @@ Each new gate takes the place of a leaf buffer. The tap drives the gate directly
 so a gated register is no deeper than the others and insertion keeps release 1.2's four buffers below the root gate.
 An sdlclkp_4 is about as fast as a clkbuf_16 leaf into 8 registers (0.2 to 0.3 ns at ss), and its 4.3 fF input
 loads the tap less than a leaf buffer's 7.4 fF. The gated leaves and the free branch of clk_mod are balanced
-together by the tap balancing after the tree is built, which counts the registers behind the gates. Each SRAM port
+together after the tree is built: first each tap's trunk, counting the registers behind the gates, then each leaf
+buffer whose registers still arrive early, which takes a smaller clock buffer or a delay buffer. A tap that drives
+gates as well as leaves is balanced on a register behind a gate, so its leaves come early, and k-means can leave a
+leaf with one register (run 27: 0.658 ns of skew at ss). Both steps read the clock nets with the layer values fitted
+to the extraction (run 23), with which the placement estimate named the routed layout's earliest registers. A tap's
+region is split until it drives at most 12 leaves and gates, because the halfband's gates cluster and one tap
+drove 29 gates in run 25, which made it the latest by 0.24 ns. Each SRAM port
 gate is placed beside its macro's clk0 pin, just outside the halo. In the band, a gate drove up to 500 um to a north
 macro, and its tap became the latest by 0.12 ns (run 24's first placement).
