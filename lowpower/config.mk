@@ -15,3 +15,8 @@ export POST_DETAIL_ROUTE_TCL = $(flow_dir)/antenna_eco.tcl
 # 25 it resized 2,564 cells against the global-route estimate, and sign-off then failed hold at two modulator
 # inputs, where a hold buffer had become a buf_2, one slew and two scan_out port buffers.
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/lowpower_grt.tcl
+
+# hold repair after the clock tree keeps 0.25 ns in hand, not 0.1 ns: the leaf balancing delays the registers near
+# the modulator pins, and their input paths, repaired with 0.1 ns against the placement estimate, missed hold by
+# 0.07 ns at tt and ff on the routed layout (run 28)
+export HOLD_SLACK_MARGIN = 0.25
