@@ -263,3 +263,91 @@ at the fast corner.
      - 27,664 synthesized, 35,192 placed
      - 50.46% routed
      - run21_grade90_release.rst
+   * - 22
+     - release 1.2 (run 14's outputs)
+     - power breakdown by class and unit, hold shares of every register group; nothing built
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - run22_power_breakdown.rst
+   * - 23
+     - release 2.0 (run 21's layout)
+     - parasitic estimates against the slow corner's extraction; fitted layer values; nothing built
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - run23_parasitic_correlation.rst
+   * - 24
+     - low-power build, SRAM port gates only
+     - GDS; power and timing groups only: 82.86 mW, timing passing
+     - +0.504
+     - 0.00
+     - +0.040 func
+     - 0
+     -
+     -
+     -
+     - run24_lowpower_sram_gates.rst
+   * - 25
+     - low-power build, every RTL change, power recovery
+     - 76.34 mW; SIGNOFF FAIL (hold at tt and ff, one slew, two port buffers, clock-pin slew 189 ps)
+     - +0.660
+     - 0.00
+     - -0.104 func
+     - 0
+     - 0
+     - 27,733 synthesized, 35,066 placed
+     - 50.08% routed
+     - run25_lowpower_first.rst
+   * - 26
+     - low-power build, first tap split
+     - stopped after detailed routing; latest tap 3.210 ns before balancing
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - run27_lowpower_clean.rst
+   * - 27
+     - ddc921d (clean build)
+     - 77.44 mW; SIGNOFF FAIL (scan_out[1] port buffer); clock check failing (skew 0.658 ns at ss)
+     - +1.045
+     - 0.00
+     - +0.044 func
+     - 0
+     - 0
+     - 27,758 synthesized, 34,683 placed
+     - 49.88% routed
+     - run27_lowpower_clean.rst
+   * - 28
+     - 672c698 (clean build)
+     - 76.94 mW; SIGNOFF FAIL (hold at tt and ff, clock-pin slew 155 ps); clock check passing (skew 0.564 ns)
+     - +0.875
+     - 0.00
+     - -0.073 func
+     - 0
+     - 0
+     - 27,758 synthesized, 34,850 placed
+     - 49.87% routed
+     - run28_lowpower_leaf_balance.rst
+   * - 29
+     - 69e57e7 (clean build)
+     - stopped after the clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - run28_lowpower_leaf_balance.rst
