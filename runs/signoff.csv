@@ -50,6 +50,23 @@ kennet_dbe-eco2,setup_slack_ns,1.01121
 kennet_dbe-eco2,synth_cells,27664
 kennet_dbe-eco2,timed_endpoints,21861
 kennet_dbe-eco2,wire_length_um,1.4346e+06
+kennet_dbe-low_power,bench_restart_latency_cycles,81
+kennet_dbe-low_power,bench_samples_per_kcycle,500
+kennet_dbe-low_power,bench_standby_ack_cycles,10
+kennet_dbe-low_power,bench_update_latency_cycles,4
+kennet_dbe-low_power,cell_area_um2,322048
+kennet_dbe-low_power,core_area_um2,2.95601e+06
+kennet_dbe-low_power,die_area_um2,3.02982e+06
+kennet_dbe-low_power,excepted_endpoints,442
+kennet_dbe-low_power,exceptions,33
+kennet_dbe-low_power,hold_slack_ns,0.032905
+kennet_dbe-low_power,max_delays_ns,87.5
+kennet_dbe-low_power,period_ns,12.5
+kennet_dbe-low_power,power_mw,78.4894
+kennet_dbe-low_power,setup_slack_ns,0.77332
+kennet_dbe-low_power,synth_cells,27758
+kennet_dbe-low_power,timed_endpoints,20213
+kennet_dbe-low_power,wire_length_um,1.43119e+06
 kennet_dbe_90,bench_restart_latency_cycles,82
 kennet_dbe_90,bench_samples_per_kcycle,500
 kennet_dbe_90,bench_standby_ack_cycles,10
