@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Power of a final netlist by unit and by cell class, from sign-off's power/instances.tsv.
 
-usage: scripts/power_breakdown.py INSTANCES_TSV NETLIST_V OUT_TSV
+usage: scripts/power_breakdown.py INSTANCES_TSV NETLIST_V OUT_TSV [UNITS_TSV]
 
 Registers, clock gates and SRAMs take the unit in their names. A combinational cell takes the unit of the nearest
 register or SRAM that it feeds, found by a breadth-first walk back from every register and SRAM input; a cell that
@@ -40,7 +40,7 @@ def unit_of(name):
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         sys.exit(__doc__)
     instances_tsv, netlist_v, out_tsv = sys.argv[1:4]
 
@@ -98,6 +98,12 @@ def main():
     for name, kind in classes.items():
         if name not in unit:
             unit[name] = "clock tree" if kind == "clock tree" else "ports"
+
+    # the unit of every instance, for the layout picture
+    if len(sys.argv) == 5:
+        with open(sys.argv[4], "w") as handle:
+            for name in sorted(masters):
+                handle.write(f"{name}\t{unit[name]}\t{classes[name]}\n")
 
     missing = [name for name in power if name not in masters and not name.startswith(("FILLER", "TAP", "PHY"))]
     by_unit = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
