@@ -949,7 +949,7 @@ Clock tree
 
 Each new gate takes the place of a leaf buffer. The tap drives the gate directly, and the gate drives its registers,
 so a gated register is no deeper than the others and insertion keeps release 1.2's four buffers below the root gate.
-An sdlclkp_4 is about as fast as a clkbuf_16 leaf into 8 registers (0.2 to 0.3 ns at ss), and its 4.3 fF input
+An sdlclkp_4 into 8 registers is about 0.1 ns slower than a clkbuf_16 leaf into 16 at ss, and its 4.3 fF input
 loads the tap less than a leaf buffer's 7.4 fF. The gated leaves and the free branch of clk_mod are balanced
 together after the tree is built: first each tap's trunk, counting the registers behind the gates, then each leaf
 buffer whose registers still arrive early, which takes a smaller clock buffer or a delay buffer. A tap that drives
@@ -957,6 +957,59 @@ gates as well as leaves is balanced on a register behind a gate, so its leaves c
 leaf with one register (run 27: 0.658 ns of skew at ss). Both steps read the clock nets with the layer values fitted
 to the extraction (run 23), with which the placement estimate named the routed layout's earliest registers. A tap's
 region is split until it drives at most 12 leaves and gates, because the halfband's gates cluster and one tap
-drove 29 gates in run 25, which made it the latest by 0.24 ns. Each SRAM port
+drove 29 gates in run 25, which made it the latest by 0.24 ns. After global placement each register group's gate
+is moved to the middle of its registers, because placement left one gate 121 um from its farthest register, which
+saw 155 ps of clock slew at tt (run 28). The hold repair after the clock tree keeps 0.25 ns in hand, not release
+1.2's 0.1 ns, because the leaf balancing delays the registers near the modulator pins and their input paths missed
+hold by 0.07 ns on the routed layout with 0.1 ns (run 28).
+
+On run 30's routed layout at ss, the clock of u_lms.lfsr[1] passes the pin and the root gate in 0.49 ns, a root
+buffer in 0.38 ns, a balancing delay cell in 0.95 ns, its trunk buffer in 0.44 ns, its tap in 0.43 ns and its leaf
+buffer in 0.29 ns (2.97 ns). A gate at the leaf position takes about 0.41 ns into 8 registers and 23.5 fF, against
+0.29 ns for a leaf buffer into 16 registers, which the tap balancing absorbs. Run 30 reads clk_mod's insertion at
+3.058 ns and its skew at 0.509 ns at ss, against 3.5 ns and 0.6 ns. Each SRAM port
 gate is placed beside its macro's clk0 pin, just outside the halo. In the band, a gate drove up to 500 um to a north
 macro, and its tap became the latest by 0.12 ns (run 24's first placement).
+
+Results
+~~~~~~~
+
+Release 3.0's layout (run 30) reads 78.49 mW on the workload, 9.20 mW under release 1.2's 87.69 mW and 0.41 mW
+under the goal. Each method's saving is read from the breakdown of run 30 against run 22 by unit and class
+(runs/run30_lowpower_release.rst), so a cell that moved between units or classes is counted where it now stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Method
+     - Estimate
+     - Measured
+     - Where it shows
+   * - SRAM port 0 gates
+     - 4.9 mW
+     - 4.89 mW
+     - table macros 12.23 to 7.29 mW, less 6 gates (run 24 alone: 82.86 mW in all)
+   * - halfband history in half-rate lines
+     - 4.0 mW
+     - 2.23 mW
+     - halfband registers 6.79 to 3.70 mW, less 105 gates
+   * - gates on register groups that hold
+     - 1.5 mW
+     - 1.03 mW
+     - registers of the update loops 4.71 to 3.89 mW, the FIFO 0.95 to 0.48 mW, the bridge 0.55 to 0.30 mW, less
+       62 gates
+   * - clock tree with the gates at the leaves, leaf balancing
+     - (in the above)
+     - 1.92 mW
+     - clock tree 13.98 to 12.06 mW
+   * - correlated parasitics, power recovery
+     - 1.0 mW
+     - -1.20 mW
+     - recovery broke hold and slew (run 25) and was dropped; the hold repair's 0.25 ns margin then added buffers
+       (7.89 to 9.09 mW)
+
+The 173 new gates cost 1.43 mW in all, 8.2 uW each, as the budget assumed. The halfband fell short of its estimate:
+its registers' power fell by 46%, where the count of clocked flops in the history alone falls by 62%, because the
+halfband's other registers still load at every edge and its 105 gates cost 0.86 mW. The hold margin that the
+modulator inputs needed took 1.20 mW of buffers, and 0.41 mW is left under the goal.

@@ -10,7 +10,8 @@ independent resets, clock stop and restart, and a scan shift mode.
 
 <img src="runs/run09_routed.png" width="480" alt="routed kennet_dbe: two rows of three SRAMs, logic in the central band">
 
-The block comes in two grades. Each is signed off by `signoff` on its own configuration and level:
+The block comes in two grades and a low-power build of the 80 MHz grade. Each is signed off by `signoff` on its own
+configuration and level:
 
 - **80 MHz grade (320 MS/s modulator): release 1.2, commit 65174e5** (run 14: a clean clone next to the locked
   limits, in which `make eco_final NUM_CORES=10` rebuilt releases 1.0 and 1.1 from an empty build folder, then `make
@@ -22,6 +23,12 @@ The block comes in two grades. Each is signed off by `signoff` on its own config
   SIGNOFF PASS on `signoff/kennet_dbe_90.toml`, level kennet_dbe_90, with every own check passing, and its
   `--release` run passed; runs/run21_grade90_release.rst). It is release 1.2's function, registers and latencies in
   clk_mod cycles, implemented again from synthesis to GDS with clk_mod at 11.11 ns (see Release 2.0 below).
+- **80 MHz low-power build: release 3.0, commit b75fc09** (run 30: a clean clone next to the locked limits with an
+  empty build folder, in which `make lowpower_signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` ended in SIGNOFF PASS on
+  `signoff/kennet_dbe-low_power.toml`, level kennet_dbe with its power goal, at 78.49 mW on the workload against
+  78.9 mW (release 1.2: 87.69 mW); runs/run30_lowpower_release.rst). It is release 1.2's function, registers and
+  cycle behaviour at the pins, implemented again from synthesis to GDS with SRAM port clock gating, a half-rate
+  halfband history and clock gates on register groups (see Release 3.0 below).
 
 **Release 1.1, commit 99d742a** (run 12: a clean clone next to the locked limits, `make eco_signoff NUM_CORES=10
 SIGNOFF_FLAGS=--record` ending in SIGNOFF PASS on `signoff/kennet_dbe-eco1.toml` with every own check passing, then
@@ -38,6 +45,71 @@ signoff` still builds it exactly: the clean builds of runs 11, 12 and 14 rebuilt
 Every release was built with `NUM_CORES=10`, the Makefile's default. The flow repeats its results exactly only at
 one thread count, so `make signoff`, `make eco_signoff` and `make eco2_signoff` rebuild the releases exactly as they
 stand; another `NUM_CORES` gives a different, equally valid layout that the records do not describe.
+
+## Release 3.0, the low-power 80 MHz build
+
+Release 3.0 is the 80 MHz grade implemented again for lower power, at release 1.2's function, register map and
+cycle behaviour at the pins (REVISION 0x0300), in the same die, macro plan and pin edges, with every limit of level
+kennet_dbe and the configuration's own goal of at most 78.9 mW on the locked workload, 10% below release 1.2's 87.69
+mW (specification, Low-power build; design review P1 to P5 and L1 to L8).
+
+<img src="runs/run30_lowpower.png" width="480" alt="release 3.0: cells coloured by unit, clock gates black, SRAMs grey">
+
+The picture shows run 30's cells coloured by unit (linearization blue, cancellation green, CIC olive, halfband
+orange, LMS purple, FIFO cyan, bridge pink, capture brown, clock tree navy, ports and diodes grey), the clock gates
+black and the SRAMs grey, without fill and tap cells.
+
+`make lowpower_signoff` writes a source copy of release 1.2's patched copy with release 2.0's stitching and pin
+patches and the patches in `lowpower/`, and runs the flow from synthesis to GDS in `build/lowpower/flow`. The power
+of release 1.2 was first broken down (run 22: `scripts/power_breakdown.py` and `scripts/hold_share.py`), and the
+changes follow from it:
+
+- **SRAM port 0 clocks gated to their access cycles** in the SRAM wrapper. The macros draw 9.59 pJ a clock edge
+  whatever csb is, and the workload uses a table's port 0 in 19% of its cycles. Alone, in run 24, this took 4.93 mW
+  off the macros (82.86 mW in all).
+- **The halfband history as two half-rate lines**: 770 flops loaded every second cycle through 105 gates, in place of
+  1,012 flops shifted every cycle, with the pre-adders seeing the same values in the same cycles
+  (`make lowpower_halfband` compares it with release 1.2's for every legal tap count).
+- **Clock gates on register groups that hold**: the update loops' sum stage, the output FIFO's words and pointers,
+  the bridge's command and data registers and the gain (62 gates, 487 flops).
+- **Clock tree**: each of the 167 register-group gates takes the place of a leaf buffer and stands in the middle of
+  its registers, taps drive at most 12 leaves and gates, and after the taps each early leaf takes a smaller clock or
+  delay buffer, with the clock nets read on the layer values fitted to the extraction (run 23).
+- **Flow**: global routing reads the fitted layer values; power recovery was tried and dropped (run 25); the hold
+  repair after the clock tree keeps 0.25 ns in hand (run 28); an antenna stage after the router's rounds jumpers or
+  buffers any net still violating (it fixed one net in run 25); every scan chain ends on a port buffer.
+
+### Release 3.0 (run 30) against release 1.2 (run 14)
+
+Run 30 built commit b75fc09 from a clean clone with an empty build folder. Figures come from its sign-off reports,
+`make clock_check`, the floorplan checks and `scripts/power_breakdown.py` on its power report
+(runs/run30_lowpower_release.rst). Power and IR drop are estimates, resting on the SRAMs' typical Liberty and the
+assumed 3 mW per macro.
+
+| Figure | Limit | Release 3.0, run 30 | Release 1.2, run 14 |
+|---|---|---|---|
+| power on the workload | <= 78.9 mW (goal) | 78.49 mW | 87.69 mW |
+| macros / clock tree / registers / combinational | | 31.42 / 13.49 / 15.94 / 17.65 mW | 36.35 / 14.00 / 20.87 / 16.47 mW |
+| internal / switching / leakage | | 38.97 / 21.47 / 0.06 mW | 47.93 / 21.70 / 0.06 mW |
+| by unit: linearization, halfband, LMS, cancellation, CIC | | 14.50, 10.74, 11.01, 5.72, 2.29 mW | 19.80, 12.66, 10.60, 5.61, 2.12 mW |
+| clock gates, gated flops | | 173 gates (6 SRAM ports, 167 register groups), 1,257 flops | 1 (root gate) |
+| setup slack, ss / tt / ff | >= 0 | func +0.773 / +3.105 / +3.759 ns; shift +1.410 / +3.105 / +3.759 ns | func +1.011 / +3.628 / +4.350 ns; shift +3.178 / +4.006 / +4.350 ns |
+| hold slack, ss / tt / ff | >= 0 | func +0.327 / +0.068 / +0.033 ns; shift +0.725 / +0.351 / +0.203 ns | func +0.569 / +0.245 / +0.119 ns; shift +0.569 / +0.245 / +0.116 ns |
+| recovery, ss / tt / ff | >= 0 | func +6.303 / +8.956 / +10.025 ns; shift +12.209 / +12.315 / +12.365 ns | func +6.019 / +8.795 / +9.930 ns; shift +11.482 / +11.918 / +12.108 ns |
+| removal, ss / tt / ff | >= 0 | func +0.668 / +0.353 / +0.212 ns | func +0.087 / +0.081 / +0.049 ns |
+| clk_mod insertion, ss / tt / ff | < 3.5 ns | 3.058 / 1.689 / 1.128 ns | 2.997 / 1.670 / 1.119 ns |
+| clk_mod skew, ss / tt / ff | < 0.6 ns | 0.509 / 0.306 / 0.210 ns | 0.373 / 0.224 / 0.159 ns |
+| clock-path slew per tree, every tree pin, ss / tt / ff | 0.5 ns | clk_mod and scan_clk 0.366 / 0.234 / 0.163; clk_reg 0.311 / 0.197 / 0.143; clk_out 0.139 / 0.090 / 0.066; clk_aon 0.201 / 0.121 / 0.089 ns | clk_mod 0.355 / 0.223 / 0.164; scan_clk and clk_reg 0.382 / 0.243 / 0.182; clk_out 0.236 / 0.148 / 0.107; clk_aon 0.234 / 0.145 / 0.106 ns |
+| register clock-pin slew at tt | 150 ps | 139.8 ps | 146.995 ps |
+| utilization | | 47.73% at the floorplan, 50.57% routed | 48.02% at the floorplan, 50.35% routed |
+| cells | | 27,758 synthesized, 36,907 placed | 27,664 synthesized, 33,944 placed |
+| IR drop | 3% | 0.239% (4.30 mV) | 0.251% (4.52 mV) |
+| DRC, LVS | 0, clean | 0, clean (SRAMs as black boxes) | 0, clean |
+
+The worst setup paths at ss are the LMS engine's: mod_dither[1]'s output budget (+0.773 ns) and four paths from
+latency_held into the accumulator (+1.106 to +1.125 ns). The worst hold at ff is mod_code[8] into the capture
+(+0.033 ns), the worst removal at ff the output FIFO's read reset into read_pointer[0], and the worst recovery at ss
+the cancellation's region reset.
 
 ## Release 2.0, the 90 MHz grade
 
