@@ -517,5 +517,23 @@ mutants.
    * - L8
      - Moderate. Found by run 25's clock tree: the halfband's gates cluster in one place, so one tap drove 29 gates
        and two leaves, became the latest tap by 0.24 ns, and every other tap took delay cells to match it.
-     - A region with more than 12 leaves and gates is split among more taps.
-     - Run 26's clock tree
+     - A region with more than 12 leaves and gates is split among more taps, until each tap is within the bound.
+     - The clock trees of runs 27 and 30 (latest tap 3.081 and 3.040 ns before balancing)
+   * - L9
+     - Moderate. Found by run 27's sign-off: scan_out[1]'s chain ends 546 um from its pin, so the stitch put no
+       repeater on it and its and2_4 gate drove the port (port buffer item).
+     - Every chain ends on a buf_8 beside its pin.
+     - Sign-off electrical (runs 28 and 30)
+   * - L10
+     - Moderate. Found by run 27's clock check: a tap balanced on a register behind a gate leaves its leaf buffers
+       early, and one register alone on its leaf arrived 0.658 ns before the latest at ss (limit 0.6 ns).
+     - After the taps, each early leaf takes a smaller clock buffer or a delay buffer, with the clock nets read on
+       the fitted layer values.
+     - ``make clock_check`` (skew 0.564 ns in run 28, 0.509 ns in run 30)
+   * - L11
+     - Moderate. Found by run 28: the leaf balancing delayed the registers near the modulator pins, whose input
+       paths then missed hold by 0.07 ns at tt and ff, and a gate placed 121 um from its farthest register gave 155
+       ps of clock slew at tt.
+     - Hold repair after the clock tree with 0.25 ns in hand; each register group's gate moved to the middle of its
+       registers after global placement.
+     - Sign-off slack and clocks (run 30: hold +0.033 ns at ff, clock-pin slew 139.8 ps at tt)
