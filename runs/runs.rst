@@ -351,3 +351,26 @@ at the fast corner.
      -
      -
      - run28_lowpower_leaf_balance.rst
+   * - 30
+     - b75fc09 (release 3.0, low-power build, clean build)
+     - 78.49 mW; SIGNOFF PASS on kennet_dbe-low_power (29 passed), --release passing; every own check passing
+     - +0.773
+     - 0.00
+     - +0.033 func, +0.203 shift
+     - 0
+     - 0
+     - 27,758 synthesized, 36,907 placed
+     - 50.57% routed
+     - run30_lowpower_release.rst
+   * - 31
+     - ddc921d (releases 1.0 to 2.0, clean build)
+     - make eco2_final and make grade90_final: every final database byte for byte equal to runs 14 and 21; not
+       signed off again
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - run31_rebuild.rst

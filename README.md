@@ -314,6 +314,21 @@ slack passed.
 
 ## Status
 
+Closed for release 3.0, the low-power 80 MHz build: release 1.2's power broken down by class, unit and register
+group before any change (run 22), the budget by method and each change with its reason (specification, Low-power
+build), the review of the plan and of the changes (design review P1 to P5 and L1 to L11), the parasitic estimates
+correlated with the extraction (run 23), the RTL patches in `lowpower/` with the locked bench passing on the RTL
+and the netlist, the halfband comparison for every legal tap count, the capture step on gated groups in the scan
+shift simulation (seen to fail with the test enable on test_mode), the antenna stage after the router's rounds
+(it repaired one net in run 25), and the sign-off: run 30, a clean clone of b75fc09 with an empty build folder,
+ended in SIGNOFF PASS on `signoff/kennet_dbe-low_power.toml` at 78.49 mW against the 78.9 mW goal, with every own
+check of `make lowpower_signoff` passing, and its `--release` run from 9a81187, which holds run 30's rows of
+runs/signoff.csv, passed (SIGNOFF PASS, 30 passed, record 19 of 19, release true). Runs 24 to 29 are the trials
+before it, with their faults and fixes. Releases 1.0 to 2.0 still rebuild exactly: run 31, a clean clone of
+ddc921d, rebuilt every final database of releases 1.0, 1.1, 1.2 and 2.0 byte for byte equal to runs 14 and 21. `make
+ci` runs its five groups side by side: 1,408 s on 672c698 and CI_TIME on 9a81187, both beside the flows of other
+runs, against 1,584 s for the earlier four groups in sequence on an idle machine (1c31164).
+
 Closed for release 2.0, the 90 MHz grade: the grade's specification section with every period-dependent figure
 stated at 11.11 ns and the bridge's reopening derived again (specification, 90 MHz grade; interface corrections),
 its review (design review H1 to H15), the budget through global routing (run 15), the implementation from synthesis
@@ -338,6 +353,12 @@ eco2_signoff` passing, and its `--release` run passed (from 895bb31, which holds
 SIGNOFF PASS, 31 passed, record 19 of 19, release true). `tb/pending` is empty.
 
 Open, and listed in doc/verification.rst and doc/integration.rst:
+- For release 3.0: the four-state simulation checks the control outputs, not every gate's GATE and GCLK (the
+  review's probe found none unknown, but it is not kept; design review L1). Hold at ff keeps 33 ps beyond the hold
+  uncertainty on the modulator inputs, and power 0.41 mW under its goal. The power recovery of the budget is not
+  used, since it broke hold and slew in run 25. The antenna stage's buffer round ran once (run 25), its failure
+  path on a clock net never. The parasitic fit covers one layout at ss. Power and IR drop are estimates on the
+  SRAMs' typical view and 3 mW per macro.
 - For release 2.0: the bridge's latest arrival with a metastable first stage (3 cycles after the release) rests on
   reading, and the review's sweeps of the bridge's reopening and of clk_out stops are not kept in the repository;
   the locked bench bounds the clk_mod monitor with the 80 MHz grade's 200 ns, and two RTL comments (REOPEN_CYCLES,
@@ -399,7 +420,7 @@ checks.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing test: `make ci` |
-| `make ci` | `signoff run signoff/kennet_dbe.toml --only lock,design,bench,mutants,coverage`, the four-state and the stop and restart simulations of the RTL, the flow through detailed placement with `scripts/check_floorplan.tcl`, `signoff run --early` on the placed database, `make eco_ci`, `make eco2_ci` and `make grade90_ci` |
+| `make ci` | `signoff run signoff/kennet_dbe.toml --only lock,design,bench,mutants,coverage`, the four-state and the stop and restart simulations of the RTL, the flow through detailed placement with `scripts/check_floorplan.tcl`, `signoff run --early` on the placed database, `make eco_ci`, `make eco2_ci`, `make grade90_ci` and `make lowpower_ci`, the five groups side by side with their logs in `build/ci/` |
 | `make flow` | synthesis through detailed placement in `build/flow`, then the floorplan and scan check |
 | `make final`, `make clock_check` | the flow to GDS, and the clock-tree check on its database (clk_mod insertion and skew, and the slew at every clock-tree pin at ss, tt and ff in both modes) |
 | `make signoff` | the flow to GDS, the sign-off run in both modes (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then clock_check, check_final, scan_sim, xstate_sim, restart_sim, views, abstract_check, xstate_gate and restart_gate; it fails if any step fails |
@@ -422,6 +443,12 @@ checks.
 | `make grade90_flow`, `make grade90_grt`, `make grade90_final` | the grade's flow through detailed placement with the floorplan check, through global routing, and to GDS; `make grade90_budget` reads the setup budget at ss on the global-route database by unit (run 15) |
 | `make grade90_ci` | the grade's landing checks: lock, design, bench at 11.11 ns, mutants and coverage, the RTL simulations and the overrun unit bench at 11.11 ns, the flow through placement with the floorplan check, and `signoff run --early` on the placed database |
 | `make grade90_picture` | the grade's layout picture |
+| `make lowpower_signoff` | release 3.0, the low-power build: its source copy (`lowpower_src`, in `build/lowpower/src`), the flow from synthesis to GDS in `build/lowpower/flow`, then `lowpower_checks`: `signoff run signoff/kennet_dbe-low_power.toml` with its power goal, clock_check, check_final, views and abstract_check on its layout, the scan shift simulation with the capture step, the four-state and stop and restart simulations on its netlist and RTL, and the overrun unit bench; it fails if any step fails |
+| `make lowpower_flow`, `make lowpower_final` | the build's flow through detailed placement with the floorplan check, and to GDS |
+| `make lowpower_ci` | the build's landing checks: lock, design, bench, mutants and coverage, the RTL simulations, the overrun unit bench, the flow through placement with the floorplan check, and `signoff run --early` |
+| `make lowpower_halfband` | the halfband's two half-rate lines against release 1.2's history for every legal tap count |
+| `make lowpower_units_picture` | the build's layout picture, cells coloured by unit |
+| `scripts/power_breakdown.py`, `scripts/hold_share.py`, `scripts/parasitic_correlation.tcl` | power by unit and class from sign-off's instance report; each register group's hold share on the workload; the flow's parasitic estimates against the extraction |
 
 `bash .ci/run` took 1,237 s on 9bc8eb2, before the 90 MHz grade's landing checks joined `make ci`, and 1,584 s on a
 clean clone of 1c31164 with them, with an empty HOME and nothing else running, well inside CI's limit of 180
@@ -444,5 +471,6 @@ minutes.
 | `signoff/` | the sign-off configurations of release 1.0 (`kennet_dbe.toml`), release 1.1 (`kennet_dbe-eco1.toml`) and release 1.2 (`kennet_dbe-eco2.toml`), release 2.0 (`kennet_dbe_90.toml`) and the specification's locked limits of each grade |
 | `eco/` | release 1.1: the RTL and bench patches, the cone extraction, the patch stage, the Makefile part and the picture scripts |
 | `eco2/` | release 1.2: the RTL, bench and views-check patches, the connect, route and splice stages with their wire encoding routines, the Makefile part, the picture script, and the overrun flag's unit bench (`eco2/overrun`) |
+| `lowpower/` | release 3.0, the low-power build: the patches on release 1.2's copy (REVISION, bench, SRAM model, halfband, register group gates, flow, floorplan band, scan capture step), its flow settings and hooks (fitted layer values), its make targets, the halfband comparison and the picture scripts |
 | `grade90/` | release 2.0, the 90 MHz grade: the patches on release 1.2's copy (REVISION, bench, simulation harnesses, scan stitching, floorplan check band, pin order), its flow settings and hooks (REVISION tie cells, spare groups), its make targets and the budget script |
 | `runs/` | run table and records |
