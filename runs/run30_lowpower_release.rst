@@ -7,7 +7,16 @@ Run 30: release 3.0, the low-power 80 MHz build
 Run 30 was a clean clone of b75fc09 next to the locked limits, with an empty build folder under /var/cache, in which
 ``make lowpower_signoff NUM_CORES=10 SIGNOFF_FLAGS=--record`` ran the whole build. Against run 28 it moves each
 register group's gate to the middle of its registers after global placement and keeps 0.25 ns in hand in the hold
-repair after the clock tree. Part of it ran beside CI and the rebuild of the earlier releases (run 31).
+repair after the clock tree. Part of it ran beside CI and the rebuild of the earlier releases (run 31). ``make
+lowpower_signoff`` ended without error after 60 minutes.
+
+From 9a81187, which holds run 30's rows of runs/signoff.csv, the release run ``signoff run
+signoff/kennet_dbe-low_power.toml -D home=build/lowpower --release`` on the same build passed::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS kennet_dbe-low_power: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and its report.json reads release true.
 
 Sign-off on ``signoff/kennet_dbe-low_power.toml``::
 
@@ -53,9 +62,10 @@ Own checks
    * - stop and restart, RTL
      - pass: 167 restarts, 2,536 outputs equal to the model; first out_valid 79.73 to 82.60 cycles after restart
    * - stop and restart, netlist
-     - RESULT_GATE
+     - pass: 44 restarts, 646 outputs equal to the model (11 restarts with 77 outputs left out, their gain at
+       the release not known); restart latency 79.29 to 80.74 cycles over 39 restarts (bound 96)
    * - overrun unit bench
-     - RESULT_OVERRUN
+     - pass: 288 checks; its clear-wins copy fails as intended (12 of 288)
 
 Five worst setup paths at ss, func
 ----------------------------------

@@ -26,7 +26,8 @@ configuration and level:
 - **80 MHz low-power build: release 3.0, commit b75fc09** (run 30: a clean clone next to the locked limits with an
   empty build folder, in which `make lowpower_signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` ended in SIGNOFF PASS on
   `signoff/kennet_dbe-low_power.toml`, level kennet_dbe with its power goal, at 78.49 mW on the workload against
-  78.9 mW (release 1.2: 87.69 mW); runs/run30_lowpower_release.rst). It is release 1.2's function, registers and
+  78.9 mW (release 1.2: 87.69 mW), with every own check passing, and its `--release` run passed;
+  runs/run30_lowpower_release.rst). It is release 1.2's function, registers and
   cycle behaviour at the pins, implemented again from synthesis to GDS with SRAM port clock gating, a half-rate
   halfband history and clock gates on register groups (see Release 3.0 below).
 
@@ -326,7 +327,7 @@ check of `make lowpower_signoff` passing, and its `--release` run from 9a81187, 
 runs/signoff.csv, passed (SIGNOFF PASS, 30 passed, record 19 of 19, release true). Runs 24 to 29 are the trials
 before it, with their faults and fixes. Releases 1.0 to 2.0 still rebuild exactly: run 31, a clean clone of
 ddc921d, rebuilt every final database of releases 1.0, 1.1, 1.2 and 2.0 byte for byte equal to runs 14 and 21. `make
-ci` runs its five groups side by side: 1,408 s on 672c698 and CI_TIME on 9a81187, both beside the flows of other
+ci` runs its five groups side by side: 1,408 s on 672c698 and 905 s on 9a81187, both beside the flows of other
 runs, against 1,584 s for the earlier four groups in sequence on an idle machine (1c31164).
 
 Closed for release 2.0, the 90 MHz grade: the grade's specification section with every period-dependent figure
@@ -451,8 +452,10 @@ checks.
 | `scripts/power_breakdown.py`, `scripts/hold_share.py`, `scripts/parasitic_correlation.tcl` | power by unit and class from sign-off's instance report; each register group's hold share on the workload; the flow's parasitic estimates against the extraction |
 
 `bash .ci/run` took 1,237 s on 9bc8eb2, before the 90 MHz grade's landing checks joined `make ci`, and 1,584 s on a
-clean clone of 1c31164 with them, with an empty HOME and nothing else running, well inside CI's limit of 180
-minutes.
+clean clone of 1c31164 with them, with an empty HOME and nothing else running. With the low-power build's landing
+checks added and the five groups run side by side, it took 1,408 s on a clean clone of 672c698 and 905 s on one of
+9a81187, each with an empty HOME but beside the flow runs of the time, at a lower priority, so neither is an idle
+figure. Both are well inside CI's limit of 180 minutes.
 
 `build/` holds every generated file. Make it a link to a cache folder if you like; it is never committed.
 
