@@ -506,8 +506,9 @@ mutants.
    * - L6
      - Minor. A scan lockup latch takes the clock of the flop before it, so a gated group at the end of a domain's
        run in a chain would drive its 8 flops and the latch.
-     - None: none of the build's 4 lockup latches sits on a gated clock (the capture step counts them).
-     - The scan shift simulation's generator, which counts latches on gated clocks
+     - None. In run 30 one of the 4 lockup latches stands on a gated group's clock, as the capture step's
+       generator reports, and sign-off's clock-pin slew (139.8 ps at tt) and the clock check passed with it.
+     - The scan shift simulation's generator, which counts latches on gated clocks; sign-off's clocks item
    * - L7
      - Moderate. Found by the overrun unit bench's first run on the gated output FIFO: the bench leaves the new
        scan_en input open, so every gate's latch read X and the pointers moved at every edge (43 of 288 checks
