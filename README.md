@@ -358,7 +358,8 @@ Open, and listed in doc/verification.rst and doc/integration.rst:
   review's probe found none unknown, but it is not kept; design review L1). Hold at ff keeps 33 ps beyond the hold
   uncertainty on the modulator inputs, and power 0.41 mW under its goal. The power recovery of the budget is not
   used, since it broke hold and slew in run 25. The antenna stage's buffer round ran once (run 25), its failure
-  path on a clock net never. The parasitic fit covers one layout at ss. Power and IR drop are estimates on the
+  path on a clock net never. One scan lockup latch stands on a gated group's clock, a ninth load on that gate,
+  within the clock-pin slew limit. The parasitic fit covers one layout at ss. Power and IR drop are estimates on the
   SRAMs' typical view and 3 mW per macro.
 - For release 2.0: the bridge's latest arrival with a metastable first stage (3 cycles after the release) rests on
   reading, and the review's sweeps of the bridge's reopening and of clk_out stops are not kept in the repository;
