@@ -396,7 +396,8 @@ against the specification's goal of at most 3,030,000 um2), with a starting util
 
 `make eco2_signoff` writes the hand-off files of release 1.2, the 80 MHz grade's current release, into
 `build/eco2/views` from the final database that sign-off judges, and `make grade90_signoff` those of release 2.0, the
-90 MHz grade, into `build/grade90/views`; `make eco_signoff` writes release 1.1's into `build/eco1/views` and `make views`
+90 MHz grade, into `build/grade90/views`, and `make lowpower_signoff` those of release 3.0, the low-power build, into
+`build/lowpower/views`; `make eco_signoff` writes release 1.1's into `build/eco1/views` and `make views`
 release 1.0's into `build/flow/views`, with the same names:
 
 | File | View |
