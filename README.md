@@ -327,8 +327,8 @@ check of `make lowpower_signoff` passing, and its `--release` run from 9a81187, 
 runs/signoff.csv, passed (SIGNOFF PASS, 30 passed, record 19 of 19, release true). Runs 24 to 29 are the trials
 before it, with their faults and fixes. Releases 1.0 to 2.0 still rebuild exactly: run 31, a clean clone of
 ddc921d, rebuilt every final database of releases 1.0, 1.1, 1.2 and 2.0 byte for byte equal to runs 14 and 21. `make
-ci` runs its five groups side by side: 1,408 s on 672c698 and 905 s on 9a81187, both beside the flows of other
-runs, against 1,584 s for the earlier four groups in sequence on an idle machine (1c31164).
+ci` runs its five groups side by side: 769 s on an idle machine (9c83aff), against 1,584 s for the earlier four
+groups in sequence (1c31164).
 
 Closed for release 2.0, the 90 MHz grade: the grade's specification section with every period-dependent figure
 stated at 11.11 ns and the bridge's reopening derived again (specification, 90 MHz grade; interface corrections),
@@ -456,8 +456,8 @@ checks.
 `bash .ci/run` took 1,237 s on 9bc8eb2, before the 90 MHz grade's landing checks joined `make ci`, and 1,584 s on a
 clean clone of 1c31164 with them, with an empty HOME and nothing else running. With the low-power build's landing
 checks added and the five groups run side by side, it took 1,408 s on a clean clone of 672c698 and 905 s on one of
-9a81187, each with an empty HOME but beside the flow runs of the time, at a lower priority, so neither is an idle
-figure. Both are well inside CI's limit of 180 minutes.
+9a81187, each with an empty HOME but beside the flow runs of the time, at a lower priority, and 769 s on a clean
+clone of 9c83aff with an empty HOME and nothing else running, well inside CI's limit of 180 minutes.
 
 `build/` holds every generated file. Make it a link to a cache folder if you like; it is never committed.
 
