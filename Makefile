@@ -111,22 +111,22 @@ LEF ?= $(WORK_HOME)/views/kennet_dbe.lef
 pin_table:
 	python3 scripts/pin_table.py $(LEF) doc/pin_table.rst
 
-# landing checks: lock, design, bench, mutants and coverage, the flow through placement with the
-# floorplan check, the early sign-off on the placed database, the same function checks on release 1.1's and
-# release 1.2's patched copies, and the landing checks of the 90 MHz grade and of the low-power build. The five
-# groups run side by side, each in its own build and output folders: the ECO copies that a group writes for
+# landing checks: lock, design, bench, mutants and coverage, the flow through placement with the floorplan check,
+# the early sign-off on the placed database, the same function checks on release 1.1's and release 1.2's patched
+# copies, and the landing checks of the 90 MHz grade, of the low-power build and of the portrait derivative. The six
+# groups run side by side, each in its own build and output folders: the source copies that a group writes for
 # itself go under build/ci/, so that no group deletes a copy that another reads. Each group writes its own log,
 # and its end (or, where it failed, its last 80 lines) is printed. The flow itself fails under make's
 # --output-sync, so the groups' output is kept apart by their logs instead.
 SIGNOFF_CONFIG = signoff/kennet_dbe.toml
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_CORES ?= 3
-ci_groups = ci_base ci_eco ci_eco2 ci_grade90 ci_lowpower
+ci_groups = ci_base ci_eco ci_eco2 ci_grade90 ci_lowpower ci_portrait
 
 .PHONY: ci ci_base_checks $(ci_groups)
 ci:
 	mkdir -p build/ci
-	$(MAKE) --no-print-directory -j 5 $(ci_groups)
+	$(MAKE) --no-print-directory -j 6 $(ci_groups)
 
 ci_base_checks:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
@@ -152,6 +152,10 @@ ci_grade90:
 
 ci_lowpower:
 	$(call ci_group,lowpower_ci ECO_HOME=build/ci/lowpower/eco1 ECO2_HOME=build/ci/lowpower/eco2 NUM_CORES=$(CI_CORES))
+
+ci_portrait:
+	$(call ci_group,portrait_ci ECO_HOME=build/ci/portrait/eco1 ECO2_HOME=build/ci/portrait/eco2 \
+		LP_HOME=build/ci/portrait/lowpower PT_HOME=build/ci/portrait/portrait NUM_CORES=$(CI_CORES))
 
 # scan shift simulation of the stitched netlist after detailed placement
 scan_netlist = $(results)/3_place.v
@@ -232,3 +236,4 @@ include eco/eco.mk
 include eco2/eco2.mk
 include grade90/grade90.mk
 include lowpower/lowpower.mk
+include portrait/portrait.mk

@@ -26,10 +26,12 @@ set target_utilization 48.0
 # The outline is set for 48% at the floorplan. Placement adds port buffers, tie cells and repair buffers, up to
 # 2 points on this design; outside the band the netlist has moved and the outline must be derived again.
 set utilization_band {47.0 50.0}
-# On the final layout the clock trees, hold buffers and antenna diodes come on top, 7 to 10 points on a design
-# of this kind. Beyond 58% the start was too small for the logic and the outline must be derived again.
+# On the final layout the clock trees, hold buffers and antenna diodes come on top, about 2.2 points on this
+# build's routed layouts: 50.24% in release 1.0 (run 9) and 50.35% in releases 1.1 and 1.2 (run 12). The band
+# keeps 1.65 points in hand above them; a layout that grew more than they did has changed, and the cause must be
+# found.
 if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"} {
-  set utilization_band {47.0 58.0}
+  set utilization_band {47.0 52.0}
 }
 set max_aspect 1.5
 set edge_gap 60.0
