@@ -10,8 +10,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))lowpower.mk
 export DIE_AREA = 0 0 1429.68 2108.00
 export CORE_AREA = 10.12 10.88 1419.56 2097.12
 
-# the macro plan (flow/portrait_plan.tcl); chosen from the trials of run 32
-export MACRO_PLAN ?= east
+# the macro plan (flow/portrait_plan.tcl), chosen from the trials of run 32 (specification, Portrait derivative)
+export MACRO_PLAN ?= edge
 export MACRO_PLACEMENT_TCL = $(flow_dir)/portrait_macros.tcl
 export PRE_IO_PLACEMENT_TCL = $(flow_dir)/portrait_pins.tcl
 
@@ -19,6 +19,6 @@ export PRE_IO_PLACEMENT_TCL = $(flow_dir)/portrait_pins.tcl
 # paths alone get 0.25 ns (flow/post_cts.tcl)
 export HOLD_SLACK_MARGIN = 0.1
 
-# Spare groups on release 2.0's 200 um grid, wherever a grid point is clear of the macros and a 20 um halo: 34
-# points over the portrait outline (38 over release 3.0's)
-export SPARE_GROUPS = 34
+# Spare groups on release 2.0's 200 um grid, wherever a grid point is clear of the macros and a 20 um halo: 31
+# points over the portrait outline with the chosen macro plan (38 over release 3.0's)
+export SPARE_GROUPS ?= 31

@@ -16,7 +16,7 @@
 set ::plan_edge_gap 60.0
 set ::plan_column_gap 80.0
 # gap between the two delay lines' port 0 edges, centred on the core's centre line
-set ::plan_centre_gap 150.0
+set ::plan_centre_gap 148.0
 set ::plan_site_width 0.46
 # The top edge of each macro sits 0.8 um above a multiple of 6.9 um, where its edge pins routed in the landscape
 # build; other offsets overflowed in global routing. A macro moves away from the edge or line that it is set
