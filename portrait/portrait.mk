@@ -49,7 +49,14 @@ pt_scan_exempt = spare_*_dfrtp_2
 pt_checks = results=$(pt_results) WORK_HOME=$(pt_work) MACRO_VIEWS=$(pt_macros) CHECK_HOME=$(pt_src) \
 	DESIGN_CONFIG=$(pt_src)/flow/portrait.mk SCAN_EXEMPT="$(pt_scan_exempt)"
 portrait_flow: portrait_place
+	$(MAKE) --no-print-directory portrait_start_check
 	$(MAKE) --no-print-directory check_floorplan $(pt_checks)
+
+# the starting utilization (48%) and the outline on the floorplan's database, before placement
+.PHONY: portrait_start_check
+portrait_start_check:
+	PLACED_ODB=$(pt_results)/2_floorplan.odb FLOW_CONFIG=$(pt_src)/flow/portrait.mk CHECK_STAGE=floorplan \
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(pt_src)/scripts/check_floorplan.tcl
 
 # the clock trees, then shift-mode hold repair, which the later stages read as 4_cts.odb
 portrait_cts: portrait_place
