@@ -14,8 +14,13 @@ set sided {clk_mod 1}
 foreach port [concat $west_ports $east_ports] {
   dict set sided [get_full_name $port] 1
 }
+# the supply ports have no pins on the edges
 set south_ports {}
 foreach port [get_ports *] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   if {![dict exists $sided [get_full_name $port]]} {
     lappend south_ports $port
   }
