@@ -480,8 +480,9 @@ mutants.
        is not seen: a copy whose update-loop enable read a register without a reset put X on 32 GATE pins and
        still passed.
      - None in the design, which showed no unknown GATE or GCLK with the reviewer's probe in the four-state and
-       restart simulations. A check on every gate in the four-state simulation is not written.
-     - Listed as open (README, Status)
+       restart simulations. A check on every gate in the four-state simulation is not written for release 3.0;
+       release 4.0 has it (T5).
+     - Listed as open for release 3.0 (README, Status)
    * - L2
      - Minor. The SRAM model's port 0 use check samples the request on the free clk1, so a gate that stays closed
        for a write passes it, and the lost write is seen only in the data (a copy that blocked writes to word 0
@@ -538,3 +539,164 @@ mutants.
      - Hold repair after the clock tree with 0.25 ns in hand; each register group's gate moved to the middle of its
        registers after global placement.
      - Sign-off slack and clocks (run 30: hold +0.033 ns at ff, clock-pin slew 139.8 ps at tt)
+
+Release 4.0, portrait derivative
+--------------------------------
+
+The plan was reviewed against the slot and release 3.0's layout with cases of its own (T1 to T4), and a reading of
+release 3.0 added four (T5 to T8). A reviewer who had no part in the plan then worked the cases below on the chosen
+plan's placed and clock-tree databases (run 32's edge trial, placement parasitics with the fitted layer values,
+release 3.0's databases read the same way for comparison): area and pin counts against the outline, the SRAM port
+wires against the half-cycle read, the modulator input and dither output budgets, clk_mod insertion and skew from
+the west pin, recovery and removal across the new band, and the static IR drop with the new feed (sign-off's own
+drop recipe on the placed database with release 3.0's powers, VDD only). None failed: the half-cycle reads keep
++5.16 ns at ss with every read register within 31.6 um of its pin; the modulator inputs' hold +0.40 ns at ff and the
+dither outputs' setup +1.775 ns at ss after the clock tree (release 3.0 the same way: -0.11 and +0.09 ns); insertion
+3.059 ns and skew 0.391 ns at ss (release 3.0: 3.323 and 0.489 ns); recovery +5.93 ns at ss and removal +0.204 ns
+at ff; VDD drop 2.30 mV (0.13%) against 4.11 mV on release 3.0's layout. Its findings are V1 to V8; the runs added
+T9 to T14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - Serious. A macro turned by 90 degrees (port 0 facing west) has its ring's met4 west and east sides, its
+       only met4 supply shapes, parallel to the met5 straps, and at the 27.2 um strap pitch no offset joins both
+       VDD and VSS: one supply floats wherever it is placed.
+     - Every macro stays in R0 or MX; the delay lines are stacked in the band, upper R0 and lower MX, with port 0
+       facing the centre line.
+     - The floorplan check's macro items (orientation R0 or MX, the planned corner) and supply pins in CI; sign-off's
+       macros and power items
+   * - T2
+     - Moderate. clk_mod's sinks reach about 1.4 mm east and 1.0 mm north and south of its pin (table 3's clk1 is
+       about 2.07 mm away), so insertion stays near release 3.0's 3.058 ns and no clock power saving can be counted
+       on against the 0.41 mW margin. A bridge in the south-east corner would put its clk_mod side 1.7 to 2.46 mm
+       from the pin.
+     - The clock budget is written for the outline and measured at the first clock tree; no clock saving is
+       counted. The bridge's clk_mod side is meant for the centre line beside the FIFO's write side, with only the
+       clk_reg and clk_aon logic in the corner (see V8 for where placement put it).
+     - The first clock tree's record (run 32: latest tap 2.943 ns), ``make clock_check`` (run 35: 2.853 ns at ss)
+       and the power table against run 30 (clock tree 12.06 to 10.64 mW)
+   * - T3
+     - Moderate. The height is bounded by the lesser of 1.5 times the width and 3,030,000 um2 divided by the
+       width (2,118.9 um at 1,430 um): 1,425 x 2,130 um would be 1.495:1 but 3,035,250 um2.
+     - The outline is derived core first, for 48% of release 3.0's 1.411 mm2: 1,429.68 x 2,108.00 um.
+     - ``make portrait_start_check`` (47.99%, 1.480:1), the placed check, sign-off's die area and die goals
+   * - T4
+     - Moderate. flow/pins.tcl starts the south pins 40 um east of the easternmost SRAM, which in this plan is a
+       delay line at the east edge, leaving no room for the 98 south pins.
+     - The region is taken from the south row's macros: x 1,149.98 to 1,389.68 um, 2.45 um a pin.
+     - The placed check's pin item in CI (south from x = 1,149.98 um)
+   * - T5
+     - Moderate. The four-state simulation checks the control outputs only, so an unknown clock gate enable after
+       por_n passes it (L1).
+     - The four-state and the stop and restart benches watch every clock gate's GATE and GCLK and every SRAM clock
+       pin from the rise of por_n on, the gates found by reading the elaborated design (scripts/design_probes.py).
+     - ``make portrait_signoff`` (RTL and netlist); the copy that L1 describes fails with 64 unknown pins (32 GATE,
+       32 GCLK)
+   * - T6
+     - Moderate. Release 3.0's hold repair keeps 0.25 ns on every endpoint, and its buffers took 1.20 mW, to mend a
+       0.07 ns miss on the modulator inputs only (run 28).
+     - The repair keeps 0.1 ns; the modulator inputs' minimum input delay is lowered by 0.15 ns for the repair
+       alone, so their paths keep 0.25 ns.
+     - Sign-off hold at tt and ff (run 35: +0.226 and +0.116 ns; the modulator inputs +0.479 ns at ff); hold
+       buffers 2,997 cells and 2.19 mW in run 30, 796 cells and 0.45 mW in run 35
+   * - T7
+     - Minor. On the netlist, 11 of run 30's 44 restarts were left out of the model comparison because the gain at
+       their release was not known.
+     - The gain's 16 flops are read by name at each release, as the tables are.
+     - The stop and restart simulation on each build's netlist: every restart with output is compared; a copy that
+       reads two gain bits swapped fails
+   * - T8
+     - Minor. The final-layout check accepted 47% to 58%, so a routed layout ten points above its placement passed.
+     - Each build's final band is set from its own routed layouts with about 1.5 points in hand: 47 to 52% (releases
+       1.0 to 1.2), 48 to 52% (2.0), 47.8 to 52% (3.0), 47.8 to 52.5% (4.0).
+     - ``make check_final`` in each build's sign-off target
+   * - T9
+     - Serious. Found by run 32: with the delay lines 60 um from the east core edge (the first plan), the placer
+       filled the channel east of them, and every net from it to the band crossed a delay line, over which no
+       horizontal layer is left: 2,740 overflowed gcells. With the delay lines in the middle of the band, 550
+       overflow in the 106 um channels where the delay lines' and the tables' read data meet.
+     - The delay lines stand against the east core edge, their halo reaching it, so that no cell stands east of
+       them; the east pins lie between them.
+     - Run 32 (no overflow), run 33's global routing
+   * - T10
+     - Moderate. Found by run 32: with a 150 um centre gap the upper delay line's top edge fell in the gcell row of
+       y = 1,531.8 to 1,538.7 um with its read registers' pins, which global routing left with 101 overflow (85 in
+       the flipped orientation); one 6.9 um step lower, none.
+     - A 148 um target, which puts the top edge at 1,525.7 um (154.5 um between the port 0 rows).
+     - Run 32 (no overflow in both orientations), run 33
+   * - T11
+     - Minor. Found by run 32: the spare grid has 31 clear points over the portrait outline against 38 over release
+       3.0's, so the flow's fixed count of 38 stopped global placement.
+     - The count is a setting of each build (SPARE_GROUPS, 31 here) and the flow stops if the grid gives another.
+     - Every placement of the build
+   * - T12
+     - Moderate. Found by run 33's sign-off: 16 register clock pins over 150 ps at tt. The clk_out reset
+       synchronizer stood beside the rest of u_crc in the south-east corner, 500 um from the other clk_out
+       registers, on one leaf net of the tree builder spanning 536 um (267 ps); u_bridge.bridge_rdata[8] stood 130 um
+       from its gate and the other seven registers of its group (207 ps), and was clk_mod's latest sink at ss, which
+       put the skew at 0.731 ns.
+     - After global placement such registers are pulled beside their clock's loads (over 100 um from a group's
+       gate; over 200 um from the middle of the clk_out registers).
+     - Sign-off's clocks item (run 35: 140.6 ps) and ``make clock_check`` (skew 0.493 ns at ss)
+   * - T13
+     - Moderate. Found by run 33's clock check: the trunk to the south channel's tap ran along the band and then
+       south at x = 932 um across u_delay0 and u_table2; the router went round them and the tap's input saw 0.538 ns
+       at ss (limit 0.5 ns).
+     - Each trunk takes the shortest of three ways that crosses no macro or its halo: horizontal first (release
+       3.0's), vertical first, or vertical, along a channel beside a macro row, and vertical again.
+     - ``make clock_check`` (clock-path slew at every tree pin; run 35: 0.385 ns at ss). The release run's first
+       trial, from the commit before, failed the same way on the free branch's trunk (0.505 ns), so each trunk now
+       takes a way that crosses no macro
+   * - T14
+     - Minor. Found by run 33: the views check read release 1.0's die from flow/config.mk and failed the portrait's
+       LEF and GDS.
+     - The check reads the build's own outline first (flow/portrait.mk).
+     - ``make views`` (run 35); release 3.0's views fail it against the portrait outline
+   * - V1
+     - Minor. The spare count is set by hand, so a change of plan or outline that changes the grid stops the flow
+       until the setting follows (a clean build at 6695b93 would have stopped: 34 set, 31 placed).
+     - None; the flow's stop is the check.
+     - Every placement of the build
+   * - V2
+     - Minor. The draft plan gave the 150 um trial's figures.
+     - The specification gives run 32's figures for every trial, the 148 um one included.
+     - Specification, Portrait derivative
+   * - V3
+     - Minor. The LMS accumulator paths are the tightest: latency_held[0] to accumulator at ss reads -0.17 ns after
+       the clock tree by the reviewer's estimate (release 3.0 +0.37 ns), -0.309 ns before the repair on the global
+       routes (release 3.0 -0.260 ns), with 0.36 ns of skew against the path and a 1.79 ns clock-to-output.
+     - None in the plan; the repair after global routing mends it (+0.038 ns).
+     - Sign-off setup at ss on the routed layout: +0.294 ns (run 33), +0.226 ns (run 35), listed as open
+   * - V4
+     - Minor. 31 spare groups against 38; the grid points beside the clk_out logic between the delay lines fall in
+       their halos, so the nearest spare group is 550 to 700 um from it.
+     - None. Listed as open.
+     - README, Status
+   * - V5
+     - Minor. The six regional reset flops sit together at x 677 to 858 um, y 638 to 703 um, not in their regions,
+       so a unit's reset tree spans up to 1,051 um (linearization; release 3.0 up to 988 um).
+     - None: recovery +5.93 ns at ss and removal +0.204 ns at ff by the estimate. A move of each synchronizer to its
+       loads' centre after global placement was written and dropped, because the reset nets already carry the
+       placer's buffers there and a moved root would drive them from afar. Listed as open.
+     - Sign-off recovery and removal (run 35: +6.358 ns at ss, +0.083 ns at ff, the removal into the linearization's
+       regional flop); listed as open
+   * - V6
+     - Minor. clk_mod_trunk_13 spans 1,100.1 um, at the trunk rule's bound, and its routed wire is longer.
+     - None in the plan.
+     - ``make clock_check`` on the routed layout (run 35: worst clock-path slew 0.385 ns at ss)
+   * - V7
+     - Minor. The pin script counted the supply ports as south pins (100 reported, 98 placed).
+     - Supply ports are left out of the list.
+     - The pin script's report in each run's log (98 pins, 2.45 um a pin)
+   * - V8
+     - Minor. The bridge's clk_mod logic was placed in the 106 um channel under u_delay0 (x 888 to 1,150 um, y 502 to
+       537 um), not on the centre line beside the FIFO's write side, with u_delay0's read registers.
+     - None; the crossings keep +5.43 ns and global routing has no overflow. Listed as open.
+     - Detailed routing's violations (runs 33 and 35: 0), sign-off's crossing items

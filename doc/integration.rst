@@ -53,6 +53,126 @@ cycle, as it is in the shift mode's constraints, and that a capture cycle with s
 where its functional enable is high. scan_out is gated by test_mode as in release 1.2 and leaves each chain through
 a port buffer beside its pin.
 
+Portrait derivative (release 4.0)
+---------------------------------
+
+Release 4.0 is release 3.0 implemented again for a tall slot. Its function, registers, latencies, periods and
+constraints are release 3.0's, REVISION reads 0x0400, and every limit of the 80 MHz grade holds (specification,
+Portrait derivative). It is a layout of its own: ``make portrait_signoff`` writes its views into
+``build/portrait/views`` with the same file names as release 1.0's, and its SDC is release 1.2's. What changes for
+the chip is the outline and the pin positions:
+
+- die 1,429.68 um (west to east) by 2,108.00 um (south to north), 3,013,765 um2;
+- the modulator bus on the long west edge, the output formatter on the east edge, the register port and the other
+  pins on the south edge, every bus in bit order along its edge;
+- the supply straps on met5 run from the west to the east edge at release 3.0's pitch (27.2 um per supply, 1.6 um
+  wide): 76 VDD straps from y = 38.08 um and 77 VSS straps from y = 24.48 um, which the chip's grid feeds at both
+  ends.
+
+The pin positions below are the pin centres on the release's final layout (run 35), read from its
+database; the LEF abstract in ``build/portrait/views`` gives every pin's shape. West and east pins are on met3,
+south pins on met2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 60
+
+   * - Edge
+     - Port
+     - Pins
+     - Centres along the edge, um (first to last bit)
+   * - west
+     - mod_phase
+     - 32
+     - y = 757.86 (mod_phase[0]) to 800.02 (mod_phase[31])
+   * - west
+     - mod_code
+     - 16
+     - y = 910.18 (mod_code[0]) to 930.58 (mod_code[15])
+   * - west
+     - mod_dither
+     - 4
+     - y = 1,035.30 (mod_dither[0]) to 1,039.38 (mod_dither[3])
+   * - west
+     - clk_mod
+     - 1
+     - y = 1,050.26
+   * - east
+     - out_data
+     - 16
+     - y = 994.50 (out_data[0]) to 1,014.90 (out_data[15])
+   * - east
+     - out_valid
+     - 1
+     - y = 1,016.26
+   * - east
+     - clk_out
+     - 1
+     - y = 1,017.62
+   * - south
+     - reg_rdata
+     - 32
+     - x = 1,150.23 (reg_rdata[0]) to 1,178.75 (reg_rdata[31])
+   * - south
+     - reg_wdata
+     - 32
+     - x = 1,179.67 (reg_wdata[0]) to 1,208.19 (reg_wdata[31])
+   * - south
+     - reg_addr
+     - 8
+     - x = 1,209.11 (reg_addr[0]) to 1,215.55 (reg_addr[7])
+   * - south
+     - reg_req
+     - 1
+     - x = 1,216.47
+   * - south
+     - reg_ack
+     - 1
+     - x = 1,217.39
+   * - south
+     - scan_en
+     - 1
+     - x = 1,218.31
+   * - south
+     - clk_reg
+     - 1
+     - x = 1,219.23
+   * - south
+     - test_mode
+     - 1
+     - x = 1,220.15
+   * - south
+     - por_n
+     - 1
+     - x = 1,221.07
+   * - south
+     - reg_we
+     - 1
+     - x = 1,221.99
+   * - south
+     - stby_ack
+     - 1
+     - x = 1,222.91
+   * - south
+     - stby_req
+     - 1
+     - x = 1,223.83
+   * - south
+     - clk_aon
+     - 1
+     - x = 1,224.75
+   * - south
+     - scan_out
+     - 8
+     - x = 1,238.55 (scan_out[0]) to 1,244.99 (scan_out[7])
+   * - south
+     - scan_in
+     - 8
+     - x = 1,334.23 (scan_in[0]) to 1,340.67 (scan_in[7])
+
+For chip test, as in release 3.0, scan_en must be high through every shift cycle, and a capture cycle with scan_en
+low loads a gated group only where its functional enable is high.
+
 Release 1.2
 -----------
 

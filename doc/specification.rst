@@ -1013,3 +1013,203 @@ The 173 new gates cost 1.43 mW in all, 8.2 uW each, as the budget assumed. The h
 its registers' power fell by 46%, where the count of clocked flops in the history alone falls by 62%, because the
 halfband's other registers still load at every edge and its 105 gates cost 0.86 mW. The hold margin that the
 modulator inputs needed took 1.20 mW of buffers, and 0.41 mW is left under the goal.
+
+Portrait derivative
+-------------------
+
+Release 4.0 is release 3.0 implemented again for a tall slot in the next chip, beside its modulator: at most 1,430 um
+from west to east and 2,140 um from south to north, with the modulator along the long west edge, the output
+formatter on the east edge and the register port on the south edge. Its function, registers, clock gates and cycle
+behaviour at the pins are release 3.0's; the RTL differs by REVISION (0x0400) alone, and the bench is release 1.2's
+with the expected REVISION as its only change, at its default 12.5 ns. Every limit of level kennet_dbe holds, power
+on the workload stays at most 78.9 mW, and the die adds its own goals: width at most 1,430 um and height at most
+2,140 um. The floorplan, pin plan, grid, reset regions and clock tree are designed for the outline; the clock tree's
+structure, the hold repair, the spare groups and the scan stitching keep release 3.0's methods, with the changes
+named below.
+
+Outline
+~~~~~~~
+
+The outline is derived core first. Release 3.0's first synthesis with its taps and macros holds 1,410,900 um2 at
+the floorplan (47.73% of its core, run 30), so 48% needs 2,939,375 um2 of core. The height is bounded by the lesser
+of 1.5 times the width and 3,030,000 um2 divided by the width (2,118.9 um at 1,430 um), so the die runs from about
+1,417 x 2,126 um to 1,430 x 2,107 um. At the slot's full width, 3,064 sites (1,409.44 um) across and 767 rows
+(2,086.24 um) give 2,940,417 um2 of core, 1.480:1, inside release 3.0's die margins of 10.12 um (west and east) and
+10.88 um (south and north):
+
+- die 1,429.68 x 2,108.00 um, 3,013,765 um2, 1.474:1;
+- core (10.12, 10.88) to (1,419.56, 2,097.12);
+- 47.99% at the floorplan, measured by ``make portrait_start_check`` on the first synthesis's floorplan database
+  (run 32).
+
+Macro plan
+~~~~~~~~~~
+
+The core is 1,409 um wide, so a row holds two macros (2 x 479.78 um, 80 um between them, 60 um from the west core
+edge). The four tables stand in rows of two along the south and north core edges, 60 um from them, the south row
+in MX and the north row in R0, so that port 0 of each faces the central band (1,169 um tall) and port 1's read data
+the outer channel, where each lookup's read register sits within 50 um of its pins, as in release 3.0. The two delay
+lines stand in the band, one above the other. Every macro stays in R0 or MX: the macro's only met4 supply shapes
+are its ring's west and east sides, which the met5 straps cross only in these orientations; a macro turned by 90
+degrees would have them parallel to the straps, and at the 27.2 um strap pitch no offset joins both supplies.
+
+Each plan was taken to global routing from the same synthesis, with the flow and settings of the full run (run 32).
+A macro blocks met1 to met3 over its area, so a signal crosses a macro only on met4, north to south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Plan
+     - Delay lines
+     - Global routing
+   * - east
+     - at the east end of the band, 60 um from the east core edge; upper (u_delay1) R0, lower (u_delay0) MX,
+       both port 0 rows facing the centre line
+     - not converged: 2,740 overflowed gcells in the 25th round's report, over the delay lines. The placer filled
+       the channel east of them, and every net from it to the band crosses a delay line (stopped)
+   * - centre
+     - the same stack in the middle of the band
+     - 550 overflow, 460 of it on met3, in the 106 um channels where the delay lines' port 1 read data and the
+       tables' port 0 read data meet
+   * - edge, 150 um centre gap
+     - as east, against the east core edge, only their 10 um halo between
+     - 101 overflow at the gcell row that holds the upper delay line's top edge (y = 1,531.8 to 1,538.7 um) and its
+       read registers' pins
+   * - edge flipped, 150 um
+     - as edge, port 1 rows facing the centre line (upper MX, lower R0)
+     - 85 overflow in the same gcell row
+   * - **edge, 148 um** (chosen)
+     - as edge, the upper delay line one 6.9 um step lower (154.5 um between the port 0 rows)
+     - no overflow; 1,966,527 um of wire; latest tap 2.943 ns; setup -0.309 ns at ss before the repair on the global
+       routes
+   * - edge flipped, 148 um
+     - as edge flipped, the same positions
+     - no overflow; 1,972,061 um; latest tap 2.918 ns; setup -0.408 ns before the repair
+
+The edge plan with the port 0 rows facing the centre line is chosen: no overflow, the shortest wire, the better
+setup on the global routes, and a latest tap within 25 ps of the flipped orientation's. The delay lines stand at
+x = 929.66 um, u_delay0 (MX) at y = 576.2 um and u_delay1 (R0) at y = 1,128.2 um; the tables at x = 70.38 and
+630.2 um, y = 72.5 um (south, MX) and 1,638.8 um (north, R0). No cell stands east of the delay lines, so the logic
+sits west of them in the band: capture beside the west pins, the update loops along the port 0 rows of the tables,
+cancellation, CIC, halfband and the LMS engine towards the delay lines, and the output FIFO's read side and the
+output formatter between the delay lines by the east pins. The register file, the aon controller and the
+bridge's clk_reg side sit in the south-east corner beside the south pins. The spare grid has 31 clear points over
+this outline (38 over release 3.0's); the configuration states the count and the flow stops if the grid gives
+another.
+
+Pins
+~~~~
+
+The west edge carries the modulator bus (mod_code, mod_phase as inputs and mod_dither as outputs, each bus in bit
+order) with clk_mod on the core's centre line, where the clock trunk starts in the middle of the logic band. The east
+edge carries clk_out, out_data (in bit order) and out_valid, between the two delay lines, where the output formatter
+reaches the edge without crossing a macro. The south edge carries the other 98 pins (the register port, clk_reg,
+clk_aon, the resets, stby_req and stby_ack, the test pins and the scan chains), each bus in bit order, from 40 um
+east of the south table row to 40 um from the die's east edge: 239.7 um, 2.4 um a pin. The south region is taken
+from the south row's macros, since the easternmost macros, the delay lines, stand in the band.
+
+Grid
+~~~~
+
+The grid is release 3.0's, laid over the new outline: met1 rails, met4 straps at 27.14 um and met5 straps at 27.2 um
+from the west to the east die edge, each macro's ring joined to the met5 straps that cross it. The chip's grid feeds
+the block at the west and east ends of every met5 strap: 76 VDD and 77 VSS straps, each 1,430 um long against
+2,010 um in release 3.0. Sign-off's feed points are written from that rule by portrait/power_sources.py into the
+configuration.
+
+Resets
+~~~~~~
+
+The datapath reset keeps one regional flop per unit (capture, linearization, cancellation, CIC, halfband, LMS
+engine), each set by the controller's reset source and released by its own synchronizer on the gated clock, and each
+drives a local buffer tree that the flow builds for its own loads. The placer puts each regional flop among the
+unit's registers, so the regions follow the new band; the worst recovery and removal paths of the full run are
+named in its record.
+
+Clock tree
+~~~~~~~~~~
+
+The structure is release 3.0's: the root gate beside the clk_mod pin, root and trunk buffers beside it, one trunk to
+each tap, taps of at most 12 leaves and gates, each register group's gate at a leaf position in the middle of its
+registers, each SRAM port gate beside its clk0 pin, and the leaf balancing after the taps. The clk_mod pin is on
+the centre line of the west edge, so the sinks lie up to 1.4 mm east and 1.0 mm north and south of it: table 3's and
+table 2's clk1 pins on the rows' outer edges are about 2.06 mm away (Manhattan), the delay lines' clk1 pins about
+1.86 mm, the output side about 1.4 mm. Release 3.0's farthest sinks were about 2.3 mm away.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part (ss, before the 5% late derate)
+     - Budget
+     - Basis
+   * - port buffer and root gate
+     - 0.65 ns
+     - release 3.0 (0.49 ns on run 30's layout)
+   * - root, trunk and repeater buffers to the tap
+     - 1.4 ns
+     - trunks up to about 2.1 mm, one clkbuf_16 repeater on a trunk longer than 1,100 um
+   * - tap, leaf buffer or gate, balancing cells
+     - 1.1 ns
+     - release 3.0 (tap 0.43 ns, leaf 0.29 ns, gate 0.41 ns)
+   * - left in hand
+     - 0.18 ns
+     - of the 3.33 ns that the 3.5 ns limit leaves before the derate
+   * - skew
+     - 0.6 ns
+     - the limit; the leaf balancing holds it as in release 3.0
+   * - clock-path slew at every tree pin
+     - 0.5 ns
+     - a clkbuf_16 drives at most 1,100 um of trunk
+   * - register clock-pin slew at tt
+     - 130 ps
+     - 20 ps below the 150 ps limit; release 3.0 read 139.8 ps
+
+The farthest sinks are nearer than in release 3.0, but the latest tap's insertion is not expected to be much
+earlier: the other taps are delayed to meet it, and each lookup reads its table on the far outer edge. No saving in
+clock power is counted on against the 0.41 mW that release 3.0 leaves under the goal. The first clock tree (run 32)
+put the latest tap at 2.943 ns after the tap balancing, on the placement estimate.
+
+Two changes follow from the first full run (run 33), whose clock check and sign-off failed:
+
+- Each trunk takes the shortest of three ways that crosses no macro or its halo: horizontal first (release 3.0's
+  way), vertical first, or vertical, along a channel beside a macro row, and vertical again; its repeaters stand at
+  equal steps along that way. Run horizontally first, the trunk to the south channel's tap turned south at
+  x = 932 um across u_delay0 and u_table2, the router went round them, and the tap's input saw 0.538 ns at ss (run
+  33); in the release run's first trial the free branch's trunk crossed u_delay0 to its tap in the channel below it
+  (0.505 ns), and the bridge's gated registers behind that tap became clk_mod's latest sinks (skew 0.730 ns). In
+  run 35 the trunks to the four outer-channel taps, two band taps and the free branch go vertical first, and the
+  test branch takes three legs.
+- After global placement, a register group's register more than 100 um from its gate is pulled beside the gate, and
+  a clk_out register more than 200 um from the middle of the clk_out registers is pulled to that middle. Placement
+  had left u_bridge.bridge_rdata[8] 130 um from its gate (207 ps at its group's clock pins at tt, and clk_mod's
+  latest sink at ss) and the clk_out reset synchronizer beside the rest of u_crc in the south-east corner, 500 um
+  from the other clk_out registers between the delay lines (267 ps at tt).
+
+Hold repair
+~~~~~~~~~~~
+
+Release 3.0 repaired hold after the clock tree with 0.25 ns in hand on every endpoint, because the leaf balancing
+delays the capture registers beside the modulator pins and their input paths, repaired with 0.1 ns against the
+placement estimate, missed hold by 0.07 ns at tt and ff on the routed layout (run 28). That margin took 1.20 mW of
+hold buffers. Release 4.0 gives the margin to those paths only: the repair keeps 0.1 ns on every endpoint, and the
+modulator inputs' minimum input delay is lowered by 0.15 ns for the repair alone, then set back before the stage
+writes its constraints (flow/post_cts.tcl), so their paths keep 0.25 ns.
+
+Results
+~~~~~~~
+
+Release 4.0's layout (run 35) reads 76.18 mW on the workload, 2.31 mW under release 3.0's 78.49 mW and 2.72 mW under
+the goal, in a die of 1,429.68 x 2,108.00 um. By scripts/power_breakdown.py on both runs' power reports, the hold
+buffers fell from 2,997 cells and 2.19 mW to 796 cells and 0.45 mW, the clock tree's buffers from 12.06 to 10.64 mW
+(shorter trunks: the latest tap at 2.849 ns after the tap balancing on the placement estimate, against 3.040 ns in
+run 30), and the LMS engine from 11.01 to 10.38 mW; the macros (31.42 mW), the registers and the clock gates are
+unchanged. clk_mod's insertion at ss is
+2.853 ns and its skew 0.493 ns (release 3.0: 3.058 and 0.509 ns), the worst clock-path slew 0.385 ns and the worst
+register clock-pin slew at tt 140.6 ps (130 ps was budgeted; sign-off's limit is 150 ps). Setup at ss keeps
++0.226 ns on the LMS accumulator paths, which the plan's review found tightest (design review V3), against
++0.773 ns in release 3.0; the modulator inputs keep +0.479 ns of hold at ff (+0.033 ns) and the dither outputs
++2.225 ns of setup at ss (+0.773 ns). Removal at ff is +0.083 ns, from the controller's datapath reset into the
+linearization's regional flop, and recovery at ss +6.358 ns (the halfband's region reset). The static IR drop is
+0.129% (2.31 mV) with 3 mW per SRAM, about half of release 3.0's 0.239%, as the shorter straps predict.

@@ -374,6 +374,53 @@ The four-state simulation checks the control outputs only. The review's probe on
 no unknown value after por_n in the four-state and the stop and restart simulations, but that probe is not kept,
 so an unknown gate enable would pass the build's own checks unless it reached an output (design review L1).
 
+Portrait derivative
+-------------------
+
+The derivative's bench is release 1.2's, built from the locked testbench files, the locked model and the locked
+patches of releases 1.1 and 1.2, with release 3.0's model patch and one patch of its own
+(``portrait/02_bench.patch``) that expects REVISION to read 0x0400, at the default 12.5 ns. Its RTL differs from
+release 3.0's by REVISION alone, so ``make portrait_ci`` runs the bench on the derivative's RTL and leaves the
+mutants and the coverage to release 3.0's (``make lowpower_ci``), which are those of the same RTL but for the
+REVISION tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+     - Where it runs
+   * - testbench, 11 runs and +test=overrun
+     - release 1.2's behaviour at the pins, REVISION 0x0400
+     - ``make portrait_ci`` (CI) and sign-off on ``signoff/kennet_dbe-portrait.toml`` (with mutants and coverage)
+   * - floorplan check at the start and after placement
+     - the outline, the slot, 48% at the start (47.8 to 48.2%), the macros at the plan's corners in R0 or MX, the
+       pins on their edges, 47.8 to 50% placed, scan; it fails on the east trial's floorplan (delay lines off the
+       plan) and on release 3.0's placed layout (outline, slot and macros)
+     - ``make portrait_flow`` (CI) and ``make portrait_signoff`` (final layout, 47.8 to 52.5%)
+   * - clock gates and SRAM clock pins in the four-state and stop and restart simulations
+     - no GATE, GCLK or SRAM clock pin unknown from the rise of por_n on; the gates are found by reading the
+       elaborated design (174 on the RTL and on release 3.0's netlist: the root gate, 6 SRAM port gates and 167
+       register-group gates); the copy of design review L1 (an update-loop enable from a register without a reset)
+       fails with 64 unknown pins
+     - ``make portrait_signoff`` (RTL and netlist)
+   * - the gain at every netlist restart
+     - the gain's 16 flops are read by name at each release, so every restart with output is compared with the
+       model; a copy that reads two gain bits swapped fails (583 of 723 outputs)
+     - ``make portrait_signoff`` (netlist)
+   * - scan shift with the capture step, overrun unit bench, halfband comparison, views, abstract comparison,
+       clock check
+     - as for release 3.0, on the derivative's layout and RTL; the views check reads the derivative's outline and
+       fails release 3.0's views against it
+     - ``make portrait_signoff``
+
+The clock gate check and the netlist gain reading were also run on release 3.0's hand-off netlist (run 30). The
+four-state simulation watched 360 clock pins (174 gates, 12 SRAM clock pins) with none unknown. The 50-event stop and
+restart simulation watched the same pins through 331,385 changes with none unknown, and compared 723 outputs of 50
+restarts with the model, none left out because of the gain (the earlier script left out 11 of 55); 7 restarts had
+no output and 2 no group 0 before the next restart edge, so they have nothing to compare. The figures of the
+derivative's own netlist are in its release record.
+
 Known weaknesses
 ----------------
 

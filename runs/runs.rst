@@ -374,3 +374,49 @@ at the fast corner.
      -
      -
      - run31_rebuild.rst
+   * - 32
+     - 6695b93 to ee27fca (portrait derivative, macro plans)
+     - five plans to global routing: east 2,740 overflow (stopped), centre 550, edge at 150 um 101, flipped 85,
+       edge and flipped at 148 um 0; edge chosen
+     -
+     -
+     -
+     -
+     -
+     - 27,758 synthesized
+     - 47.99% at the floorplan, 49.08% placed
+     - run32_portrait_plans.rst
+   * - 33
+     - ee27fca (portrait derivative, first full run)
+     - 76.45 mW; SIGNOFF FAIL on kennet_dbe-portrait (clocks: 16 register clock pins over 150 ps at tt); clock
+       check, views failed; every other own check passing
+     - +0.294
+     - 0.00
+     - +0.115 func, +0.115 shift
+     - 0
+     - 0
+     - 27,758 synthesized, 34,594 placed
+     - 50.13% routed
+     - run33_portrait_first.rst
+   * - 34
+     - ee27fca (release 3.0, clean build)
+     - make lowpower_final: 4_cts, 5_route and 6_final byte for byte equal to run 30's; not signed off again
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - run34_lowpower_rebuild.rst
+   * - 35
+     - a2f9704 (release 4.0, portrait derivative, clean build)
+     - 76.18 mW; SIGNOFF PASS on kennet_dbe-portrait (29 passed), --release passing; every own check passing
+     - +0.226
+     - 0.00
+     - +0.083 func, +0.116 shift
+     - 0
+     - 0
+     - 27,758 synthesized, 34,870 placed
+     - 50.16% routed
+     - run35_portrait_release.rst

@@ -67,6 +67,23 @@ kennet_dbe-low_power,setup_slack_ns,0.77332
 kennet_dbe-low_power,synth_cells,27758
 kennet_dbe-low_power,timed_endpoints,20213
 kennet_dbe-low_power,wire_length_um,1.43119e+06
+kennet_dbe-portrait,bench_restart_latency_cycles,81
+kennet_dbe-portrait,bench_samples_per_kcycle,500
+kennet_dbe-portrait,bench_standby_ack_cycles,10
+kennet_dbe-portrait,bench_update_latency_cycles,4
+kennet_dbe-portrait,cell_area_um2,302450
+kennet_dbe-portrait,core_area_um2,2.94043e+06
+kennet_dbe-portrait,die_area_um2,3.01377e+06
+kennet_dbe-portrait,excepted_endpoints,406
+kennet_dbe-portrait,exceptions,33
+kennet_dbe-portrait,hold_slack_ns,0.083239
+kennet_dbe-portrait,max_delays_ns,87.5
+kennet_dbe-portrait,period_ns,12.5
+kennet_dbe-portrait,power_mw,76.1763
+kennet_dbe-portrait,setup_slack_ns,0.225647
+kennet_dbe-portrait,synth_cells,27758
+kennet_dbe-portrait,timed_endpoints,20195
+kennet_dbe-portrait,wire_length_um,1.49504e+06
 kennet_dbe_90,bench_restart_latency_cycles,82
 kennet_dbe_90,bench_samples_per_kcycle,500
 kennet_dbe_90,bench_standby_ack_cycles,10

@@ -10,8 +10,8 @@ independent resets, clock stop and restart, and a scan shift mode.
 
 <img src="runs/run09_routed.png" width="480" alt="routed kennet_dbe: two rows of three SRAMs, logic in the central band">
 
-The block comes in two grades and a low-power build of the 80 MHz grade. Each is signed off by `signoff` on its own
-configuration and level:
+The block comes in two grades, a low-power build of the 80 MHz grade and a portrait derivative of that build for a
+tall slot. Each is signed off by `signoff` on its own configuration and level:
 
 - **80 MHz grade (320 MS/s modulator): release 1.2, commit 65174e5** (run 14: a clean clone next to the locked
   limits, in which `make eco_final NUM_CORES=10` rebuilt releases 1.0 and 1.1 from an empty build folder, then `make
@@ -30,6 +30,12 @@ configuration and level:
   runs/run30_lowpower_release.rst). It is release 1.2's function, registers and
   cycle behaviour at the pins, implemented again from synthesis to GDS with SRAM port clock gating, a half-rate
   halfband history and clock gates on register groups (see Release 3.0 below).
+- **80 MHz low-power build, portrait: release 4.0, commit a2f9704** (run 35: a clean clone next to the locked limits
+  with an empty build folder, in which `make portrait_signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` ended in SIGNOFF
+  PASS on `signoff/kennet_dbe-portrait.toml`, level kennet_dbe with its die and power goals, 1,429.68 x 2,108.00 um
+  and 76.18 mW on the workload against 78.9 mW, with every own check passing, and its `--release` run passed;
+  runs/run35_portrait_release.rst). It is release 3.0's function, registers, clock gates and cycle behaviour at the
+  pins, implemented again from synthesis to GDS in a tall outline for the next chip's slot (see Release 4.0 below).
 
 **Release 1.1, commit 99d742a** (run 12: a clean clone next to the locked limits, `make eco_signoff NUM_CORES=10
 SIGNOFF_FLAGS=--record` ending in SIGNOFF PASS on `signoff/kennet_dbe-eco1.toml` with every own check passing, then
@@ -46,6 +52,75 @@ signoff` still builds it exactly: the clean builds of runs 11, 12 and 14 rebuilt
 Every release was built with `NUM_CORES=10`, the Makefile's default. The flow repeats its results exactly only at
 one thread count, so `make signoff`, `make eco_signoff` and `make eco2_signoff` rebuild the releases exactly as they
 stand; another `NUM_CORES` gives a different, equally valid layout that the records do not describe.
+
+## Release 4.0, the portrait derivative
+
+Release 4.0 is release 3.0 implemented again for a tall slot in the next chip: at most 1,430 um from west to east and
+2,140 um from south to north, with the modulator along the long west edge, the output formatter on the east edge
+and the register port on the south edge. Its function, registers, clock gates and cycle behaviour at the pins are
+release 3.0's (REVISION 0x0400 is the only RTL change), with every limit of level kennet_dbe, at most 78.9 mW on the
+locked workload, and the configuration's die goals (specification, Portrait derivative; design review T1 to T14 and
+V1 to V8).
+
+<img src="runs/run35_portrait.png" width="320" alt="release 4.0: cells coloured by unit, clock gates black, SRAMs grey">
+
+The picture shows run 35's cells coloured by unit (as release 3.0's), the clock gates black and the SRAMs grey,
+without fill and tap cells. `make portrait_signoff` writes a source copy of release 3.0's with the patches in
+`portrait/`, and runs the flow from synthesis to GDS in `build/portrait/flow`:
+
+- **Outline**, derived core first for 48% of release 3.0's cells, taps and macros: die 1,429.68 x 2,108.00 um
+  (3,013,765 um2, 1.474:1), 47.99% at the floorplan (`make portrait_start_check`).
+- **Macro plan**, chosen from five trials to global routing (run 32): the tables in rows of two along the south (MX)
+  and north (R0) core edges, port 0 facing the band; the delay lines stacked against the east core edge, u_delay0
+  (MX) below u_delay1 (R0), port 0 rows facing the centre line, 154.5 um apart. With the delay lines 60 um from the
+  edge (the first plan) or in the middle of the band, global routing overflowed (2,740 and 550).
+- **Pins**: the modulator bus on the west edge with clk_mod on the centre line, the output formatter's 18 pins between
+  the delay lines on the east edge, the other 98 on the south edge east of the south table row; each bus in bit order.
+- **Grid**: release 3.0's straps over the new outline, fed at both ends of every met5 strap (76 VDD, 77 VSS), the
+  feed points written into the configuration by `portrait/power_sources.py`.
+- **Clock tree**: release 3.0's structure; each trunk takes a way that crosses no macro (runs 33 and the release's
+  first trial), and a register far from its clock's loads is pulled beside them after global placement (run 33).
+- **Hold repair**: 0.1 ns in hand on every endpoint and 0.25 ns on the modulator inputs' paths only, where release
+  3.0 kept 0.25 ns everywhere (design review T6).
+- **Checks**: the four-state and stop and restart simulations watch every clock gate's GATE and GCLK and every SRAM
+  clock pin, and the netlist restarts read the gain by name (design review T5, T7).
+
+### Release 4.0 (run 35) against release 3.0 (run 30)
+
+Run 35 built commit a2f9704 from a clean clone with an empty build folder. Figures come from its sign-off reports,
+`make clock_check`, the floorplan checks and `scripts/power_breakdown.py` on its power report
+(runs/run35_portrait_release.rst). Power and IR drop are estimates, resting on the SRAMs' typical Liberty and the
+assumed 3 mW per macro.
+
+| Figure | Limit or goal | Release 4.0, run 35 | Release 3.0, run 30 |
+|---|---|---|---|
+| die width x height | <= 1,430 x 2,140 um (goals) | 1,429.68 x 2,108.00 um | 2,010.66 x 1,506.88 um |
+| die area, aspect | <= 3,030,000 um2, 1.5:1 | 3,013,765 um2, 1.474:1 | 3,029,823 um2, 1.334:1 |
+| utilization | | 47.99% at the floorplan, 49.08% placed, 50.16% routed | 47.73% at the floorplan, 50.57% routed |
+| power on the workload | <= 78.9 mW (goal) | 76.18 mW | 78.49 mW |
+| macros / clock tree / registers / combinational | | 31.42 / 12.08 / 16.24 / 16.44 mW | 31.42 / 13.49 / 15.94 / 17.65 mW |
+| internal / switching / leakage | | 37.49 / 20.63 / 0.06 mW | 38.97 / 21.47 / 0.06 mW |
+| by unit: linearization, halfband, LMS, cancellation, CIC, clock tree buffers | | 14.42, 10.66, 10.38, 5.75, 2.26, 10.64 mW | 14.50, 10.74, 11.01, 5.72, 2.29, 12.06 mW |
+| hold buffers | | 796 cells, 0.45 mW | 2,997 cells, 2.19 mW |
+| clock gates, gated flops | | 174 gates (root, 6 SRAM ports, 167 register groups), 1,257 flops | the same |
+| setup slack, ss / tt / ff | >= 0 | func +0.226 / +4.043 / +4.387 ns; shift +3.253 / +4.043 / +4.387 ns | func +0.773 / +3.105 / +3.759 ns; shift +1.410 / +3.105 / +3.759 ns |
+| hold slack, ss / tt / ff | >= 0 | func +0.415 / +0.226 / +0.116 ns; shift +0.415 / +0.226 / +0.116 ns | func +0.327 / +0.068 / +0.033 ns; shift +0.725 / +0.351 / +0.203 ns |
+| recovery, ss / tt / ff | >= 0 | func +6.358 / +8.964 / +10.029 ns; shift +12.218 / +12.321 / +12.364 ns | func +6.303 / +8.956 / +10.025 ns; shift +12.209 / +12.315 / +12.365 ns |
+| removal, ss / tt / ff | >= 0 | func +0.177 / +0.129 / +0.083 ns | func +0.668 / +0.353 / +0.212 ns |
+| clk_mod insertion, ss / tt / ff | < 3.5 ns | 2.853 / 1.581 / 1.059 ns | 3.058 / 1.689 / 1.128 ns |
+| clk_mod skew, ss / tt / ff | < 0.6 ns | 0.493 / 0.288 / 0.204 ns | 0.509 / 0.306 / 0.210 ns |
+| clock-path slew per tree, every tree pin, ss / tt / ff | 0.5 ns | clk_mod and scan_clk 0.385 / 0.247 / 0.179; clk_reg 0.374 / 0.239 / 0.179; clk_out 0.105 / 0.066 / 0.049; clk_aon 0.162 / 0.102 / 0.075 ns | clk_mod and scan_clk 0.366 / 0.234 / 0.163; clk_reg 0.311 / 0.197 / 0.143; clk_out 0.139 / 0.090 / 0.066; clk_aon 0.201 / 0.121 / 0.089 ns |
+| register clock-pin slew at tt | 150 ps | 140.6 ps | 139.8 ps |
+| cells | | 27,758 synthesized, 34,870 placed | 27,758 synthesized, 36,907 placed |
+| spare groups | | 31 | 38 |
+| IR drop | 3% | 0.129% (2.31 mV) | 0.239% (4.30 mV) |
+| DRC, LVS | 0, clean | 0, clean (SRAMs as black boxes) | 0, clean (SRAMs as black boxes) |
+
+The worst setup paths at ss are the LMS engine's, from u_lms.latency_held[0] into the accumulator (+0.226, +0.399,
++0.514, +0.547 and +0.594 ns for bits 21, 23, 22, 20 and 12); the dither outputs keep +2.225 ns and the modulator
+inputs' hold +0.479 ns at ff (release 3.0: +0.773 and +0.033 ns). The worst hold at ff is a scan path into
+u_lms.upd_inc[33] (+0.116 ns), and the worst removal at ff the datapath reset from u_crc.dp_reset_active into the
+linearization's regional flop (+0.083 ns). The worst recovery at ss is the halfband's region reset (+6.358 ns).
 
 ## Release 3.0, the low-power 80 MHz build
 
@@ -315,6 +390,20 @@ slack passed.
 
 ## Status
 
+Closed for release 4.0, the portrait derivative: the outline derived core first for the slot (47.99% at the
+floorplan, 1,429.68 x 2,108.00 um), five macro plans taken to global routing and the chosen one's reason (run 32;
+specification, Portrait derivative), the pin plan, grid and feed points for the outline, the clock budget with the
+first clock tree, the review of the plan by a reviewer with no part in it and of release 3.0's open items (design
+review T1 to T14 and V1 to V8), the hold margin given to the modulator inputs only (hold buffers 2.19 to 0.45 mW),
+every clock gate's GATE and GCLK and every SRAM clock pin watched in the four-state and stop and restart
+simulations (the copy of L1 fails), every netlist restart compared with the gain read by name, each build's final
+utilization band set from its own routed layouts, the first full run's faults and fixes (run 33), and the sign-off:
+run 35, a clean clone of a2f9704 with an empty build folder, ended in SIGNOFF PASS on
+`signoff/kennet_dbe-portrait.toml` at 76.18 mW against the 78.9 mW goal and with both die goals, with every own
+check of `make portrait_signoff` passing, and its `--release` run passed (RELEASE_RUN_LINE). Release 3.0 still
+rebuilds exactly (run 34: its clock tree, routed and final databases byte for byte equal to run 30's), and releases
+1.0 to 2.0 too (REBUILD_LINE). `make ci` runs six groups side by side (CI_LINE).
+
 Closed for release 3.0, the low-power 80 MHz build: release 1.2's power broken down by class, unit and register
 group before any change (run 22), the budget by method and each change with its reason (specification, Low-power
 build), the review of the plan and of the changes (design review P1 to P5 and L1 to L11), the parasitic estimates
@@ -354,8 +443,16 @@ eco2_signoff` passing, and its `--release` run passed (from 895bb31, which holds
 SIGNOFF PASS, 31 passed, record 19 of 19, release true). `tb/pending` is empty.
 
 Open, and listed in doc/verification.rst and doc/integration.rst:
-- For release 3.0: the four-state simulation checks the control outputs, not every gate's GATE and GCLK (the
-  review's probe found none unknown, but it is not kept; design review L1). Hold at ff keeps 33 ps beyond the hold
+- For release 4.0: setup at ss keeps +0.226 ns on the LMS engine's accumulator paths (release 3.0: +0.773 ns on the
+  dither outputs, +1.106 ns there), with clock skew against the path (design review V3), and removal at ff +0.083 ns
+  on the linearization's regional reset flop (release 3.0: +0.212 ns). The six regional reset flops sit together,
+  not in their regions (V5), the bridge's clk_mod side sits in the channel below u_delay0, not on the centre line
+  beside the FIFO's write side (V8), and 31 spare groups stand where 38 did, none near the clk_out logic between the
+  delay lines (V4). The spare count is set by hand (V1). The power recovery of release 3.0's budget is still not
+  used. Power and IR drop are estimates on the SRAMs' typical view and 3 mW per macro. The mutants and coverage run
+  on release 3.0's RTL, which differs by REVISION alone.
+- For release 3.0: the four-state simulation checks the control outputs, not every gate's GATE and GCLK (design
+  review L1; release 4.0's check, run on release 3.0's netlist, found none unknown). Hold at ff keeps 33 ps beyond the hold
   uncertainty on the modulator inputs, and power 0.41 mW under its goal. The power recovery of the budget is not
   used, since it broke hold and slew in run 25. The antenna stage's buffer round ran once (run 25), its failure
   path on a clock net never. One scan lockup latch stands on a gated group's clock, a ninth load on that gate,
@@ -396,8 +493,9 @@ against the specification's goal of at most 3,030,000 um2), with a starting util
 
 `make eco2_signoff` writes the hand-off files of release 1.2, the 80 MHz grade's current release, into
 `build/eco2/views` from the final database that sign-off judges, and `make grade90_signoff` those of release 2.0, the
-90 MHz grade, into `build/grade90/views`, and `make lowpower_signoff` those of release 3.0, the low-power build, into
-`build/lowpower/views`; `make eco_signoff` writes release 1.1's into `build/eco1/views` and `make views`
+90 MHz grade, into `build/grade90/views`, `make lowpower_signoff` those of release 3.0, the low-power build, into
+`build/lowpower/views`, and `make portrait_signoff` those of release 4.0, the portrait derivative, into
+`build/portrait/views`; `make eco_signoff` writes release 1.1's into `build/eco1/views` and `make views`
 release 1.0's into `build/flow/views`, with the same names:
 
 | File | View |
@@ -423,7 +521,7 @@ checks.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing test: `make ci` |
-| `make ci` | `signoff run signoff/kennet_dbe.toml --only lock,design,bench,mutants,coverage`, the four-state and the stop and restart simulations of the RTL, the flow through detailed placement with `scripts/check_floorplan.tcl`, `signoff run --early` on the placed database, `make eco_ci`, `make eco2_ci`, `make grade90_ci` and `make lowpower_ci`, the five groups side by side with their logs in `build/ci/` |
+| `make ci` | `signoff run signoff/kennet_dbe.toml --only lock,design,bench,mutants,coverage`, the four-state and the stop and restart simulations of the RTL, the flow through detailed placement with `scripts/check_floorplan.tcl`, `signoff run --early` on the placed database, `make eco_ci`, `make eco2_ci`, `make grade90_ci`, `make lowpower_ci` and `make portrait_ci`, the six groups side by side with their logs in `build/ci/` |
 | `make flow` | synthesis through detailed placement in `build/flow`, then the floorplan and scan check |
 | `make final`, `make clock_check` | the flow to GDS, and the clock-tree check on its database (clk_mod insertion and skew, and the slew at every clock-tree pin at ss, tt and ff in both modes) |
 | `make signoff` | the flow to GDS, the sign-off run in both modes (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then clock_check, check_final, scan_sim, xstate_sim, restart_sim, views, abstract_check, xstate_gate and restart_gate; it fails if any step fails |
@@ -451,6 +549,11 @@ checks.
 | `make lowpower_ci` | the build's landing checks: lock, design, bench, mutants and coverage, the RTL simulations, the overrun unit bench, the flow through placement with the floorplan check, and `signoff run --early` |
 | `make lowpower_halfband` | the halfband's two half-rate lines against release 1.2's history for every legal tap count |
 | `make lowpower_units_picture` | the build's layout picture, cells coloured by unit |
+| `make portrait_signoff` | release 4.0, the portrait derivative: its source copy (`portrait_src`, in `build/portrait/src`), the flow from synthesis to GDS in `build/portrait/flow`, then `portrait_checks`: `signoff run signoff/kennet_dbe-portrait.toml` with its die and power goals, clock_check, check_final, views and abstract_check on its layout, the scan shift simulation with the capture step, the four-state and stop and restart simulations (every clock gate and SRAM clock pin watched) on its netlist and RTL, the overrun unit bench and the halfband comparison; it fails if any step fails |
+| `make portrait_flow`, `make portrait_grt`, `make portrait_final` | the derivative's flow through detailed placement with the start check (`portrait_start_check`) and the placed check, through global routing, and to GDS; `MACRO_PLAN=east`, `centre` or `edge_flipped` runs another plan of run 32 |
+| `make portrait_ci` | the derivative's landing checks: lock, design and bench on its RTL, the flow through placement with both floorplan checks, and `signoff run --early` |
+| `make portrait_units_picture` | the derivative's layout picture, cells coloured by unit |
+| `portrait/power_sources.py` | writes the feed points of `signoff/kennet_dbe-portrait.toml` for the outline |
 | `scripts/power_breakdown.py`, `scripts/hold_share.py`, `scripts/parasitic_correlation.tcl` | power by unit and class from sign-off's instance report; each register group's hold share on the workload; the flow's parasitic estimates against the extraction |
 
 `bash .ci/run` took 1,237 s on 9bc8eb2, before the 90 MHz grade's landing checks joined `make ci`, and 1,584 s on a
