@@ -424,6 +424,16 @@ derivative's own netlist are in its release record.
 Known weaknesses
 ----------------
 
+- Sign-off's mutant draw on releases 3.0 and 4.0 (runs 30 and 35) passes its bar with one survivor: the clock of
+  u_halfband.g_odd_slice[33]'s gate inverted, which clocks byte 0 of the odd line's last entry (the centre sample).
+  No test here kills it. The halfband comparison was run on a copy of the portrait's RTL with that gate's clock
+  inverted and reported 0 errors for every legal TAPS, so in a zero-delay simulation the byte loads half a cycle
+  early without changing any value that the halfband's registers read. That it is equivalent is not proven, and a
+  timing fault of that kind is left to the static timing.
+- Release 4.0 keeps +0.226 ns of setup at ss on the LMS accumulator paths and +0.083 ns of removal at ff on the
+  linearization's regional reset flop (run 35); the six regional reset flops sit together rather than in their
+  regions, and the bridge's clk_mod side in the channel below u_delay0 (design review V3, V5 and V8).
+
 - In a two-state simulator the gated flops have had no clock edge before the first release, so their asynchronous
   reset has no edge to act on. mod_dither is therefore judged only from the first release on.
 - out_valid and out_data are checked for unknown values only in the four-state simulation, not in the testbench,

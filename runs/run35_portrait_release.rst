@@ -15,7 +15,17 @@ because run 33's clock check showed the trunk across u_delay0 and u_table2), and
 (76.26 mW) but whose clock check failed on the free branch's trunk, which crossed u_delay0 (0.505 ns at
 clk_mod_free_tap/A and a skew of 0.730 ns at ss); every other own check of that trial passed.
 
-RELEASE_PLACEHOLDER
+From 540faee, which holds run 35's rows of runs/signoff.csv, the release run ``signoff run
+signoff/kennet_dbe-portrait.toml -D home=build/portrait --release`` on the same build passed::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS kennet_dbe-portrait: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and its report.json reads release true.
+
+The mutants item passes its bar with one survivor, as in release 3.0's run 30: the clock of
+u_halfband.g_odd_slice[33]'s gate (byte 0 of the odd line's last entry, the centre sample) inverted. It is listed in
+the verification plan.
 
 Sign-off on ``signoff/kennet_dbe-portrait.toml``::
 

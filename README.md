@@ -400,7 +400,7 @@ simulations (the copy of L1 fails), every netlist restart compared with the gain
 utilization band set from its own routed layouts, the first full run's faults and fixes (run 33), and the sign-off:
 run 35, a clean clone of a2f9704 with an empty build folder, ended in SIGNOFF PASS on
 `signoff/kennet_dbe-portrait.toml` at 76.18 mW against the 78.9 mW goal and with both die goals, with every own
-check of `make portrait_signoff` passing, and its `--release` run passed (RELEASE_RUN_LINE). Release 3.0 still
+check of `make portrait_signoff` passing, and its `--release` run from 540faee, which holds run 35's rows of runs/signoff.csv, passed (SIGNOFF PASS, 30 passed, record 19 of 19, release true). Release 3.0 still
 rebuilds exactly (run 34: its clock tree, routed and final databases byte for byte equal to run 30's), and releases
 1.0 to 2.0 too (REBUILD_LINE). `make ci` runs six groups side by side (CI_LINE).
 
