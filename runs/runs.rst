@@ -420,3 +420,15 @@ at the fast corner.
      - 27,758 synthesized, 34,870 placed
      - 50.16% routed
      - run35_portrait_release.rst
+   * - 36
+     - 8a35fca (releases 1.0 to 2.0, clean build)
+     - make eco2_final and make grade90_final: every final database byte for byte equal to runs 14 and 21; not
+       signed off again
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - run36_rebuild.rst

@@ -402,7 +402,8 @@ run 35, a clean clone of a2f9704 with an empty build folder, ended in SIGNOFF PA
 `signoff/kennet_dbe-portrait.toml` at 76.18 mW against the 78.9 mW goal and with both die goals, with every own
 check of `make portrait_signoff` passing, and its `--release` run from 540faee, which holds run 35's rows of runs/signoff.csv, passed (SIGNOFF PASS, 30 passed, record 19 of 19, release true). Release 3.0 still
 rebuilds exactly (run 34: its clock tree, routed and final databases byte for byte equal to run 30's), and releases
-1.0 to 2.0 too (REBUILD_LINE). `make ci` runs six groups side by side (CI_LINE).
+1.0 to 2.0 too (run 36: every final database of releases 1.0, 1.1, 1.2 and 2.0 byte for byte equal to runs 14
+and 21). `make ci` runs six groups side by side (CI_LINE).
 
 Closed for release 3.0, the low-power 80 MHz build: release 1.2's power broken down by class, unit and register
 group before any change (run 22), the budget by method and each change with its reason (specification, Low-power
