@@ -1053,7 +1053,8 @@ lines stand in the band, one above the other. Every macro stays in R0 or MX: the
 are its ring's west and east sides, which the met5 straps cross only in these orientations; a macro turned by 90
 degrees would have them parallel to the straps, and at the 27.2 um strap pitch no offset joins both supplies.
 
-Each plan was taken to global routing from the same synthesis, with the flow and settings of the full run (run 32).
+Each plan was taken to global routing from the same synthesis (six trials of four plans), with the flow and
+settings of the full run (run 32).
 A macro blocks met1 to met3 over its area, so a signal crosses a macro only on met4, north to south.
 
 .. list-table::

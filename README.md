@@ -70,16 +70,17 @@ without fill and tap cells. `make portrait_signoff` writes a source copy of rele
 
 - **Outline**, derived core first for 48% of release 3.0's cells, taps and macros: die 1,429.68 x 2,108.00 um
   (3,013,765 um2, 1.474:1), 47.99% at the floorplan (`make portrait_start_check`).
-- **Macro plan**, chosen from five trials to global routing (run 32): the tables in rows of two along the south (MX)
-  and north (R0) core edges, port 0 facing the band; the delay lines stacked against the east core edge, u_delay0
-  (MX) below u_delay1 (R0), port 0 rows facing the centre line, 154.5 um apart. With the delay lines 60 um from the
-  edge (the first plan) or in the middle of the band, global routing overflowed (2,740 and 550).
+- **Macro plan**, chosen from six trials of four plans to global routing (run 32): the tables in rows of two along
+  the south (MX) and north (R0) core edges, port 0 facing the band; the delay lines stacked against the east core
+  edge, u_delay0 (MX) below u_delay1 (R0), port 0 rows facing the centre line, 154.5 um apart. With the delay lines
+  60 um from the edge (the first plan) or in the middle of the band, global routing overflowed (2,740 and 550).
 - **Pins**: the modulator bus on the west edge with clk_mod on the centre line, the output formatter's 18 pins between
   the delay lines on the east edge, the other 98 on the south edge east of the south table row; each bus in bit order.
 - **Grid**: release 3.0's straps over the new outline, fed at both ends of every met5 strap (76 VDD, 77 VSS), the
   feed points written into the configuration by `portrait/power_sources.py`.
-- **Clock tree**: release 3.0's structure; each trunk takes a way that crosses no macro (runs 33 and the release's
-  first trial), and a register far from its clock's loads is pulled beside them after global placement (run 33).
+- **Clock tree**: release 3.0's structure; each trunk takes a way that crosses no macro (after run 33 and an earlier
+  trial of run 35's target), and a register far from its clock's loads is pulled beside them after global placement
+  (after run 33).
 - **Hold repair**: 0.1 ns in hand on every endpoint and 0.25 ns on the modulator inputs' paths only, where release
   3.0 kept 0.25 ns everywhere (design review T6).
 - **Checks**: the four-state and stop and restart simulations watch every clock gate's GATE and GCLK and every SRAM
@@ -449,7 +450,8 @@ Open, and listed in doc/verification.rst and doc/integration.rst:
   on the linearization's regional reset flop (release 3.0: +0.212 ns). The six regional reset flops sit together,
   not in their regions (V5), the bridge's clk_mod side sits in the channel below u_delay0, not on the centre line
   beside the FIFO's write side (V8), and 31 spare groups stand where 38 did, none near the clk_out logic between the
-  delay lines (V4). The spare count is set by hand (V1). The power recovery of release 3.0's budget is still not
+  delay lines (V4). The spare count is set by hand (V1). The register clock-pin slew at tt reads 140.6 ps, over the
+  clock budget's 130 ps and within sign-off's 150 ps. The power recovery of release 3.0's budget is still not
   used. Power and IR drop are estimates on the SRAMs' typical view and 3 mW per macro. The mutants and coverage run
   on release 3.0's RTL, which differs by REVISION alone.
 - For release 3.0: the four-state simulation checks the control outputs, not every gate's GATE and GCLK (design
