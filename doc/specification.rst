@@ -1124,9 +1124,12 @@ Resets
 
 The datapath reset keeps one regional flop per unit (capture, linearization, cancellation, CIC, halfband, LMS
 engine), each set by the controller's reset source and released by its own synchronizer on the gated clock, and each
-drives a local buffer tree that the flow builds for its own loads. The placer puts each regional flop among the
-unit's registers, so the regions follow the new band; the worst recovery and removal paths of the full run are
-named in its record.
+drives a buffer tree that the flow builds for its own loads in the new band. The placer puts the six synchronizers
+together near the controller's datapath reset, not in the middle of their units (design review V5), so the trees
+reach up to about 1,050 um; a move of each synchronizer to its loads after global placement was written and
+dropped, because the placer has already buffered the reset nets there. On run 35's layout recovery keeps +6.358 ns
+at ss (the halfband's region reset) and removal +0.083 ns at ff (from u_crc.dp_reset_active into the
+linearization's regional flop), both positive at every corner.
 
 Clock tree
 ~~~~~~~~~~
