@@ -1107,7 +1107,7 @@ order) with clk_mod on the core's centre line, where the clock trunk starts in t
 edge carries clk_out, out_data (in bit order) and out_valid, between the two delay lines, where the output formatter
 reaches the edge without crossing a macro. The south edge carries the other 98 pins (the register port, clk_reg,
 clk_aon, the resets, stby_req and stby_ack, the test pins and the scan chains), each bus in bit order, from 40 um
-east of the south table row to 40 um from the die's east edge: 239.7 um, 2.4 um a pin. The south region is taken
+east of the south table row to 40 um from the die's east edge: 239.7 um, 2.45 um a pin. The south region is taken
 from the south row's macros, since the easternmost macros, the delay lines, stand in the band.
 
 Grid
