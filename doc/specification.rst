@@ -1054,8 +1054,8 @@ are its ring's west and east sides, which the met5 straps cross only in these or
 degrees would have them parallel to the straps, and at the 27.2 um strap pitch no offset joins both supplies.
 
 Each plan was taken to global routing from the same synthesis (six trials of four plans), with the flow and
-settings of the full run (run 32).
-A macro blocks met1 to met3 over its area, so a signal crosses a macro only on met4, north to south.
+settings of the full run (run 32). Over a macro global routing has no horizontal capacity (the east trial's
+overflowed gcells over the delay lines report capacity 0), so a net crosses a macro only north to south.
 
 .. list-table::
    :header-rows: 1
@@ -1139,7 +1139,8 @@ each tap, taps of at most 12 leaves and gates, each register group's gate at a l
 registers, each SRAM port gate beside its clk0 pin, and the leaf balancing after the taps. The clk_mod pin is on
 the centre line of the west edge, so the sinks lie up to 1.4 mm east and 1.0 mm north and south of it: table 3's and
 table 2's clk1 pins on the rows' outer edges are about 2.06 mm away (Manhattan), the delay lines' clk1 pins about
-1.86 mm, the output side about 1.4 mm. Release 3.0's farthest sinks were about 2.3 mm away.
+1.86 mm, the output side about 1.4 mm. Release 3.0's farthest sinks were about 2.5 mm away (Clock tree and
+power).
 
 .. list-table::
    :header-rows: 1
