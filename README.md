@@ -404,7 +404,8 @@ run 35, a clean clone of a2f9704 with an empty build folder, ended in SIGNOFF PA
 check of `make portrait_signoff` passing, and its `--release` run from 540faee, which holds run 35's rows of runs/signoff.csv, passed (SIGNOFF PASS, 30 passed, record 19 of 19, release true). Release 3.0 still
 rebuilds exactly (run 34: its clock tree, routed and final databases byte for byte equal to run 30's), and releases
 1.0 to 2.0 too (run 36: every final database of releases 1.0, 1.1, 1.2 and 2.0 byte for byte equal to runs 14
-and 21). `make ci` runs six groups side by side (CI_LINE).
+and 21). `make ci` runs six groups side by side, the derivative's landing checks among them: 721 s on an idle clean clone of
+1d64ff2 with an empty HOME, against 769 s for the five groups before (9c83aff).
 
 Closed for release 3.0, the low-power 80 MHz build: release 1.2's power broken down by class, unit and register
 group before any change (run 22), the budget by method and each change with its reason (specification, Low-power
@@ -563,7 +564,10 @@ checks.
 clean clone of 1c31164 with them, with an empty HOME and nothing else running. With the low-power build's landing
 checks added and the five groups run side by side, it took 1,408 s on a clean clone of 672c698 and 905 s on one of
 9a81187, each with an empty HOME but beside the flow runs of the time, at a lower priority, and 769 s on a clean
-clone of 9c83aff with an empty HOME and nothing else running, well inside CI's limit of 180 minutes.
+clone of 9c83aff with an empty HOME and nothing else running, well inside CI's limit of 180 minutes. With the
+portrait derivative's landing checks as a sixth group, it took 1,101 s on a clean clone of 540faee beside the rebuild
+of releases 1.0 to 2.0 and a sign-off run, and 721 s on a clean clone of 1d64ff2 with an empty HOME and nothing else
+running.
 
 `build/` holds every generated file. Make it a link to a cache folder if you like; it is never committed.
 
