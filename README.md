@@ -97,7 +97,7 @@ assumed 3 mW per macro.
 |---|---|---|---|
 | die width x height | <= 1,430 x 2,140 um (goals) | 1,429.68 x 2,108.00 um | 2,010.66 x 1,506.88 um |
 | die area, aspect | <= 3,030,000 um2, 1.5:1 | 3,013,765 um2, 1.474:1 | 3,029,823 um2, 1.334:1 |
-| utilization | | 47.99% at the floorplan, 49.08% placed, 50.16% routed | 47.73% at the floorplan, 50.57% routed |
+| utilization | | 47.99% at the floorplan, 49.08% placed, 50.16% routed | 47.73% at the floorplan, 48.79% placed (release 3.0's placed check, run on run 30's placed database afterwards), 50.57% routed |
 | power on the workload | <= 78.9 mW (goal) | 76.18 mW | 78.49 mW |
 | macros / clock tree / registers / combinational | | 31.42 / 12.08 / 16.24 / 16.44 mW | 31.42 / 13.49 / 15.94 / 17.65 mW |
 | internal / switching / leakage | | 37.49 / 20.63 / 0.06 mW | 38.97 / 21.47 / 0.06 mW |
