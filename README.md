@@ -51,9 +51,9 @@ signoff` still builds it exactly: the clean builds of runs 11, 12 and 14 rebuilt
 
 Every release was built with `NUM_CORES=10`, the Makefile's default. The flow repeats its results exactly only at
 one thread count, so `make signoff`, `make eco_signoff`, `make eco2_signoff`, `make grade90_signoff`, `make
-lowpower_signoff` and `make portrait_signoff` rebuild the releases exactly as they stand (runs 34 and 36 rebuilt
-releases 1.0 to 3.0 byte for byte); another `NUM_CORES` gives a different, equally valid layout that the records do
-not describe.
+lowpower_signoff` and `make portrait_signoff` rebuild the releases as they stand (runs 34 and 36 rebuilt releases
+1.0 to 3.0 byte for byte; release 4.0 has been built once, in run 35); another `NUM_CORES` gives a different, equally
+valid layout that the records do not describe.
 
 ## Release 4.0, the portrait derivative
 
