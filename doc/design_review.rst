@@ -545,16 +545,16 @@ Release 4.0, portrait derivative
 
 The plan was reviewed against the slot and release 3.0's layout with cases of its own (T1 to T4), and a reading of
 release 3.0 added four (T5 to T8). A reviewer who had no part in the plan then worked the cases below on the chosen
-plan's placed and clock-tree databases (run 32's edge trial, placement parasitics with the fitted layer values,
-release 3.0's databases read the same way for comparison): area and pin counts against the outline, the SRAM port
-wires against the half-cycle read, the modulator input and dither output budgets, clk_mod insertion and skew from
-the west pin, recovery and removal across the new band, and the static IR drop with the new feed (sign-off's own
-drop recipe on the placed database with release 3.0's powers, VDD only). None failed: the half-cycle reads keep
-+5.16 ns at ss with every read register within 31.6 um of its pin; the modulator inputs' hold +0.40 ns at ff and the
-dither outputs' setup +1.775 ns at ss after the clock tree (release 3.0 the same way: -0.11 and +0.09 ns); insertion
-3.059 ns and skew 0.391 ns at ss (release 3.0: 3.323 and 0.489 ns); recovery +5.93 ns at ss and removal +0.204 ns
-at ff; VDD drop 2.30 mV (0.13%) against 4.11 mV on release 3.0's layout. Its findings are V1 to V8; the runs added
-T9 to T14.
+plan's placed and clock-tree databases (run 32's edge trial, placement parasitics with the fitted layer values, and
+for comparison the low-power build's databases of an earlier trial in this repository's build folder, not run 30's,
+read the same way): area and pin counts against the outline, the SRAM port wires against the half-cycle read, the
+modulator input and dither output budgets, clk_mod insertion and skew from the west pin, recovery and removal across
+the new band, and the static IR drop with the new feed (sign-off's own drop recipe on the placed database with the
+low-power trial's powers, VDD only). None failed: the half-cycle reads keep +5.16 ns at ss with every read register
+within 31.6 um of its pin; the modulator inputs' hold +0.40 ns at ff and the dither outputs' setup +1.775 ns at ss
+after the clock tree (the low-power trial the same way: -0.11 and +0.09 ns); insertion 3.059 ns and skew 0.391 ns at
+ss (the low-power trial: 3.323 and 0.489 ns); recovery +5.93 ns at ss and removal +0.204 ns at ff; VDD drop 2.30 mV
+(0.13%) against 4.11 mV on the low-power trial's layout. Its findings are V1 to V8; the runs added T9 to T14.
 
 .. list-table::
    :header-rows: 1
@@ -658,7 +658,8 @@ T9 to T14.
      - Minor. Found by run 33: the views check read release 1.0's die from flow/config.mk and failed the portrait's
        LEF and GDS.
      - The check reads the build's own outline first (flow/portrait.mk).
-     - ``make views`` (run 35); release 3.0's views fail it against the portrait outline
+     - ``make views`` (run 35); the low-power build's views (release 3.0's outline) fail it against the portrait
+       outline
    * - V1
      - Minor. The spare count is set by hand, so a change of plan or outline that changes the grid stops the flow
        until the setting follows (a clean build at 6695b93 would have stopped: 34 set, 31 placed).
@@ -670,8 +671,8 @@ T9 to T14.
      - Specification, Portrait derivative
    * - V3
      - Minor. The LMS accumulator paths are the tightest: latency_held[0] to accumulator at ss reads -0.17 ns after
-       the clock tree by the reviewer's estimate (release 3.0 +0.37 ns), -0.309 ns before the repair on the global
-       routes (release 3.0 -0.260 ns), with 0.36 ns of skew against the path and a 1.79 ns clock-to-output.
+       the clock tree by the reviewer's estimate (the low-power trial +0.37 ns), -0.309 ns before the repair on the
+       global routes (the low-power trial -0.260 ns), with 0.36 ns of skew against the path and a 1.79 ns clock-to-output.
      - None in the plan; the repair after global routing mends it (+0.038 ns).
      - Sign-off setup at ss on the routed layout: +0.294 ns (run 33), +0.226 ns (run 35), listed as open
    * - V4
@@ -681,7 +682,7 @@ T9 to T14.
      - README, Status
    * - V5
      - Minor. The six regional reset flops sit together at x 677 to 858 um, y 638 to 703 um, not in their regions,
-       so a unit's reset tree spans up to 1,051 um (linearization; release 3.0 up to 988 um).
+       so a unit's reset tree spans up to 1,051 um (linearization; the low-power trial up to 988 um).
      - None: recovery +5.93 ns at ss and removal +0.204 ns at ff by the estimate. A move of each synchronizer to its
        loads' centre after global placement was written and dropped, because the reset nets already carry the
        placer's buffers there and a moved root would drive them from afar. Listed as open.

@@ -411,7 +411,7 @@ REVISION tie cells.
    * - scan shift with the capture step, overrun unit bench, halfband comparison, views, abstract comparison,
        clock check
      - as for release 3.0, on the derivative's layout and RTL; the views check reads the derivative's outline and
-       fails release 3.0's views against it
+       fails the low-power build's views (release 3.0's outline) against it
      - ``make portrait_signoff``
 
 The clock gate check and the netlist gain reading were also run on release 3.0's hand-off netlist (run 30). The
