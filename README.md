@@ -585,9 +585,10 @@ running.
 | `constraints/` | SDC for the func and shift modes, for each grade |
 | `flow/` | ORFS configuration and the Tcl hooks by stage |
 | `scripts/` | floorplan and clock-tree checks, view checks and abstract comparison, SRAM run-time views, record scripts |
-| `signoff/` | the sign-off configurations of release 1.0 (`kennet_dbe.toml`), release 1.1 (`kennet_dbe-eco1.toml`) and release 1.2 (`kennet_dbe-eco2.toml`), release 2.0 (`kennet_dbe_90.toml`) and the specification's locked limits of each grade |
+| `signoff/` | the sign-off configurations of release 1.0 (`kennet_dbe.toml`), release 1.1 (`kennet_dbe-eco1.toml`) and release 1.2 (`kennet_dbe-eco2.toml`), release 2.0 (`kennet_dbe_90.toml`), release 3.0 (`kennet_dbe-low_power.toml`), release 4.0 (`kennet_dbe-portrait.toml`) and the specification's locked limits of each grade |
 | `eco/` | release 1.1: the RTL and bench patches, the cone extraction, the patch stage, the Makefile part and the picture scripts |
 | `eco2/` | release 1.2: the RTL, bench and views-check patches, the connect, route and splice stages with their wire encoding routines, the Makefile part, the picture script, and the overrun flag's unit bench (`eco2/overrun`) |
 | `lowpower/` | release 3.0, the low-power build: the patches on release 1.2's copy (REVISION, bench, SRAM model, halfband, register group gates, flow, floorplan band, scan capture step), its flow settings and hooks (fitted layer values), its make targets, the halfband comparison and the picture scripts |
+| `portrait/` | release 4.0, the portrait derivative: the patches on release 3.0's copy (REVISION, bench, floorplan check for the plan and outline, the clock gate and gain probes of the four-state and stop and restart simulations, views check, flow), the macro plans, pin script, flow settings and make targets, and the generator of its feed points |
 | `grade90/` | release 2.0, the 90 MHz grade: the patches on release 1.2's copy (REVISION, bench, simulation harnesses, scan stitching, floorplan check band, pin order), its flow settings and hooks (REVISION tie cells, spare groups), its make targets and the budget script |
 | `runs/` | run table and records |
