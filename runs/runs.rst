@@ -432,3 +432,14 @@ at the fast corner.
      -
      -
      - run36_rebuild.rst
+   * - 37
+     - e63f10c (release 4.0, clean build)
+     - make portrait_final: 4_cts, 5_route and 6_final byte for byte equal to run 35's; not signed off again
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - run37_portrait_rebuild.rst

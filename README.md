@@ -51,9 +51,9 @@ signoff` still builds it exactly: the clean builds of runs 11, 12 and 14 rebuilt
 
 Every release was built with `NUM_CORES=10`, the Makefile's default. The flow repeats its results exactly only at
 one thread count, so `make signoff`, `make eco_signoff`, `make eco2_signoff`, `make grade90_signoff`, `make
-lowpower_signoff` and `make portrait_signoff` rebuild the releases as they stand (runs 34 and 36 rebuilt releases
-1.0 to 3.0 byte for byte; release 4.0 has been built once, in run 35); another `NUM_CORES` gives a different, equally
-valid layout that the records do not describe.
+lowpower_signoff` and `make portrait_signoff` rebuild the releases exactly as they stand (runs 34, 36 and 37
+rebuilt releases 1.0 to 4.0 byte for byte); another `NUM_CORES` gives a different, equally valid layout that the
+records do not describe.
 
 ## Release 4.0, the portrait derivative
 
@@ -403,8 +403,9 @@ simulations (the copy of L1 fails), every netlist restart compared with the gain
 utilization band set from its own routed layouts, the first full run's faults and fixes (run 33), and the sign-off:
 run 35, a clean clone of a2f9704 with an empty build folder, ended in SIGNOFF PASS on
 `signoff/kennet_dbe-portrait.toml` at 76.18 mW against the 78.9 mW goal and with both die goals, with every own
-check of `make portrait_signoff` passing, and its `--release` run from 540faee, which holds run 35's rows of runs/signoff.csv, passed (SIGNOFF PASS, 30 passed, record 19 of 19, release true). Release 3.0 still
-rebuilds exactly (run 34: its clock tree, routed and final databases byte for byte equal to run 30's), and releases
+check of `make portrait_signoff` passing, and its `--release` run from 540faee, which holds run 35's rows of runs/signoff.csv, passed (SIGNOFF PASS, 30 passed, record 19 of 19, release true). Release 4.0 rebuilds
+exactly (run 37: its clock tree, routed and final databases byte for byte equal to run 35's), release 3.0 too (run
+34, equal to run 30's), and releases
 1.0 to 2.0 too (run 36: every final database of releases 1.0, 1.1, 1.2 and 2.0 byte for byte equal to runs 14
 and 21). `make ci` runs six groups side by side, the derivative's landing checks among them: 721 s on an idle clean clone of
 1d64ff2 with an empty HOME, against 769 s for the five groups before (9c83aff).
