@@ -394,21 +394,21 @@ slack passed.
 ## Status
 
 Closed for release 4.0, the portrait derivative: the outline derived core first for the slot (47.99% at the
-floorplan, 1,429.68 x 2,108.00 um), five macro plans taken to global routing and the chosen one's reason (run 32;
-specification, Portrait derivative), the pin plan, grid and feed points for the outline, the clock budget with the
-first clock tree, the review of the plan by a reviewer with no part in it and of release 3.0's open items (design
-review T1 to T14 and V1 to V8), the hold margin given to the modulator inputs only (hold buffers 2.19 to 0.45 mW),
-every clock gate's GATE and GCLK and every SRAM clock pin watched in the four-state and stop and restart
-simulations (the copy of L1 fails), every netlist restart compared with the gain read by name, each build's final
-utilization band set from its own routed layouts, the first full run's faults and fixes (run 33), and the sign-off:
-run 35, a clean clone of a2f9704 with an empty build folder, ended in SIGNOFF PASS on
+floorplan, 1,429.68 x 2,108.00 um), six trials of four macro plans taken to global routing and the chosen one's
+reason (run 32; specification, Portrait derivative), the pin plan, grid and feed points for the outline, the clock
+budget with the first clock tree, the review of the plan by a reviewer with no part in it and of release 3.0's open
+items (design review T1 to T14 and V1 to V8), the hold margin given to the modulator inputs only (hold buffers 2.19
+to 0.45 mW), every clock gate's GATE and GCLK and every SRAM clock pin watched in the four-state and stop and
+restart simulations (the copy of L1 fails), every netlist restart compared with the gain read by name, each build's
+final utilization band set from its own routed layouts, the first full run's faults and fixes (run 33), and the
+sign-off: run 35, a clean clone of a2f9704 with an empty build folder, ended in SIGNOFF PASS on
 `signoff/kennet_dbe-portrait.toml` at 76.18 mW against the 78.9 mW goal and with both die goals, with every own
-check of `make portrait_signoff` passing, and its `--release` run from 540faee, which holds run 35's rows of runs/signoff.csv, passed (SIGNOFF PASS, 30 passed, record 19 of 19, release true). Release 4.0 rebuilds
-exactly (run 37: its clock tree, routed and final databases byte for byte equal to run 35's), release 3.0 too (run
-34, equal to run 30's), and releases
-1.0 to 2.0 too (run 36: every final database of releases 1.0, 1.1, 1.2 and 2.0 byte for byte equal to runs 14
-and 21). `make ci` runs six groups side by side, the derivative's landing checks among them: 721 s on an idle clean clone of
-1d64ff2 with an empty HOME, against 769 s for the five groups before (9c83aff).
+check of `make portrait_signoff` passing, and its `--release` run from 540faee, which holds run 35's rows of
+runs/signoff.csv, passed (SIGNOFF PASS, 30 passed, record 19 of 19, release true). Release 4.0 rebuilds exactly (run
+37: its clock tree, routed and final databases byte for byte equal to run 35's), release 3.0 too (run 34, equal to
+run 30's), and releases 1.0 to 2.0 too (run 36: every final database of releases 1.0, 1.1, 1.2 and 2.0 byte for byte
+equal to runs 14 and 21). `make ci` runs six groups side by side, the derivative's landing checks among them: 721 s
+on an idle clean clone of 1d64ff2 with an empty HOME, against 769 s for the five groups before (9c83aff).
 
 Closed for release 3.0, the low-power 80 MHz build: release 1.2's power broken down by class, unit and register
 group before any change (run 22), the budget by method and each change with its reason (specification, Low-power
