@@ -57,17 +57,17 @@ diff -ruN a/rtl/dbe_out_fifo.sv b/rtl/dbe_out_fifo.sv
 diff -ruN a/rtl/dbe_regs.sv b/rtl/dbe_regs.sv
 --- a/rtl/dbe_regs.sv
 +++ b/rtl/dbe_regs.sv
-@@ -27,6 +27,9 @@
-   input  logic        out_reset_status,
+@@ -29,6 +29,9 @@
    input  logic        clock_stopped,
    input  logic [15:0] standby_count_gray,
+   input  logic        mod_request_shown,
 +  input  logic        overrun,
 +  input  logic        overrun_clear_ack,
 +  output logic        overrun_clear_request,
  
    // configuration, held for clk_mod
    output logic        table_adapt,
-@@ -55,6 +58,7 @@
+@@ -58,6 +61,7 @@
    localparam logic [7:0] ADDR_TABLE_ADDR = 8'h08;
    localparam logic [7:0] ADDR_TABLE_DATA = 8'h09;
    localparam logic [7:0] ADDR_STANDBY_COUNT = 8'h0A;
@@ -75,10 +75,10 @@ diff -ruN a/rtl/dbe_regs.sv b/rtl/dbe_regs.sv
  
    localparam logic [31:0] IDENTIFICATION = 32'h4B44_4245;
  
-@@ -82,6 +86,12 @@
-   logic        local_write;
-   logic        send;
-   logic [31:0] read_value;
+@@ -94,6 +98,12 @@
+   logic        mod_shown_seen;
+   logic        settings_write;
+   logic        settings_fresh;
 +  logic        overrun_seen;
 +  logic        clear_ack_seen;
 +  logic        clear_write;
@@ -88,13 +88,13 @@ diff -ruN a/rtl/dbe_regs.sv b/rtl/dbe_regs.sv
  
    // status synchronizers
    // The acknowledge synchronizer leaves reset showing high, so no request follows a reset until the bridge's
-@@ -130,6 +140,29 @@
+@@ -143,6 +153,29 @@
      .q     (standby_count_seen)
    );
  
 +  dbe_sync u_overrun_sync (
 +    .clk   (clk),
-+    .rst_n (rst_n),
++    .rst_n (por_rst_n),
 +    .d     (overrun),
 +    .q     (overrun_seen)
 +  );
@@ -115,13 +115,13 @@ diff -ruN a/rtl/dbe_regs.sv b/rtl/dbe_regs.sv
 +    .revision (revision)
 +  );
 +
-   always_comb begin
-     for (int i = 0; i < 16; i++) begin
-       standby_count[i] = ^(standby_count_seen >> i);
-@@ -151,12 +184,13 @@
+   dbe_sync u_mod_shown_sync (
+     .clk   (clk),
+     .rst_n (por_rst_n),
+@@ -171,12 +204,13 @@
        ADDR_ID: read_value = IDENTIFICATION;
        ADDR_CTRL: read_value[1:0] = {gain_adapt, table_adapt};
-       ADDR_SOFT_RESET: read_value[1:0] = {soft_reset_out, soft_reset_mod};
+       ADDR_SOFT_RESET: read_value[1:0] = {soft_reset_out, soft_reset_mod_bit};
 -      ADDR_STATUS: read_value[4:0] = {out_reset_seen, mod_reset_seen, standby_seen, stopped_seen, refused};
 +      ADDR_STATUS: read_value[5:0] = {overrun_seen, out_reset_seen, mod_reset_seen, standby_seen, stopped_seen, refused};
        ADDR_LMS_STEP: read_value[11:0] = {gain_block, gain_shift, table_step};
@@ -133,7 +133,7 @@ diff -ruN a/rtl/dbe_regs.sv b/rtl/dbe_regs.sv
        default: read_value = '0;
      endcase
    end
-@@ -291,6 +325,31 @@
+@@ -320,6 +354,31 @@
      end
    end
  
@@ -211,8 +211,8 @@ diff -ruN a/rtl/dbe_tie.sv b/rtl/dbe_tie.sv
 diff -ruN a/rtl/kennet_dbe.sv b/rtl/kennet_dbe.sv
 --- a/rtl/kennet_dbe.sv
 +++ b/rtl/kennet_dbe.sv
-@@ -40,6 +40,9 @@
-   logic         reg_rst_n;
+@@ -41,6 +41,9 @@
+   logic         reg_por_rst_n;
    logic         dp_rst_n_src;
    logic         mod_rst_n_src;
 +  logic         overrun;
@@ -221,17 +221,17 @@ diff -ruN a/rtl/kennet_dbe.sv b/rtl/kennet_dbe.sv
    logic         fifo_rst_n_src;
    logic         drain;
    logic         run;
-@@ -154,6 +157,9 @@
-     .out_reset_status   (out_reset_status),
+@@ -161,6 +164,9 @@
      .clock_stopped      (clock_stopped),
      .standby_count_gray (standby_count_gray),
+     .mod_request_shown  (mod_request_shown),
 +    .overrun            (overrun),
 +    .overrun_clear_ack  (overrun_clear_ack),
 +    .overrun_clear_request (overrun_clear_request),
      .table_adapt        (table_adapt_reg),
      .gain_adapt         (gain_adapt_reg),
      .table_step         (table_step),
-@@ -306,6 +312,9 @@
+@@ -316,6 +322,9 @@
      .test_mode (test_mode),
      .hb_write  (hb_write),
      .hb_data   (hb_data),

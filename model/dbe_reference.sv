@@ -68,7 +68,8 @@ package dbe_reference_pkg;
 
   class dbe_reference;
 
-    // open implementation choices, -1 until decided
+    // open implementation choices, -1 until decided; idle_gain_write is 0, so a block end with gain_adapt clear
+    // leaves the gain as it is
     int taps;
     int visibility;
     int idle_gain_write;
@@ -129,7 +130,7 @@ package dbe_reference_pkg;
     function new(int taps_value = 31);
       taps = taps_value;
       visibility = 4;
-      idle_gain_write = -1;
+      idle_gain_write = 0;
       host_gain_first = -1;
       gain_in_drain = -1;
       foreach (coefficient[i]) coefficient[i] = dbe_halfband_coefficients::coefficient(taps, i);
@@ -323,7 +324,7 @@ package dbe_reference_pkg;
       read_result_t result;
       case (op.kind)
         GAIN_UPDATE: begin
-          gain = saturate16(longint'(gain) - longint'(op.value));
+          gain = saturate16(longint'(gain) + longint'(op.value));
           gain_known = gain_known && op.known;
         end
         GAIN_WRITE: begin

@@ -21,6 +21,7 @@ module dbe_crc (
   // resets
   output logic        free_rst_n,
   output logic        reg_rst_n,
+  output logic        reg_por_rst_n,
   output logic        dp_rst_n_src,
   output logic        mod_rst_n_src,
   output logic        fifo_rst_n_src,
@@ -32,6 +33,7 @@ module dbe_crc (
   output logic        stby_ack,
   output logic        mod_reset_status,
   output logic        out_reset_status,
+  output logic        mod_request_shown,
 
   // aon status
   output logic        clock_stopped,
@@ -58,6 +60,8 @@ module dbe_crc (
   logic              entry_toggle;
   logic              standby_request;
   logic              mod_request;
+  logic              mod_request_held;
+  logic              mod_wanted;
   logic [4:0]        monitor_count;
   logic              aon_rst_n;
   logic              reg_reset_pulse;
@@ -77,7 +81,6 @@ module dbe_crc (
   logic              aon_rst_n_src;
   logic              out_rst_n_src;
   logic              out_rst_n;
-  logic              reg_por_rst_n;
   logic              clk_aon_root;
 
   // clock roots
@@ -169,6 +172,22 @@ module dbe_crc (
     .q     (mod_request)
   );
 
+  // The request is shown back to the register side, which holds it until then. A request seen while the
+  // controller runs is held until the controller has closed the gate and reset the domain, so a request that falls
+  // during the drain still resets it.
+  assign mod_request_shown = mod_request;
+  assign mod_wanted = mod_request || mod_request_held;
+
+  always_ff @(posedge clk_mod or negedge free_rst_n) begin
+    if (!free_rst_n) begin
+      mod_request_held <= 1'b0;
+    end else if (state == CLOSE || state == CLOSED) begin
+      mod_request_held <= 1'b0;
+    end else if (mod_request) begin
+      mod_request_held <= 1'b1;
+    end
+  end
+
   // The reset state is standby with the mod domain in reset, so por_n never drops stby_ack.
   always_ff @(posedge clk_mod or negedge free_rst_n) begin
     if (!free_rst_n) begin
@@ -185,7 +204,7 @@ module dbe_crc (
     end else begin
       case (state)
         RUN: begin
-          if (standby_request || mod_request) begin
+          if (standby_request || mod_wanted) begin
             drain <= 1'b1;
             count <= '0;
             state <= DRAIN;
@@ -206,7 +225,7 @@ module dbe_crc (
         // no gated edge follows the gate closing, so the resets assert one edge later
         CLOSE: begin
           dp_reset <= 1'b1;
-          if (mod_request) begin
+          if (mod_wanted) begin
             mod_reset <= 1'b1;
             mod_reset_status <= 1'b1;
           end
@@ -218,7 +237,7 @@ module dbe_crc (
         end
 
         CLOSED: begin
-          if (mod_request) begin
+          if (mod_wanted) begin
             mod_reset <= 1'b1;
             mod_reset_status <= 1'b1;
           end
@@ -227,7 +246,7 @@ module dbe_crc (
               stby_ack <= 1'b1;
               entry_toggle <= !entry_toggle;
             end
-          end else if (mod_request) begin
+          end else if (mod_wanted) begin
             stby_ack <= 1'b0;
           end else begin
             gate_enable <= 1'b1;
@@ -238,7 +257,7 @@ module dbe_crc (
 
         // four clocked cycles in reset, or back to closed if a request returns before the release
         RESTART: begin
-          if (standby_request || mod_request) begin
+          if (standby_request || mod_wanted) begin
             gate_enable <= 1'b0;
             state <= CLOSE;
           end else if (count == 3'(RESET_CYCLES - 1)) begin
@@ -258,7 +277,7 @@ module dbe_crc (
             mod_reset_status <= 1'b0;
             run <= 1'b1;
             count <= '0;
-            if (standby_request || mod_request) begin
+            if (standby_request || mod_wanted) begin
               state <= DRAIN;
             end else begin
               drain <= 1'b0;
@@ -287,20 +306,24 @@ module dbe_crc (
 
   // clk_mod monitor, clk_aon side
   // Bit 4 changes every 200 ns, so five clk_aon cycles without a change (at least 417 ns) mean a stopped clock.
+  // The bit's synchronizer and previous sample carry no reset, so they follow the bit through an aon reset and the
+  // count after the release starts from the last change; por_n is longer than the synchronizer.
   dbe_sync u_monitor_sync (
     .clk   (clk_aon_root),
-    .rst_n (aon_rst_n),
+    .rst_n (1'b1),
     .d     (monitor_count[4]),
     .q     (monitor_sample)
   );
 
+  always_ff @(posedge clk_aon_root) begin
+    monitor_previous <= monitor_sample;
+  end
+
   always_ff @(posedge clk_aon_root or negedge aon_rst_n) begin
     if (!aon_rst_n) begin
-      monitor_previous <= 1'b0;
       quiet_cycles <= '0;
       clock_stopped <= 1'b0;
     end else begin
-      monitor_previous <= monitor_sample;
       if (monitor_sample != monitor_previous) begin
         quiet_cycles <= '0;
         clock_stopped <= 1'b0;

@@ -11,6 +11,7 @@ module dbe_lms (
   input  logic [3:0]   gain_block,
   input  logic [7:0]   dl_delay,
   input  logic [3:0]   mod_latency,
+  input  logic         settings_toggle,
   input  logic         table_adapt,
   input  logic         gain_adapt,
   input  logic         drain,
@@ -37,6 +38,9 @@ module dbe_lms (
   logic [3:0]         block_held;
   logic [7:0]         delay_held;
   logic [3:0]         latency_held;
+  logic               settings_seen;
+  logic               settings_taken;
+  logic               settings_take;
 
   logic [14:0]        lfsr;
   logic [14:0]        lfsr_next;
@@ -99,9 +103,12 @@ module dbe_lms (
     .rst_n       (gain_rst_n)
   );
 
-  // settings, taken while both adapt bits are clear
-  // They are also taken until the first edge after the datapath reset, because the adapt bits are synchronized
-  // on the free-running clock and may already be set when the gate opens after a standby.
+  // settings, copied at the edge that sees the register side's settings toggle change while both adapt bits are
+  // clear: the toggle changes with each write, and the fields then stay as written for at least two clk_reg cycles,
+  // so the copy never takes a field in the middle of a write. A change seen while either adapt bit is set is kept
+  // (settings_taken stays behind) and copied once both are clear. Until the first edge after the datapath reset
+  // the fields are copied at every edge: the adapt bits are synchronized on the free-running clock and may already
+  // be set when the gate opens after a standby, and nothing reads the copies before the hold-off ends.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -110,8 +117,18 @@ module dbe_lms (
     end
   end
 
+  dbe_sync u_settings_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (settings_toggle),
+    .q     (settings_seen)
+  );
+
+  assign settings_take = !running || (settings_seen != settings_taken && !table_adapt && !gain_adapt);
+
   always_ff @(posedge clk) begin
-    if (!running || (!table_adapt && !gain_adapt)) begin
+    if (settings_take) begin
+      settings_taken <= settings_seen;
       step_held <= table_step;
       shift_held <= gain_shift;
       block_held <= gain_block;
@@ -285,16 +302,17 @@ module dbe_lms (
     end
   end
 
-  // gain update at edge 12 of the last group of a block
+  // gain update at edge 12 of the last group of a block, with gain_adapt set: the correction is added, so the
+  // gain moves towards the value that cancels. A block end with gain_adapt clear leaves the gain.
   assign correction = accumulator >>> shift_held;
   assign correction_fits = correction[23:16] == {8{correction[16]}};
   assign gain_base = gain_write ? host_wdata : gain;
-  assign gain_difference = {{2{gain_base[15]}}, gain_base} - {correction[16], correction[16:0]};
+  assign gain_difference = {{2{gain_base[15]}}, gain_base} + {correction[16], correction[16:0]};
 
   // a correction beyond 17 bits saturates whatever the gain
   assign gain_in_range = gain_difference[17:15] == {3{gain_difference[15]}};
   assign gain_limit = gain_difference[17] ? 16'h8000 : 16'h7FFF;
-  assign correction_limit = correction[23] ? 16'h7FFF : 16'h8000;
+  assign correction_limit = correction[23] ? 16'h8000 : 16'h7FFF;
   assign gain_next = !correction_fits ? correction_limit : gain_in_range ? gain_difference[15:0] : gain_limit;
 
   // host access, held by the bridge until done
@@ -314,7 +332,7 @@ module dbe_lms (
   always_ff @(posedge clk or negedge gain_rst_n) begin
     if (!gain_rst_n) begin
       gain <= 16'd16384;
-    end else if (block_end) begin
+    end else if (block_end && gain_adapt) begin
       gain <= gain_next;
     end else if (gain_write) begin
       gain <= host_wdata;

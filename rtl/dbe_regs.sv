@@ -1,6 +1,7 @@
 module dbe_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        por_rst_n,
 
   // register port
   input  logic        reg_req,
@@ -27,6 +28,7 @@ module dbe_regs (
   input  logic        out_reset_status,
   input  logic        clock_stopped,
   input  logic [15:0] standby_count_gray,
+  input  logic        mod_request_shown,
 
   // configuration, held for clk_mod
   output logic        table_adapt,
@@ -36,6 +38,7 @@ module dbe_regs (
   output logic [3:0]  gain_block,
   output logic [7:0]  dl_delay,
   output logic [3:0]  mod_latency,
+  output logic        settings_toggle,
 
   // soft resets
   output logic        soft_reset_mod,
@@ -77,15 +80,25 @@ module dbe_regs (
   logic        refused;
   logic [9:0]  table_address;
   logic [1:0]  expiry;
+  logic [2:0]  waited;
   logic        bridge_access;
   logic        serve;
   logic        local_write;
   logic        send;
   logic [31:0] read_value;
+  logic        soft_reset_mod_bit;
+  logic        mod_write;
+  logic        mod_set;
+  logic        mod_bit_next;
+  logic        mod_again;
+  logic        mod_shown_seen;
+  logic        settings_write;
+  logic        settings_fresh;
 
   // status synchronizers
   // The acknowledge synchronizer leaves reset showing high, so no request follows a reset until the bridge's
-  // acknowledge has been seen low.
+  // acknowledge has been seen low. The synchronizers of the other domains' state are cleared by por_n alone, so that
+  // they hold that state through a reg reset and a request served at the first edge after its release sees it.
   dbe_sync #(
     .RESET_VALUE (1'b1)
   ) u_ack_sync (
@@ -100,7 +113,7 @@ module dbe_regs (
     .RESET_VALUE (2'b11)
   ) u_controller_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (por_rst_n),
     .d     ({mod_reset_status, stby_ack}),
     .q     ({mod_reset_seen, standby_seen})
   );
@@ -109,14 +122,14 @@ module dbe_regs (
     .RESET_VALUE (1'b1)
   ) u_out_reset_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (por_rst_n),
     .d     (out_reset_status),
     .q     (out_reset_seen)
   );
 
   dbe_sync u_stopped_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (por_rst_n),
     .d     (clock_stopped),
     .q     (stopped_seen)
   );
@@ -125,9 +138,16 @@ module dbe_regs (
     .WIDTH (16)
   ) u_count_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (por_rst_n),
     .d     (standby_count_gray),
     .q     (standby_count_seen)
+  );
+
+  dbe_sync u_mod_shown_sync (
+    .clk   (clk),
+    .rst_n (por_rst_n),
+    .d     (mod_request_shown),
+    .q     (mod_shown_seen)
   );
 
   always_comb begin
@@ -150,7 +170,7 @@ module dbe_regs (
     case (reg_addr)
       ADDR_ID: read_value = IDENTIFICATION;
       ADDR_CTRL: read_value[1:0] = {gain_adapt, table_adapt};
-      ADDR_SOFT_RESET: read_value[1:0] = {soft_reset_out, soft_reset_mod};
+      ADDR_SOFT_RESET: read_value[1:0] = {soft_reset_out, soft_reset_mod_bit};
       ADDR_STATUS: read_value[4:0] = {out_reset_seen, mod_reset_seen, standby_seen, stopped_seen, refused};
       ADDR_LMS_STEP: read_value[11:0] = {gain_block, gain_shift, table_step};
       ADDR_DL_DELAY: read_value[7:0] = dl_delay;
@@ -169,6 +189,7 @@ module dbe_regs (
       reg_rdata <= '0;
       bridge_req <= 1'b0;
       expiry <= '0;
+      waited <= '0;
       refused <= 1'b0;
       table_address <= '0;
       armed <= 1'b0;
@@ -200,13 +221,21 @@ module dbe_regs (
             end else if (!ack_seen) begin
               bridge_req <= 1'b1;
               expiry <= '0;
+              waited <= '0;
               state <= BRIDGE;
             end
           end
         end
 
         // after standby, reset or a stopped clock is seen the acknowledge gets two more cycles
+        // A stopped clock alone counts only from the eighth cycle after the request was sent, because the monitor
+        // can show a stop after a short standby, when the clock already runs again, and a running clk_mod side
+        // answers sooner.
         BRIDGE: begin
+          if (waited != 3'd7) begin
+            waited <= waited + 3'd1;
+          end
+
           if (ack_seen) begin
             bridge_req <= 1'b0;
             reg_ack <= 1'b1;
@@ -221,7 +250,7 @@ module dbe_regs (
                 table_address[7:0] <= table_address[7:0] + 8'd1;
               end
             end
-          end else if (blocked || expiry != 2'd0) begin
+          end else if (standby_seen || mod_reset_seen || (stopped_seen && waited == 3'd7) || expiry != 2'd0) begin
             if (expiry == 2'd2) begin
               bridge_req <= 1'b0;
               reg_ack <= 1'b1;
@@ -256,7 +285,7 @@ module dbe_regs (
     if (!rst_n) begin
       table_adapt <= 1'b0;
       gain_adapt <= 1'b0;
-      soft_reset_mod <= 1'b0;
+      soft_reset_mod_bit <= 1'b0;
       soft_reset_out <= 1'b0;
       table_step <= 4'h8;
       gain_shift <= 4'h8;
@@ -270,7 +299,7 @@ module dbe_regs (
           gain_adapt <= reg_wdata[1];
         end
         ADDR_SOFT_RESET: begin
-          soft_reset_mod <= reg_wdata[0];
+          soft_reset_mod_bit <= reg_wdata[0];
           soft_reset_out <= reg_wdata[1];
         end
         ADDR_LMS_STEP: begin
@@ -299,6 +328,55 @@ module dbe_regs (
       cmd_entry <= table_address[7:0];
       cmd_write <= reg_we;
       cmd_wdata <= reg_wdata;
+    end
+  end
+
+  // mod reset request to the controller: SOFT_RESET.mod, and after a set of that bit, until the controller's
+  // synchronizer has shown the request, so that a set that ends while clk_mod is stopped resets the domain when the
+  // clock returns. A set while the previous request is still shown waits for it to fall and is sent again.
+  assign mod_write = local_write && reg_addr == ADDR_SOFT_RESET;
+  assign mod_set = mod_write && reg_wdata[0] && !soft_reset_mod_bit;
+  assign mod_bit_next = mod_write ? reg_wdata[0] : soft_reset_mod_bit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      soft_reset_mod <= 1'b0;
+      mod_again <= 1'b0;
+    end else if (mod_set) begin
+      if (!soft_reset_mod && mod_shown_seen) begin
+        mod_again <= 1'b1;
+      end else begin
+        soft_reset_mod <= 1'b1;
+      end
+    end else if (mod_again) begin
+      if (!mod_shown_seen) begin
+        soft_reset_mod <= 1'b1;
+        mod_again <= 1'b0;
+      end
+    end else if (soft_reset_mod && !mod_bit_next && mod_shown_seen) begin
+      soft_reset_mod <= 1'b0;
+    end
+  end
+
+  // settings toggle: it changes at each write of LMS_STEP, DL_DELAY or MOD_LATENCY and at the first edge after a
+  // reg reset, which returns those fields. The clk_mod side copies the fields at the edge that sees it change, at
+  // most four clk_mod cycles after the write, while the next write of the port comes two clk_reg cycles later.
+  assign settings_write = local_write &&
+                          (reg_addr == ADDR_LMS_STEP || reg_addr == ADDR_DL_DELAY || reg_addr == ADDR_MOD_LATENCY);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settings_fresh <= 1'b1;
+    end else begin
+      settings_fresh <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge por_rst_n) begin
+    if (!por_rst_n) begin
+      settings_toggle <= 1'b0;
+    end else if (settings_write || settings_fresh) begin
+      settings_toggle <= !settings_toggle;
     end
   end
 

@@ -38,6 +38,7 @@ module kennet_dbe (
 
   logic         free_rst_n;
   logic         reg_rst_n;
+  logic         reg_por_rst_n;
   logic         dp_rst_n_src;
   logic         mod_rst_n_src;
   logic         fifo_rst_n_src;
@@ -48,6 +49,7 @@ module kennet_dbe (
   logic         out_reset_status;
   logic         clock_stopped;
   logic [15:0]  standby_count_gray;
+  logic         mod_request_shown;
 
   logic         soft_reset_mod;
   logic         soft_reset_out;
@@ -62,6 +64,7 @@ module kennet_dbe (
   logic [3:0]   gain_block;
   logic [7:0]   dl_delay;
   logic [3:0]   mod_latency;
+  logic         settings_toggle;
 
   logic         bridge_req;
   logic         cmd_target;
@@ -117,6 +120,7 @@ module kennet_dbe (
     .clk_reg_root       (clk_reg_root),
     .free_rst_n         (free_rst_n),
     .reg_rst_n          (reg_rst_n),
+    .reg_por_rst_n      (reg_por_rst_n),
     .dp_rst_n_src       (dp_rst_n_src),
     .mod_rst_n_src      (mod_rst_n_src),
     .fifo_rst_n_src     (fifo_rst_n_src),
@@ -126,6 +130,7 @@ module kennet_dbe (
     .stby_ack           (stby_ack),
     .mod_reset_status   (mod_reset_status),
     .out_reset_status   (out_reset_status),
+    .mod_request_shown  (mod_request_shown),
     .clock_stopped      (clock_stopped),
     .standby_count_gray (standby_count_gray)
   );
@@ -134,6 +139,7 @@ module kennet_dbe (
   dbe_regs u_regs (
     .clk                (clk_reg_root),
     .rst_n              (reg_rst_n),
+    .por_rst_n          (reg_por_rst_n),
     .reg_req            (reg_req),
     .reg_we             (reg_we),
     .reg_addr           (reg_addr),
@@ -154,6 +160,7 @@ module kennet_dbe (
     .out_reset_status   (out_reset_status),
     .clock_stopped      (clock_stopped),
     .standby_count_gray (standby_count_gray),
+    .mod_request_shown  (mod_request_shown),
     .table_adapt        (table_adapt_reg),
     .gain_adapt         (gain_adapt_reg),
     .table_step         (table_step),
@@ -161,6 +168,7 @@ module kennet_dbe (
     .gain_block         (gain_block),
     .dl_delay           (dl_delay),
     .mod_latency        (mod_latency),
+    .settings_toggle    (settings_toggle),
     .soft_reset_mod     (soft_reset_mod),
     .soft_reset_out     (soft_reset_out),
     .reg_reset_request  (reg_reset_request),
@@ -194,7 +202,8 @@ module kennet_dbe (
     .gain_host_rdata  (gain_host_rdata)
   );
 
-  // The other settings are held words that dbe_lms copies only while both adapt bits are clear on this side.
+  // The other settings are held words that dbe_lms copies when it sees the settings toggle change with both adapt
+  // bits clear on this side.
   dbe_sync #(
     .WIDTH (2)
   ) u_adapt_sync (
@@ -281,6 +290,7 @@ module kennet_dbe (
     .gain_block      (gain_block),
     .dl_delay        (dl_delay),
     .mod_latency     (mod_latency),
+    .settings_toggle (settings_toggle),
     .table_adapt     (table_adapt),
     .gain_adapt      (gain_adapt),
     .drain           (drain),

@@ -94,8 +94,9 @@ from = [
   "u_regs.bridge_req", "u_bridge.bridge_ack", "u_regs.gain_adapt", "u_regs.table_adapt",
   "u_regs.soft_reset_mod", "u_regs.reg_reset_request", "u_crc.stby_ack", "u_crc.mod_reset_status",
   "u_crc.clock_stopped", "u_crc.entry_toggle", "u_crc.monitor_count[4]", "u_crc.u_out_reset.stage2",
+  "u_crc.u_mod_request_sync.q", "u_regs.settings_toggle",
 ]
-reason = "single-bit levels and handshakes: bridge request and acknowledge, adapt bits, soft-reset requests, standby and reset status, monitor bit"
+reason = "single-bit levels and handshakes: bridge request and acknowledge, adapt bits, soft-reset requests and the mod reset request shown back, standby and reset status, monitor bit, settings toggle"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -126,7 +127,7 @@ reason = "bridge read data and outcome, held while bridge_ack is high and taken 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.table_step", "u_regs.gain_shift", "u_regs.gain_block", "u_regs.mod_latency", "u_regs.dl_delay"]
-reason = "adaptation settings, written only while both adapt bits are clear and copied on clk_mod only while their synchronized copies are clear"
+reason = "adaptation settings, copied on clk_mod at the edge that sees the settings toggle change, at most four clk_mod cycles after the write that changed it, while the next write comes two clk_reg cycles (100 ns) after it; during the datapath reset they are copied at every edge, and nothing reads the copies until the hold-off ends"
 
 [[crossing]]
 scheme = "qualified"
