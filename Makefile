@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 10
+NUM_CORES ?= 4
 WORK_HOME ?= build/flow
 MACRO_VIEWS ?= $(WORK_HOME)/macros
 DESIGN_CONFIG ?= flow/config.mk
@@ -111,9 +111,9 @@ LEF ?= $(WORK_HOME)/views/kennet_dbe.lef
 pin_table:
 	python3 scripts/pin_table.py $(LEF) doc/pin_table.rst
 
-# landing checks: lock, design, bench, mutants and coverage, the flow through placement with the floorplan check,
-# the early sign-off on the placed database, the same function checks on release 1.1's and release 1.2's patched
-# copies, and the landing checks of the 90 MHz grade, of the low-power build and of the portrait derivative. The six
+# landing checks: lock, design, bench, mutants and coverage, the flow through placement with the floorplan check and
+# the early sign-off on the placed database of the common sources, the landing checks of release 1.3, of the 90 MHz
+# grade, of the low-power build and of the portrait derivative, and the errata cases on every build's RTL. The six
 # groups run side by side, each in its own build and output folders: the source copies that a group writes for
 # itself go under build/ci/, so that no group deletes a copy that another reads. Each group writes its own log,
 # and its end (or, where it failed, its last 80 lines) is printed. The flow itself fails under make's
@@ -121,7 +121,7 @@ pin_table:
 SIGNOFF_CONFIG = signoff/kennet_dbe.toml
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_CORES ?= 3
-ci_groups = ci_base ci_eco ci_eco2 ci_grade90 ci_lowpower ci_portrait
+ci_groups = ci_base ci_landscape ci_grade90 ci_lowpower ci_portrait ci_errata
 
 .PHONY: ci ci_base_checks $(ci_groups)
 ci:
@@ -141,11 +141,9 @@ ci_group = $(MAKE) --no-print-directory -j 1 $(1) > build/ci/$@.log 2>&1 && tail
 ci_base:
 	$(call ci_group,ci_base_checks)
 
-ci_eco:
-	$(call ci_group,eco_ci)
-
-ci_eco2:
-	$(call ci_group,eco2_ci ECO_HOME=build/ci/eco2/eco1)
+ci_landscape:
+	$(call ci_group,landscape_ci ECO_HOME=build/ci/landscape/eco1 ECO2_HOME=build/ci/landscape/eco2 \
+		LS_HOME=build/ci/landscape/landscape NUM_CORES=$(CI_CORES))
 
 ci_grade90:
 	$(call ci_group,grade90_ci ECO_HOME=build/ci/grade90/eco1 ECO2_HOME=build/ci/grade90/eco2 NUM_CORES=$(CI_CORES))
@@ -156,6 +154,11 @@ ci_lowpower:
 ci_portrait:
 	$(call ci_group,portrait_ci ECO_HOME=build/ci/portrait/eco1 ECO2_HOME=build/ci/portrait/eco2 \
 		LP_HOME=build/ci/portrait/lowpower PT_HOME=build/ci/portrait/portrait NUM_CORES=$(CI_CORES))
+
+ci_errata:
+	$(call ci_group,errata_ci ECO_HOME=build/ci/errata/eco1 ECO2_HOME=build/ci/errata/eco2 \
+		LS_HOME=build/ci/errata/landscape G90_HOME=build/ci/errata/grade90 LP_HOME=build/ci/errata/lowpower \
+		PT_HOME=build/ci/errata/portrait ERRATA_OUT=build/ci/errata/out)
 
 # scan shift simulation of the stitched netlist after detailed placement
 scan_netlist = $(results)/3_place.v
@@ -237,3 +240,5 @@ include eco2/eco2.mk
 include grade90/grade90.mk
 include lowpower/lowpower.mk
 include portrait/portrait.mk
+include landscape/landscape.mk
+include tests/errata/errata.mk

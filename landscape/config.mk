@@ -1,0 +1,9 @@
+# Flow settings of release 1.3, the 80 MHz build in release 1.0's outline. make landscape_src copies this file into
+# the build's source copy as flow/landscape.mk, beside release 1.0's flow/config.mk, which it includes; only the
+# settings below differ.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# REVISION's per-bit tie cells and the spare groups, designed in as in release 2.0
+export PRE_FLOORPLAN_TCL = $(flow_dir)/grade90_ties.tcl
+export POST_GLOBAL_PLACE_TCL = $(flow_dir)/grade90_spares.tcl
+export SPARE_PITCH = 200

@@ -1,0 +1,45 @@
+ERRATA_OUT ?= build/errata
+errata_home := $(dir $(lastword $(MAKEFILE_LIST)))
+# the RTL folders whose errata cases must all pass: the common sources and each build's copy
+ERRATA_RTL ?= rtl $(ls_src)/rtl $(g90_src)/rtl $(lp_src)/rtl $(pt_src)/rtl
+errata_survivors = settings_sync:7 settings_toggle:7 mod_again:3
+
+.PHONY: errata_sim errata_unmended errata_survivors errata_ci
+errata_sim:
+	status=0; number=0; \
+	for rtl in $(ERRATA_RTL); do \
+		number=$$((number + 1)); \
+		echo "errata $$number: $$rtl"; \
+		$(errata_home)errata_sim.sh $$rtl $(ERRATA_OUT)/$$number || status=1; \
+	done; \
+	exit $$status
+
+# The common sources without the corrections (release 1.0's RTL): every case must fail.
+errata_unmended:
+	rm -rf $(ERRATA_OUT)/unmended
+	mkdir -p $(ERRATA_OUT)/unmended
+	cp -r rtl $(ERRATA_OUT)/unmended/rtl
+	patch -s -p1 -d $(ERRATA_OUT)/unmended < $(errata_home)unmended.patch
+	! $(errata_home)errata_sim.sh $(ERRATA_OUT)/unmended/rtl $(ERRATA_OUT)/unmended/sim
+	for number in 1 2 3 4 5 6 7; do \
+		grep -q "^ERRATA FAIL case $$number:" $(ERRATA_OUT)/unmended/sim/case_$$number.log || \
+			{ echo "errata_unmended: case $$number did not fail"; exit 1; }; \
+	done
+
+# The mutants that sign-off's draw left alive in the corrections, each caught by the case named after it.
+errata_survivors:
+	for entry in $(errata_survivors); do \
+		name=$${entry%%:*}; number=$${entry##*:}; \
+		rm -rf $(ERRATA_OUT)/$$name; mkdir -p $(ERRATA_OUT)/$$name; \
+		cp -r rtl $(ERRATA_OUT)/$$name/rtl; \
+		patch -s -p1 -d $(ERRATA_OUT)/$$name < $(errata_home)survivor_$$name.patch || exit 1; \
+		! $(errata_home)errata_sim.sh $(ERRATA_OUT)/$$name/rtl $(ERRATA_OUT)/$$name/sim $$number || exit 1; \
+		grep -q "^ERRATA FAIL case $$number:" $(ERRATA_OUT)/$$name/sim/case_$$number.log || \
+			{ echo "errata_survivors: case $$number did not catch $$name"; exit 1; }; \
+		echo "errata_survivors: case $$number catches $$name"; \
+	done
+
+errata_ci: landscape_src grade90_src lowpower_src portrait_src
+	$(MAKE) --no-print-directory errata_sim
+	$(MAKE) --no-print-directory errata_unmended
+	$(MAKE) --no-print-directory errata_survivors

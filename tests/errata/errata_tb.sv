@@ -1,0 +1,1152 @@
+`timescale 1ns/1ps
+
+module errata_tb;
+
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_CTRL = 8'h01;
+  localparam logic [7:0] ADDRESS_SOFT_RESET = 8'h02;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h03;
+  localparam logic [7:0] ADDRESS_LMS_STEP = 8'h04;
+  localparam logic [7:0] ADDRESS_DL_DELAY = 8'h05;
+  localparam logic [7:0] ADDRESS_MOD_LATENCY = 8'h06;
+  localparam logic [7:0] ADDRESS_GAIN = 8'h07;
+  localparam logic [7:0] ADDRESS_TABLE_ADDR = 8'h08;
+  localparam logic [7:0] ADDRESS_TABLE_DATA = 8'h09;
+  localparam logic [7:0] ADDRESS_STANDBY_COUNT = 8'h0A;
+  localparam logic [7:0] ADDRESS_REVISION = 8'h0B;
+
+  localparam real REG_INPUT_DELAY = 5.0;
+  localparam real SAMPLE_DELAY = 0.5;
+  localparam int ACK_LIMIT = 100;
+
+  localparam int MODE_IDLE = 0;
+  localparam int MODE_RANDOM = 1;
+  localparam int MODE_CANCEL = 2;
+
+  logic        clk_mod = 1'b0;
+  logic        clk_out = 1'b0;
+  logic        clk_reg = 1'b0;
+  logic        clk_aon = 1'b0;
+  logic        por_n = 1'b1;
+  logic        stby_req = 1'b1;
+  logic        reg_req = 1'b0;
+  logic        reg_we = 1'b0;
+  logic [7:0]  reg_addr = 8'h00;
+  logic [31:0] reg_wdata = 32'h0;
+  logic [15:0] mod_code = 16'h8888;
+  logic [31:0] mod_phase = 32'h0;
+
+  wire [3:0]  mod_dither;
+  wire [15:0] out_data;
+  wire        out_valid;
+  wire        reg_ack;
+  wire [31:0] reg_rdata;
+  wire        stby_ack;
+  wire [7:0]  scan_out;
+
+  kennet_dbe dut (
+    .clk_mod    (clk_mod),
+    .mod_code   (mod_code),
+    .mod_phase  (mod_phase),
+    .mod_dither (mod_dither),
+    .clk_out    (clk_out),
+    .out_data   (out_data),
+    .out_valid  (out_valid),
+    .clk_reg    (clk_reg),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .clk_aon    (clk_aon),
+    .por_n      (por_n),
+    .stby_req   (stby_req),
+    .stby_ack   (stby_ack),
+    .test_mode  (1'b0),
+    .scan_en    (1'b0),
+    .scan_in    (8'h00),
+    .scan_out   (scan_out)
+  );
+
+  // settings
+  integer case_number;
+  integer seed;
+  integer rounds;
+
+  initial begin
+    if (!$value$plusargs("case=%d", case_number)) case_number = 0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 0;
+  end
+
+  // random numbers
+  reg [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    random_word = random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic integer random_range(input integer low, input integer high);
+    reg [31:0] word;
+    word = random_word();
+    random_range = low + (word % (high - low + 1));
+  endfunction
+
+  // verdict
+  integer failures = 0;
+  string  first_failure = "";
+  string  summary = "";
+  bit     verdict_given = 0;
+
+  task automatic fail(input string reason);
+    begin
+      failures = failures + 1;
+      if (failures <= 20) $display("fail at %0.3f ns: %0s", $realtime, reason);
+      if (failures == 1) first_failure = reason;
+    end
+  endtask
+
+  task automatic verdict();
+    begin
+      if (!verdict_given) begin
+        verdict_given = 1;
+        if (failures == 0) $display("ERRATA PASS case %0d", case_number);
+        else if (summary != "") $display("ERRATA FAIL case %0d: %0s", case_number, summary);
+        else if (failures == 1) $display("ERRATA FAIL case %0d: %0s", case_number, first_failure);
+        else $display("ERRATA FAIL case %0d: %0s (and %0d more failures)", case_number, first_failure, failures - 1);
+      end
+      $finish;
+    end
+  endtask
+
+  // clocks
+  // Each clock starts at its own odd picosecond, every stretch is a whole number of 0.1 ns and clk_mod resumes a whole
+  // number of 0.1 ns after it stopped, so no two clocks ever share an edge. The bench moves stby_req 10 to 30 ps off
+  // a clk_mod edge, so that never races one either.
+  real mod_period = 12.5;
+  real out_period = 20.0;
+  real reg_period = 50.0;
+  real aon_period = 100.0;
+  real reg_stretch = 0.0;
+  real aon_stretch = 0.0;
+  bit  mod_running = 1;
+  bit  mod_stopped = 0;
+  realtime mod_stopped_at = 0;
+  bit  out_running = 1;
+  integer mod_edges = 0;
+
+  initial begin
+    #2.0;
+    forever begin
+      if (!mod_running) begin
+        mod_stopped = 1;
+        mod_stopped_at = $realtime;
+        wait (mod_running);
+        mod_stopped = 0;
+      end
+      clk_mod = 1'b1;
+      mod_edges = mod_edges + 1;
+      #(mod_period / 2);
+      clk_mod = 1'b0;
+      #(mod_period / 2);
+    end
+  end
+
+  initial begin
+    #1.041;
+    forever begin
+      if (!out_running) wait (out_running);
+      clk_out = 1'b1;
+      #(out_period / 2);
+      clk_out = 1'b0;
+      #(out_period / 2);
+    end
+  end
+
+  initial begin
+    #3.013;
+    forever begin
+      clk_reg = 1'b1;
+      #(reg_period / 2);
+      clk_reg = 1'b0;
+      #(reg_period / 2 + reg_stretch);
+      reg_stretch = 0.0;
+    end
+  end
+
+  initial begin
+    #5.027;
+    forever begin
+      clk_aon = 1'b1;
+      #(aon_period / 2);
+      clk_aon = 1'b0;
+      #(aon_period / 2 + aon_stretch);
+      aon_stretch = 0.0;
+    end
+  end
+
+  task automatic shift_phases();
+    begin
+      reg_stretch = random_range(1, 499) / 10.0;
+      aon_stretch = random_range(1, 999) / 10.0;
+      #(random_range(0, 999) / 10.0);
+    end
+  endtask
+
+  task automatic mod_cycles(input integer count);
+    repeat (count) @(posedge clk_mod);
+  endtask
+
+  // modulator
+  integer modulator_mode = MODE_IDLE;
+  integer cancel_gain = 0;
+  integer level_1 = 0;
+  integer level_2 = 0;
+  reg [7:0] phase_value = 8'd0;
+
+  function automatic [3:0] cancel_code(input integer step);
+    integer level;
+    integer difference;
+    integer target;
+    integer code;
+    begin
+      level = (step - 128) * 48;
+      difference = level - 2 * level_1 + level_2;
+      level_2 = level_1;
+      level_1 = level;
+      target = ((difference * cancel_gain) >>> 14) + random_range(-700, 700);
+      code = ((target + 1024) >>> 11) + 8;
+      if (code < 0) code = 0;
+      if (code > 15) code = 15;
+      cancel_code = code;
+    end
+  endfunction
+
+  always @(posedge clk_mod) begin : modulator
+    integer lane;
+    integer step;
+    #1.0;
+    case (modulator_mode)
+      MODE_RANDOM: begin
+        mod_code = random_word();
+        mod_phase = random_word();
+      end
+      MODE_CANCEL: begin
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+          step = random_range(0, 15) * 16;
+          phase_value = phase_value + step[7:0];
+          mod_phase[8*lane +: 8] = phase_value;
+          mod_code[4*lane +: 4] = cancel_code(step);
+        end
+      end
+      default: begin
+        mod_code = 16'h8888;
+        mod_phase = 32'h0;
+      end
+    endcase
+  end
+
+  // register port host
+  // A request raised at once goes up at the current time, otherwise at the input delay after the next clk_reg edge.
+  task automatic reg_access(input bit write, input [7:0] address, input [31:0] data, input bit at_once,
+                            output [31:0] rdata);
+    integer cycles;
+    begin
+      if (!at_once) begin
+        @(posedge clk_reg);
+        #(REG_INPUT_DELAY);
+      end
+      reg_we = write;
+      reg_addr = address;
+      reg_wdata = data;
+      reg_req = 1'b1;
+      rdata = 32'h0;
+      cycles = 0;
+      while (reg_ack !== 1'b1 && cycles < ACK_LIMIT) begin
+        @(posedge clk_reg);
+        #(SAMPLE_DELAY);
+        cycles = cycles + 1;
+      end
+      if (reg_ack !== 1'b1) begin
+        fail($sformatf("no reg_ack within %0d clk_reg cycles for address %h", ACK_LIMIT, address));
+        reg_req = 1'b0;
+        verdict();
+      end
+      rdata = reg_rdata;
+      #(REG_INPUT_DELAY - SAMPLE_DELAY);
+      reg_req = 1'b0;
+      cycles = 0;
+      while (reg_ack !== 1'b0 && cycles < ACK_LIMIT) begin
+        @(posedge clk_reg);
+        #(SAMPLE_DELAY);
+        cycles = cycles + 1;
+      end
+      if (reg_ack !== 1'b0) begin
+        fail($sformatf("reg_ack stays high for address %h", address));
+        verdict();
+      end
+    end
+  endtask
+
+  task automatic reg_write(input [7:0] address, input [31:0] data);
+    reg [31:0] ignored;
+    reg_access(1'b1, address, data, 1'b0, ignored);
+  endtask
+
+  task automatic reg_read(input [7:0] address, output [31:0] data);
+    reg_access(1'b0, address, 32'h0, 1'b0, data);
+  endtask
+
+  task automatic clear_refused(output bit was_set);
+    reg [31:0] status;
+    begin
+      reg_read(ADDRESS_STATUS, status);
+      was_set = status[0];
+      if (was_set) reg_write(ADDRESS_STATUS, 32'h1);
+    end
+  endtask
+
+  // STATUS bits 1 to 4 clear, then the bridge's reopening window
+  task automatic wait_running(input string where);
+    reg [31:0] status;
+    integer tries;
+    begin
+      tries = 0;
+      reg_read(ADDRESS_STATUS, status);
+      while (status[4:1] !== 4'b0000 && tries < 200) begin
+        reg_read(ADDRESS_STATUS, status);
+        tries = tries + 1;
+      end
+      if (status[4:1] !== 4'b0000) begin
+        fail($sformatf("%0s: STATUS %h, the block does not run again", where, status));
+        verdict();
+      end
+      mod_cycles(24);
+    end
+  endtask
+
+  // a read of GAIN that is repeated while it is refused
+  task automatic read_gain(input string where, output [31:0] value);
+    bit refused;
+    integer tries;
+    begin
+      refused = 1;
+      tries = 0;
+      while (refused && tries < 5) begin
+        clear_refused(refused);
+        reg_read(ADDRESS_GAIN, value);
+        clear_refused(refused);
+        if (refused) mod_cycles(80);
+        tries = tries + 1;
+      end
+      if (refused) begin
+        fail($sformatf("%0s: every read of GAIN refused", where));
+        verdict();
+      end
+    end
+  endtask
+
+  task automatic expect_not_refused(input string where);
+    bit refused;
+    begin
+      clear_refused(refused);
+      if (refused) fail($sformatf("%0s: STATUS.refused set, clear expected", where));
+    end
+  endtask
+
+  // power-up, standby and tables
+  integer revision = 0;
+
+  task automatic power_up();
+    reg [31:0] value;
+    begin
+      stby_req = 1'b1;
+      #0.5;
+      por_n = 1'b0;
+      #500.0;
+      por_n = 1'b1;
+      #1500.0;
+      reg_read(ADDRESS_ID, value);
+      if (value !== 32'h4B44_4245) begin
+        fail($sformatf("ID reads %h, 4B444245 expected", value));
+        verdict();
+      end
+      reg_read(ADDRESS_REVISION, value);
+      revision = value[15:0];
+      $display("note: REVISION %h", revision[15:0]);
+      release_standby("power-up");
+    end
+  endtask
+
+  task automatic release_standby(input string where);
+    integer cycles;
+    begin
+      #0.02;
+      stby_req = 1'b0;
+      cycles = 0;
+      while (stby_ack !== 1'b0 && cycles < 200) begin
+        @(posedge clk_mod);
+        cycles = cycles + 1;
+      end
+      if (stby_ack !== 1'b0) begin
+        fail($sformatf("%0s: stby_ack stays high 200 clk_mod cycles after stby_req falls", where));
+        verdict();
+      end
+      mod_cycles(40);
+    end
+  endtask
+
+  task automatic await_standby(input string where);
+    integer cycles;
+    begin
+      cycles = 0;
+      while (stby_ack !== 1'b1 && cycles < 40) begin
+        @(posedge clk_mod);
+        #0.01;
+        cycles = cycles + 1;
+      end
+      if (stby_ack !== 1'b1) begin
+        fail($sformatf("%0s: no stby_ack within 40 clk_mod cycles of stby_req", where));
+        verdict();
+      end
+    end
+  endtask
+
+  task automatic standby_cycle(input string where);
+    begin
+      #0.02;
+      stby_req = 1'b1;
+      await_standby(where);
+      mod_cycles(random_range(1, 30));
+      release_standby(where);
+    end
+  endtask
+
+  reg [31:0] table_image [0:1023];
+
+  task automatic load_random_tables();
+    integer lane;
+    integer entry;
+    bit refused;
+    begin
+      for (lane = 0; lane < 4; lane = lane + 1) begin
+        reg_write(ADDRESS_TABLE_ADDR, lane << 8);
+        for (entry = 0; entry < 256; entry = entry + 1) begin
+          table_image[lane * 256 + entry] = random_word();
+          reg_write(ADDRESS_TABLE_DATA, table_image[lane * 256 + entry]);
+        end
+      end
+      clear_refused(refused);
+      if (refused) begin
+        fail("a table load write was refused");
+        verdict();
+      end
+    end
+  endtask
+
+  task automatic preset_entry(input integer lane, input integer entry, input [31:0] word);
+    case (lane)
+      0: dut.u_linearize.u_table0.u_macro.mem[entry] = word;
+      1: dut.u_linearize.u_table1.u_macro.mem[entry] = word;
+      2: dut.u_linearize.u_table2.u_macro.mem[entry] = word;
+      default: dut.u_linearize.u_table3.u_macro.mem[entry] = word;
+    endcase
+  endtask
+
+  // Phase steps of multiples of 16 address only every 16th entry. Those 64 are written through the port over a
+  // zero preset; the other 960 go straight into the SRAM models, which saves 13 s of simulation.
+  task automatic load_linear_tables();
+    integer lane;
+    integer entry;
+    integer level;
+    bit refused;
+    begin
+      for (lane = 0; lane < 4; lane = lane + 1) begin
+        for (entry = 0; entry < 256; entry = entry + 1) begin
+          level = (entry - 128) * 48;
+          table_image[lane * 256 + entry] = {level[15:0], 16'h0};
+          preset_entry(lane, entry, entry % 16 == 0 ? 32'h0 : table_image[lane * 256 + entry]);
+        end
+      end
+      for (lane = 0; lane < 4; lane = lane + 1) begin
+        for (entry = 0; entry < 256; entry = entry + 16) begin
+          reg_write(ADDRESS_TABLE_ADDR, (lane << 8) | entry);
+          reg_write(ADDRESS_TABLE_DATA, table_image[lane * 256 + entry]);
+        end
+      end
+      clear_refused(refused);
+      if (refused) begin
+        fail("a table load write was refused");
+        verdict();
+      end
+    end
+  endtask
+
+  function automatic integer to_signed16(input [31:0] value);
+    to_signed16 = $signed(value[15:0]);
+  endfunction
+
+  // case 1: gain update sign
+  task automatic gain_sign();
+    integer target_index;
+    integer target;
+    integer reads;
+    integer gain_value;
+    reg [31:0] value;
+    string trace;
+    begin
+      power_up();
+      load_linear_tables();
+      modulator_mode = MODE_CANCEL;
+      reg_write(ADDRESS_LMS_STEP, 32'h360);
+      for (target_index = 0; target_index < 2; target_index = target_index + 1) begin
+        target = target_index ? -4096 : 4096;
+        reg_write(ADDRESS_CTRL, 32'h0);
+        mod_cycles(400);
+        cancel_gain = target;
+        reg_write(ADDRESS_GAIN, 32'h0);
+        read_gain("before adaptation", value);
+        if (value !== 32'h0) fail($sformatf("GAIN reads %0d after a write of 0 with CTRL clear", to_signed16(value)));
+        reg_write(ADDRESS_CTRL, 32'h2);
+        // the opposite sign runs 4,000 cycles, enough to show the direction
+        trace = "";
+        for (reads = 0; reads < (target_index ? 8 : 40); reads = reads + 1) begin
+          mod_cycles(500);
+          reg_read(ADDRESS_GAIN, value);
+          gain_value = to_signed16(value);
+          trace = $sformatf("%0s %0d", trace, gain_value);
+        end
+        expect_not_refused("GAIN reads during adaptation");
+        $display("note: modulator gain %0d, GAIN every 500 clk_mod cycles:%0s", target, trace);
+        if (!((gain_value > 0) == (target > 0) && gain_value != 0 &&
+              (gain_value - target) * (gain_value - target) < target * target))
+          fail($sformatf("GAIN went from 0 to %0d in %0d clk_mod cycles against a modulator gain of %0d, expected a value of that sign nearer to it",
+                         gain_value, reads * 500, target));
+      end
+      reg_write(ADDRESS_CTRL, 32'h0);
+    end
+  endtask
+
+  // case 2: gain after gain_adapt is cleared
+  task automatic gain_after_adapt();
+    integer round;
+    integer total;
+    integer wrong;
+    integer adapt_cycles;
+    reg [31:0] value;
+    reg [31:0] ignored;
+    reg [15:0] start_gain;
+    string seen;
+    begin
+      power_up();
+      load_random_tables();
+      modulator_mode = MODE_RANDOM;
+      reg_write(ADDRESS_LMS_STEP, 32'h50F);
+      total = (rounds > 0) ? rounds : 16;
+      wrong = 0;
+      seen = "";
+      for (round = 0; round < total; round = round + 1) begin
+        start_gain = random_word();
+        reg_write(ADDRESS_GAIN, {{16{start_gain[15]}}, start_gain});
+        reg_write(ADDRESS_CTRL, 32'h2);
+        adapt_cycles = random_range(60, 200);
+        mod_cycles(adapt_cycles);
+        reg_write(ADDRESS_CTRL, 32'h0);
+        #(REG_INPUT_DELAY - SAMPLE_DELAY);
+        reg_access(1'b1, ADDRESS_GAIN, 32'hFFFF_F81A, 1'b1, ignored);
+        mod_cycles(200);
+        reg_read(ADDRESS_GAIN, value);
+        expect_not_refused($sformatf("round %0d", round));
+        if (value !== 32'hFFFF_F81A) begin
+          wrong = wrong + 1;
+          seen = $sformatf("%0s %0d", seen, to_signed16(value));
+          $display("note: round %0d, %0d cycles of adaptation: GAIN reads %0d", round, adapt_cycles, to_signed16(value));
+        end
+      end
+      if (wrong > 0)
+        fail($sformatf("GAIN read 200 clk_mod cycles after a write of -2022 with gain_adapt clear was%0s in %0d of %0d rounds, -2022 expected",
+                       seen, wrong, total));
+    end
+  endtask
+
+  // case 3: mod soft reset while clk_mod is stopped
+  task automatic mod_reset_stopped();
+    integer round;
+    integer total;
+    bit overrun_present;
+    reg [31:0] value;
+    reg [31:0] status;
+    realtime resume_at;
+    begin
+      power_up();
+      overrun_present = revision != 0;
+      total = (rounds > 0) ? rounds : 6;
+      for (round = 0; round < total; round = round + 1) begin
+        reg_write(ADDRESS_GAIN, 32'd4609);
+        read_gain("before the standby", value);
+        if (value !== 32'd4609) fail($sformatf("round %0d: GAIN reads %0d after a write of 4609", round, to_signed16(value)));
+
+        // a stop of clk_out fills the FIFO and sets STATUS.overrun
+        if (overrun_present) begin
+          out_running = 0;
+          mod_cycles(120);
+          reg_read(ADDRESS_STATUS, status);
+          if (status[5] !== 1'b1) fail($sformatf("round %0d: STATUS %h after a stop of clk_out, overrun expected", round, status));
+          out_running = 1;
+        end
+
+        #0.02;
+        stby_req = 1'b1;
+        await_standby($sformatf("round %0d", round));
+        mod_running = 0;
+        wait (mod_stopped);
+        #(random_range(1000, 20000) / 10.0);
+        reg_write(ADDRESS_SOFT_RESET, 32'h1);
+        repeat (random_range(4, 12)) @(posedge clk_reg);
+        reg_write(ADDRESS_SOFT_RESET, 32'h0);
+        resume_at = mod_stopped_at + ($ceil(($realtime - mod_stopped_at) * 10.0) + random_range(500, 10000)) / 10.0;
+        #(resume_at - $realtime);
+        mod_running = 1;
+        mod_cycles(random_range(4, 40));
+        release_standby($sformatf("round %0d", round));
+        wait_running($sformatf("round %0d", round));
+
+        read_gain("after the restart", value);
+        if (value !== 32'd16384)
+          fail($sformatf("round %0d: GAIN reads %0d after a mod soft reset while clk_mod was stopped, 16384 expected",
+                         round, to_signed16(value)));
+        if (overrun_present) begin
+          reg_read(ADDRESS_STATUS, status);
+          if (status[5] !== 1'b0)
+            fail($sformatf("round %0d: STATUS.overrun reads 1 after a mod soft reset while clk_mod was stopped, 0 expected", round));
+        end
+      end
+
+      // a set written right after a clear, while the clear's request may still be shown, holds the domain in reset
+      for (round = 0; round < 4; round = round + 1) begin
+        reg_write(ADDRESS_SOFT_RESET, 32'h1);
+        mod_cycles(40);
+        reg_access(1'b1, ADDRESS_SOFT_RESET, 32'h0, 1'b0, value);
+        repeat (round) @(posedge clk_reg);
+        reg_access(1'b1, ADDRESS_SOFT_RESET, 32'h1, round == 0, value);
+        mod_cycles(200);
+        reg_read(ADDRESS_STATUS, status);
+        if (status[3] !== 1'b1)
+          fail($sformatf("set again %0d clk_reg cycles after a clear: STATUS %h, mod_reset expected with SOFT_RESET.mod set",
+                         round, status));
+        reg_write(ADDRESS_SOFT_RESET, 32'h0);
+        wait_running($sformatf("set again %0d cycles after a clear", round));
+      end
+    end
+  endtask
+
+  // case 4: register side after a reg reset
+  task automatic reg_reset_reads();
+    integer number;
+    integer delay;
+    integer target;
+    reg [31:0] value;
+    reg [31:0] written;
+    reg [31:0] ignored;
+    reg [31:0] status;
+    integer count_wrong;
+    integer status_wrong;
+    integer refused_writes;
+    integer lost_writes;
+    reg [31:0] count_seen;
+    reg [31:0] status_seen;
+    begin
+      count_wrong = 0;
+      status_wrong = 0;
+      refused_writes = 0;
+      lost_writes = 0;
+      power_up();
+      for (number = 0; number < 3; number = number + 1) standby_cycle("standby before the reg reset");
+      reg_read(ADDRESS_STANDBY_COUNT, value);
+      if (value !== 32'd3) fail($sformatf("STANDBY_COUNT reads %0d after three standbys, 3 expected", value));
+
+      // standby count and status read at once
+      for (number = 0; number < 4; number = number + 1) begin
+        shift_phases();
+        reg_write(ADDRESS_SOFT_RESET, 32'h4);
+        #(REG_INPUT_DELAY - SAMPLE_DELAY);
+        reg_access(1'b0, ADDRESS_STANDBY_COUNT, 32'h0, 1'b1, value);
+        if (value !== 32'd3) begin
+          count_wrong = count_wrong + 1;
+          count_seen = value;
+          fail($sformatf("STANDBY_COUNT read at once after a reg reset returns %0d, 3 expected", value));
+        end
+        reg_read(ADDRESS_STANDBY_COUNT, value);
+        if (value !== 32'd3) fail($sformatf("STANDBY_COUNT reads %0d a cycle later, 3 expected", value));
+
+        shift_phases();
+        reg_write(ADDRESS_SOFT_RESET, 32'h4);
+        #(REG_INPUT_DELAY - SAMPLE_DELAY);
+        reg_access(1'b0, ADDRESS_STATUS, 32'h0, 1'b1, value);
+        if (value !== 32'h0) begin
+          status_wrong = status_wrong + 1;
+          status_seen = value;
+          fail($sformatf("STATUS read at once after a reg reset returns %h, 00 expected with none of its conditions true", value));
+        end
+      end
+
+      // accesses to clk_mod state raised 0 to 14 clk_reg cycles after the arming write
+      for (target = 0; target < 2; target = target + 1) begin
+        for (delay = 0; delay <= 14; delay = delay + 1) begin
+          shift_phases();
+          written = random_word();
+          if (target == 0) written = {{16{written[15]}}, written[15:0]};
+          reg_write(ADDRESS_SOFT_RESET, 32'h4);
+          if (delay == 0) #(REG_INPUT_DELAY - SAMPLE_DELAY);
+          else begin
+            repeat (delay) @(posedge clk_reg);
+            #(REG_INPUT_DELAY);
+          end
+          reg_access(1'b1, target == 0 ? ADDRESS_GAIN : ADDRESS_TABLE_DATA, written, 1'b1, ignored);
+          reg_read(ADDRESS_STATUS, status);
+          if (status[0] !== 1'b0) refused_writes = refused_writes + 1;
+          if (status[0] !== 1'b0)
+            fail($sformatf("a %0s write %0d clk_reg cycles after a reg reset write was refused (STATUS %h), performed expected",
+                           target == 0 ? "GAIN" : "TABLE_DATA", delay, status));
+          if (status[0]) reg_write(ADDRESS_STATUS, 32'h1);
+          if (target == 0) begin
+            read_gain("GAIN after the reg reset", value);
+          end else begin
+            reg_read(ADDRESS_TABLE_ADDR, value);
+            if (value !== 32'd1)
+              fail($sformatf("TABLE_ADDR reads %0d after a TABLE_DATA write %0d clk_reg cycles after a reg reset, 1 expected", value, delay));
+            reg_write(ADDRESS_TABLE_ADDR, 32'h0);
+            reg_read(ADDRESS_TABLE_DATA, value);
+            expect_not_refused("table read-back");
+          end
+          if (value !== written) lost_writes = lost_writes + 1;
+          if (value !== written)
+            fail($sformatf("%0s reads %h after a write of %h %0d clk_reg cycles after a reg reset, the written value expected",
+                           target == 0 ? "GAIN" : "table 0 entry 0", value, written, delay));
+        end
+      end
+      if (failures > 0) begin
+        if (count_wrong > 0)
+          summary = $sformatf("STANDBY_COUNT read at once after a reg reset returned %0d in %0d of 4 rounds, 3 expected; ",
+                              count_seen, count_wrong);
+        if (status_wrong > 0)
+          summary = $sformatf("%0sSTATUS read at once returned %h in %0d of 4 rounds, 00 expected; ", summary, status_seen, status_wrong);
+        if (refused_writes > 0 || lost_writes > 0)
+          summary = $sformatf("%0s%0d of 30 GAIN and TABLE_DATA writes 0 to 14 clk_reg cycles after a reg reset refused and %0d without effect, all performed expected; ",
+                              summary, refused_writes, lost_writes);
+        summary = $sformatf("%0s%0d failures in all", summary, failures);
+      end
+    end
+  endtask
+
+  // case 5: clk_mod monitor after an aon reset
+  // The monitor's false stop lasts about one clk_aon cycle and comes only at a few phases of clk_aon against the
+  // clk_mod counter, so the rounds are many and each request follows the last at once.
+  task automatic monitor_after_aon_reset();
+    integer round;
+    integer total;
+    integer stopped_reads;
+    integer refused_rounds;
+    bit status_round;
+    bit wrong_gain;
+    reg [31:0] value;
+    reg [31:0] status;
+    realtime started;
+    realtime wrong_at;
+    begin
+      aon_period = 90.9;
+      power_up();
+      reg_write(ADDRESS_GAIN, 32'd12345);
+      total = (rounds > 0) ? rounds : 240;
+      stopped_reads = 0;
+      refused_rounds = 0;
+      for (round = 0; round < total; round = round + 1) begin
+        shift_phases();
+        status_round = (round % 3 == 2);
+        wrong_gain = 0;
+        reg_write(ADDRESS_SOFT_RESET, 32'h8);
+        started = $realtime;
+        while ($realtime < started + 1600.0) begin
+          #(REG_INPUT_DELAY - SAMPLE_DELAY);
+          if (status_round) begin
+            reg_access(1'b0, ADDRESS_STATUS, 32'h0, 1'b1, status);
+            if (status[1] !== 1'b0) begin
+              stopped_reads = stopped_reads + 1;
+              fail($sformatf("round %0d: STATUS reads %h %0.0f ns after an aon reset with clk_mod running, mod_clock_stopped 0 expected",
+                             round, status, $realtime - started));
+            end
+          end else begin
+            reg_access(1'b0, ADDRESS_GAIN, 32'h0, 1'b1, value);
+            if (value !== 32'd12345 && !wrong_gain) begin
+              wrong_gain = 1;
+              wrong_at = $realtime - started;
+            end
+          end
+        end
+        reg_read(ADDRESS_STATUS, status);
+        if (status[0] !== 1'b0) begin
+          refused_rounds = refused_rounds + 1;
+          if (wrong_gain)
+            fail($sformatf("round %0d: a GAIN read %0.0f ns after an aon reset was refused with clk_mod running, performed expected",
+                           round, wrong_at));
+          else
+            fail($sformatf("round %0d: a read after an aon reset was refused with clk_mod running, performed expected", round));
+          reg_write(ADDRESS_STATUS, 32'h1);
+        end else if (wrong_gain) begin
+          fail($sformatf("round %0d: GAIN read %0.0f ns after an aon reset returns a value other than 12345 and was not refused",
+                         round, wrong_at));
+        end
+      end
+      $display("note: %0d rounds, %0d STATUS reads showed mod_clock_stopped, %0d rounds had a read refused",
+               total, stopped_reads, refused_rounds);
+      if (failures > 0)
+        summary = $sformatf("%0d STATUS reads with mod_clock_stopped and %0d rounds with a read refused in %0d aon resets at a clk_aon period of 90.9 ns, none expected; the first: %0s",
+                            stopped_reads, refused_rounds, total, first_failure);
+    end
+  endtask
+
+  // case 6: bridge write after a standby with a short clk_mod stop
+  task automatic write_after_short_stop();
+    integer round;
+    integer total;
+    integer stop_tenths;
+    integer send_tenths;
+    integer performed;
+    integer refused_count;
+    integer wrong;
+    bit refused;
+    reg [31:0] value;
+    reg [31:0] written;
+    reg [31:0] previous;
+    reg [31:0] ignored;
+    realtime acknowledged;
+    begin
+      aon_period = 92.3;
+      power_up();
+      read_gain("start", previous);
+      total = (rounds > 0) ? rounds : 200;
+      performed = 0;
+      refused_count = 0;
+      wrong = 0;
+      for (round = 0; round < total; round = round + 1) begin
+        shift_phases();
+        clear_refused(refused);
+        written = random_word();
+        written = {{16{written[15]}}, written[15:0]};
+        if (written == previous) written = written ^ 32'h1;
+        stop_tenths = random_range(3700, 4500);
+        send_tenths = random_range(1200, 3100);
+
+        // stop at stby_ack, resume after the stop, stby_req falls at 452 ns, the write follows
+        #0.02;
+        stby_req = 1'b1;
+        await_standby($sformatf("round %0d", round));
+        mod_running = 0;
+        acknowledged = $realtime - 0.01;
+        fork
+          begin
+            #(acknowledged + stop_tenths / 10.0 - $realtime);
+            mod_running = 1;
+          end
+          begin
+            #(acknowledged + 452.02 - $realtime);
+            stby_req = 1'b0;
+            #(send_tenths / 10.0);
+            reg_access(1'b1, ADDRESS_GAIN, written, 1'b1, ignored);
+          end
+        join
+        wait_running($sformatf("round %0d", round));
+        reg_read(ADDRESS_STATUS, value);
+        refused = value[0];
+        read_gain($sformatf("round %0d", round), value);
+        if (refused) begin
+          refused_count = refused_count + 1;
+          if (value !== previous) begin
+            wrong = wrong + 1;
+            fail($sformatf("round %0d (stop %0.1f ns, write %0.1f ns after stby_req fell): STATUS.refused set, yet GAIN reads %0d, the previous %0d expected",
+                           round, stop_tenths / 10.0, send_tenths / 10.0, to_signed16(value), to_signed16(previous)));
+          end
+        end else begin
+          performed = performed + 1;
+          if (value !== written) begin
+            wrong = wrong + 1;
+            fail($sformatf("round %0d (stop %0.1f ns, write %0.1f ns after stby_req fell): STATUS.refused clear, yet GAIN reads %0d, the written %0d expected",
+                           round, stop_tenths / 10.0, send_tenths / 10.0, to_signed16(value), to_signed16(written)));
+          end
+        end
+        previous = value;
+      end
+      $display("note: %0d writes performed, %0d refused, %0d outcomes wrong", performed, refused_count, wrong);
+      if (wrong > 0)
+        summary = $sformatf("%0d of %0d GAIN writes after a short stop did not do what STATUS.refused reported (%0d reported refused); the first: %0s",
+                            wrong, total, refused_count, first_failure);
+      if (performed == 0 || refused_count == 0) fail($sformatf("%0d writes performed and %0d refused, both outcomes expected to occur", performed, refused_count));
+    end
+  endtask
+
+  // case 7: LMS settings crossing
+  localparam int FIELD_LATENCY = 0;
+  localparam int FIELD_DELAY = 1;
+  localparam int FIELD_STEP = 2;
+
+  reg [3:0]  latency_old = 4'd0;
+  reg [3:0]  latency_new = 4'd0;
+  reg [7:0]  delay_old = 8'd2;
+  reg [7:0]  delay_new = 8'd2;
+  reg [11:0] step_old = 12'h888;
+  reg [11:0] step_new = 12'h888;
+  reg [11:0] skew_mixed = 12'h0;
+  reg [11:0] skew_written = 12'h0;
+  bit        crossing_watch = 0;
+  integer    crossing_faults = 0;
+
+  function automatic [7:0] delay_stored(input [7:0] value);
+    delay_stored = (value < 8'd2) ? 8'd2 : value;
+  endfunction
+
+  task automatic crossing_fault(input string reason);
+    begin
+      crossing_faults = crossing_faults + 1;
+      fail(reason);
+    end
+  endtask
+
+  always @(dut.u_lms.latency_held)
+    if (crossing_watch && dut.u_lms.latency_held !== latency_old && dut.u_lms.latency_held !== latency_new)
+      crossing_fault($sformatf("u_lms.latency_held took %0d while MOD_LATENCY went from %0d to %0d", dut.u_lms.latency_held,
+                               latency_old, latency_new));
+
+  always @(dut.u_lms.delay_held)
+    if (crossing_watch && dut.u_lms.delay_held !== delay_stored(delay_old) && dut.u_lms.delay_held !== delay_stored(delay_new))
+      crossing_fault($sformatf("u_lms.delay_held took %0d while DL_DELAY went from %0d to %0d", dut.u_lms.delay_held,
+                               delay_stored(delay_old), delay_stored(delay_new)));
+
+  always @(dut.u_lms.step_held)
+    if (crossing_watch && dut.u_lms.step_held !== step_old[3:0] && dut.u_lms.step_held !== step_new[3:0])
+      crossing_fault($sformatf("u_lms.step_held took %0d while LMS_STEP.table_step went from %0d to %0d", dut.u_lms.step_held,
+                               step_old[3:0], step_new[3:0]));
+
+  always @(dut.u_lms.shift_held)
+    if (crossing_watch && dut.u_lms.shift_held !== step_old[7:4] && dut.u_lms.shift_held !== step_new[7:4])
+      crossing_fault($sformatf("u_lms.shift_held took %0d while LMS_STEP.gain_shift went from %0d to %0d", dut.u_lms.shift_held,
+                               step_old[7:4], step_new[7:4]));
+
+  always @(dut.u_lms.block_held)
+    if (crossing_watch && dut.u_lms.block_held !== step_old[11:8] && dut.u_lms.block_held !== step_new[11:8])
+      crossing_fault($sformatf("u_lms.block_held took %0d while LMS_STEP.gain_block went from %0d to %0d", dut.u_lms.block_held,
+                               step_old[11:8], step_new[11:8]));
+
+  // A mixed value takes each bit from the old or the new word, at least one from each where they differ, and
+  // differs from both in the fields as the clk_mod side stores them.
+  function automatic bit mixed_differs(input integer field, input [11:0] mixed, input [11:0] old_value, input [11:0] new_value);
+    integer nibble;
+    begin
+      case (field)
+        FIELD_LATENCY: mixed_differs = mixed[3:0] != old_value[3:0] && mixed[3:0] != new_value[3:0];
+        FIELD_DELAY: mixed_differs = delay_stored(mixed[7:0]) != delay_stored(old_value[7:0]) &&
+                                     delay_stored(mixed[7:0]) != delay_stored(new_value[7:0]);
+        default: begin
+          mixed_differs = 0;
+          for (nibble = 0; nibble < 3; nibble = nibble + 1)
+            if (mixed[4*nibble +: 4] != old_value[4*nibble +: 4] && mixed[4*nibble +: 4] != new_value[4*nibble +: 4])
+              mixed_differs = 1;
+        end
+      endcase
+    end
+  endfunction
+
+  task automatic skewed_write(input integer field, input [11:0] new_value, input integer edge_count, input real hold);
+    reg [11:0] old_value;
+    reg [11:0] mixed;
+    reg [7:0]  address;
+    integer tries;
+    begin
+      case (field)
+        FIELD_LATENCY: begin
+          old_value = latency_old;
+          latency_new = new_value[3:0];
+          address = ADDRESS_MOD_LATENCY;
+        end
+        FIELD_DELAY: begin
+          old_value = delay_old;
+          delay_new = new_value[7:0];
+          address = ADDRESS_DL_DELAY;
+        end
+        default: begin
+          old_value = step_old;
+          step_new = new_value;
+          address = ADDRESS_LMS_STEP;
+        end
+      endcase
+      tries = 0;
+      mixed = old_value;
+      while (!mixed_differs(field, mixed, old_value, new_value) && tries < 200) begin
+        mixed = (old_value & new_value) | ((old_value ^ new_value) & random_word());
+        tries = tries + 1;
+      end
+      if (!mixed_differs(field, mixed, old_value, new_value)) begin
+        case (field)
+          FIELD_LATENCY: mixed = old_value | new_value;
+          default: mixed = old_value & new_value;
+        endcase
+      end
+
+      skew_mixed = mixed;
+      skew_written = new_value;
+      fork
+        reg_write(address, {20'h0, new_value});
+        begin
+          // the field changes at the clk_reg edge that writes it
+          case (field)
+            FIELD_LATENCY: wait (dut.u_regs.mod_latency == new_value[3:0]);
+            FIELD_DELAY: wait (dut.u_regs.dl_delay == new_value[7:0]);
+            default: wait ({dut.u_regs.gain_block, dut.u_regs.gain_shift, dut.u_regs.table_step} == new_value);
+          endcase
+          case (field)
+            FIELD_LATENCY: force dut.u_regs.mod_latency = skew_mixed[3:0];
+            FIELD_DELAY: force dut.u_regs.dl_delay = skew_mixed[7:0];
+            default: begin
+              force dut.u_regs.table_step = skew_mixed[3:0];
+              force dut.u_regs.gain_shift = skew_mixed[7:4];
+              force dut.u_regs.gain_block = skew_mixed[11:8];
+            end
+          endcase
+          repeat (edge_count) @(posedge clk_mod);
+          #(hold);
+          // forced to the written value first, so that the field keeps it after the release
+          case (field)
+            FIELD_LATENCY: begin
+              force dut.u_regs.mod_latency = skew_written[3:0];
+              release dut.u_regs.mod_latency;
+            end
+            FIELD_DELAY: begin
+              force dut.u_regs.dl_delay = skew_written[7:0];
+              release dut.u_regs.dl_delay;
+            end
+            default: begin
+              force dut.u_regs.table_step = skew_written[3:0];
+              force dut.u_regs.gain_shift = skew_written[7:4];
+              force dut.u_regs.gain_block = skew_written[11:8];
+              release dut.u_regs.table_step;
+              release dut.u_regs.gain_shift;
+              release dut.u_regs.gain_block;
+            end
+          endcase
+        end
+      join
+      mod_cycles(12);
+
+      case (field)
+        FIELD_LATENCY: begin
+          if (dut.u_lms.latency_held !== new_value[3:0])
+            fail($sformatf("u_lms.latency_held holds %0d after MOD_LATENCY was written %0d", dut.u_lms.latency_held, new_value[3:0]));
+          latency_old = new_value[3:0];
+        end
+        FIELD_DELAY: begin
+          if (dut.u_lms.delay_held !== delay_stored(new_value[7:0]))
+            fail($sformatf("u_lms.delay_held holds %0d after DL_DELAY was written %0d", dut.u_lms.delay_held, new_value[7:0]));
+          delay_old = new_value[7:0];
+        end
+        default: begin
+          if ({dut.u_lms.block_held, dut.u_lms.shift_held, dut.u_lms.step_held} !== new_value)
+            fail($sformatf("the held LMS_STEP fields are %h after LMS_STEP was written %h",
+                           {dut.u_lms.block_held, dut.u_lms.shift_held, dut.u_lms.step_held}, new_value));
+          step_old = new_value;
+        end
+      endcase
+    end
+  endtask
+
+  task automatic settings_crossing();
+    integer round;
+    integer total;
+    integer field;
+    reg [11:0] new_value;
+    begin
+      power_up();
+      reg_write(ADDRESS_CTRL, 32'h0);
+      reg_write(ADDRESS_LMS_STEP, 32'h888);
+      reg_write(ADDRESS_DL_DELAY, 32'd200);
+      reg_write(ADDRESS_MOD_LATENCY, 32'd7);
+      mod_cycles(20);
+      latency_old = 4'd7;
+      latency_new = 4'd7;
+      delay_old = 8'd200;
+      delay_new = 8'd200;
+      step_old = 12'h888;
+      step_new = 12'h888;
+      if (dut.u_lms.latency_held !== 4'd7 || dut.u_lms.delay_held !== 8'd200)
+        fail($sformatf("held MOD_LATENCY %0d and DL_DELAY %0d after writes of 7 and 200", dut.u_lms.latency_held, dut.u_lms.delay_held));
+      crossing_watch = 1;
+      total = (rounds > 0) ? rounds : 24;
+      for (round = 0; round < total; round = round + 1) begin
+        shift_phases();
+        field = round % 3;
+        case (field)
+          FIELD_LATENCY: new_value = (latency_old == 4'd7) ? 12'd8 : 12'd7;
+          FIELD_DELAY: new_value = (delay_old == 8'd200) ? random_range(2, 255) : 12'd200;
+          default: new_value = (step_old == 12'h888) ? 12'h777 : (round % 2) ? 12'h888 : random_word();
+        endcase
+        if (field == FIELD_DELAY && new_value == 12'd200) new_value = 12'd55;
+        if (field == FIELD_STEP && new_value == step_old) new_value = step_old ^ 12'hFFF;
+        skewed_write(field, new_value, random_range(1, 2), random_range(10, 40) / 10.0);
+      end
+      crossing_watch = 0;
+
+      // without skew, the copy follows within four clk_mod edges of the clk_reg edge that writes the field
+      for (round = 0; round < 8; round = round + 1) begin
+        new_value = (latency_old == 4'd7) ? 12'd8 : 12'd7;
+        fork
+          reg_write(ADDRESS_MOD_LATENCY, {20'h0, new_value});
+          begin
+            wait (dut.u_regs.mod_latency == new_value[3:0]);
+            repeat (4) @(posedge clk_mod);
+            #0.1;
+            if (dut.u_lms.latency_held !== new_value[3:0])
+              fail($sformatf("u_lms.latency_held holds %0d four clk_mod edges after MOD_LATENCY was written %0d",
+                             dut.u_lms.latency_held, new_value[3:0]));
+          end
+        join
+        latency_old = new_value[3:0];
+        mod_cycles(random_range(3, 20));
+      end
+      $display("note: %0d skewed writes, %0d held values outside the written ones", total, crossing_faults);
+      if (crossing_faults > 0)
+        summary = $sformatf("%0d held values in u_lms outside the old and new register values over %0d skewed writes, none expected; the first: %0s",
+                            crossing_faults, total, first_failure);
+    end
+  endtask
+
+  // case selection
+  initial begin
+    #0.001;
+    random_state = random_state ^ (64'd1 * seed * 64'h0000_0100_0000_01B3) ^ case_number;
+    repeat (4) void'(random_word());
+    case (case_number)
+      1: gain_sign();
+      2: gain_after_adapt();
+      3: mod_reset_stopped();
+      4: reg_reset_reads();
+      5: monitor_after_aon_reset();
+      6: write_after_short_stop();
+      7: settings_crossing();
+      default: begin
+        $display("errata_tb: +case=%0d is not a case (1 to 7)", case_number);
+        $finish;
+      end
+    endcase
+    verdict();
+  end
+
+  // watchdog
+  initial begin
+    #(20_000_000.0);
+    fail($sformatf("no verdict after %0.0f ns of simulated time", $realtime));
+    verdict();
+  end
+
+endmodule
