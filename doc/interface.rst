@@ -128,16 +128,20 @@ Modulator interface
 mod_code and mod_phase are sampled at every clk_mod edge while the block runs. mod_dither changes after every active
 clk_mod edge and holds 4'hD while the datapath is in reset. The first change after a datapath reset marks the edge
 that captured sample group 0. The modulator must apply the dither word on the pins during cycle t to the samples
-that it delivers MOD_LATENCY + 1 edges later (register MOD_LATENCY).
+that it delivers MOD_LATENCY + 1 edges later (register MOD_LATENCY). It adds lane k's bit to the input of that
+lane's first-stage quantizer, inside the noise-shaping loop, with a weight of 1/8 of a first-stage LSB (256 at the
+scale of the cancellation output): a set bit adds 1/8 LSB and a clear bit subtracts it.
 
 Output interface
 ----------------
 
 out_valid is high for one clk_out cycle with each output sample on out_data, both registered on clk_out. The block
 delivers exactly one sample per two clk_mod cycles in steady state, and while clk_out runs the output side reads
-faster than that, so the FIFO does not fill and no sample is lost, except while it drains after a stop of clk_out. Samples leave in the order in which they were
-computed. While the out domain or the mod domain is in reset, no sample is written, out_valid is low and out_data
-is zero. After a standby, the first out_valid comes within 96 clk_mod cycles of the restart edge.
+faster than that, so the FIFO does not fill and no sample is lost, except while it drains after a stop of clk_out.
+Samples leave in the order in which they were computed. While the mod domain is in reset or SOFT_RESET.out is set,
+no sample is written; while the out or the mod domain is in reset, out_valid is low and out_data is zero. If clk_out
+is stopped when the reset ends, the FIFO fills as during a stop of clk_out. After a standby, the first out_valid
+comes within 96 clk_mod cycles of the restart edge.
 
 The output formatter may stop clk_out, for its own reset or to reconfigure the chip's output path. out_valid and
 out_data then hold the values of the last clk_out edge, and the first edge after the restart takes them as at any
@@ -153,8 +157,8 @@ are not marked in the data, and every sample that leaves does so in order.
 Up to two samples can be waiting in the FIFO when clk_out stops. The read side takes a word two clk_out edges after
 the write pointer that covers it enters its synchronizer, and the write side sees a freed word two clk_mod edges
 after the read pointer moves. A stop that leaves at most 100 ns between two clk_out edges therefore drops nothing in
-either grade, and a longer one may drop. The exact limit, before flop timing, is 14 clk_mod cycles less two clk_out
-cycles: 135 ns at 80 MHz and 115.5 ns at 90 MHz.
+either grade, once the FIFO has drained after any earlier stop, and a longer one may drop. The exact limit, before
+flop timing, is 14 clk_mod cycles less two clk_out cycles: 135 ns at 80 MHz and 115.5 ns at 90 MHz.
 
 A standby while clk_out is stopped leaves the FIFO and its samples as they are. When clk_out returns, the samples
 from before the standby leave first. While clk_out stays stopped after the restart, the new samples are dropped and
@@ -166,11 +170,11 @@ Register port
 -------------
 
 The port is a four-phase handshake synchronous to clk_reg. The host raises reg_req with reg_we, reg_addr and
-reg_wdata held, the block raises reg_ack when the access is done (with reg_rdata for a read), the host drops reg_req,
-and the block drops reg_ack. A new request may be raised in the first cycle after reg_ack is seen low. Addresses are
-word addresses. reg_rdata is zero except while reg_ack is high after a read. Registers of the clk_reg domain answer
-in the cycle after the request is seen. An access to GAIN or TABLE_DATA crosses the bridge to the clk_mod domain and
-takes about 4 to 7 clk_reg cycles.
+reg_wdata held, the block raises reg_ack when the access is done (with reg_rdata for a read), the host drops
+reg_req, and the block drops reg_ack. A new request may be raised in the first cycle after reg_ack is seen low.
+Addresses are word addresses. reg_rdata is zero except while reg_ack is high after a read. For a register of the
+clk_reg domain, reg_ack rises at the first clk_reg edge that samples reg_req high. An access to GAIN or TABLE_DATA
+crosses the bridge to the clk_mod domain and takes about 4 to 7 clk_reg cycles.
 
 .. list-table::
    :header-rows: 1
@@ -235,17 +239,18 @@ takes about 4 to 7 clk_reg cycles.
      - STANDBY_COUNT
      - R
      - 0
-     - [15:0] standby entries (rising edges of stby_ack) since the aon domain's reset
+     - [15:0] standby entries (rising edges of stby_ack) since the aon domain's reset; wraps from 65,535 to 0
    * - 0x0B
      - REVISION
      - R
-     - 0x0102
-     - [15:8] major, [7:0] minor release number; 0x0101 in release 1.1, release 1.0 reads 0
+     - 0x0103
+     - [15:8] major, [7:0] minor release number; release 1.0 reads 0
 
-Other addresses read as zero and ignore writes, and are acknowledged like clk_reg registers. The fields of CTRL,
-LMS_STEP, DL_DELAY and MOD_LATENCY are taken by the clk_mod domain while both adapt bits are clear there, and held
-while either is set. Write LMS_STEP, DL_DELAY and MOD_LATENCY before setting CTRL, or with CTRL clear. CTRL reaches
-the clk_mod domain through a synchronizer, two or three clk_mod cycles after its write.
+Other addresses read as zero and ignore writes, and are acknowledged like clk_reg registers. CTRL reaches the
+clk_mod domain through a synchronizer, two or three clk_mod cycles after its write. LMS_STEP, DL_DELAY and
+MOD_LATENCY are copied by the clk_mod domain within four clk_mod cycles of a write, when both adapt bits are clear
+there. A write made while either is set is copied once both are clear. Write them before setting CTRL, or with CTRL
+clear. After a reg reset the clk_mod domain copies their reset values in the same way.
 
 Table contents are undefined after power-up, and a por_n pulse during operation can leave them undefined again, so
 the host loads all 1,024 entries (TABLE_ADDR once per table, then 256 writes of TABLE_DATA) after every por_n.
@@ -278,9 +283,13 @@ zero, sets STATUS.refused, and leaves TABLE_ADDR unchanged. A performed access d
        at least 9 cycles from the rise of stby_ack and the register side sees the standby at most two clk_reg cycles
        after that rise. A request sent once the register side has seen the standby end arrives at least 11 cycles
        after the release (specification, 90 MHz grade)
-   * - a request is sent, then the register side sees standby, reset or a stopped clock, and no acknowledge arrives
-       within two clk_reg cycles after that
+   * - a request is sent, then the register side sees standby or a mod reset, and no acknowledge arrives within two
+       clk_reg cycles after that
      - refused by the register side; nothing was performed, because the clk_mod side cannot perform it later
+   * - a request is sent, then the register side sees the clock stopped, and no acknowledge arrives within two
+       clk_reg cycles after that or before the request has been out for 8 clk_reg cycles, whichever is later
+     - refused by the register side. A running clk_mod side answers within the 8 cycles, so an access performed
+       after a short standby, while the monitor still shows the clock stopped, is reported done
    * - clk_mod stops without a standby request while a request is in the clk_mod side's synchronizer
      - outside normal operation: the register side reports it refused, and the clk_mod side may still perform it
        when the clock returns; the host must read back what it wrote after such a stop
@@ -289,8 +298,8 @@ zero, sets STATUS.refused, and leaves TABLE_ADDR unchanged. A performed access d
        entry and later updates add to it; a read returns the entry with every update issued at least two cycles
        before it
    * - gain write against a gain update
-     - both are performed in the order in which they reach the gain register; a gain update after the write
-       subtracts from the written value
+     - both are performed in the order in which they reach the gain register; a gain update after the write adds
+       its correction to the written value
    * - host accesses to different tables, or to a table and the gain
      - each is performed in its own slot; the order between them is free because they share no state
 
@@ -320,16 +329,17 @@ write of 1 to bit 5 is acknowledged like any clk_reg register and does not wait 
      - the flag is cleared with the FIFO; if clk_out is still stopped after the release, the FIFO fills again and
        the next drop sets the flag
    * - a reg reset alone
-     - the flag keeps its value, but reads served in the first two clk_reg cycles after the release return 0 in
-       bit 5; a clear not yet taken by the clk_mod domain may be lost and must be written again, and the register
-       side sends no clear until it has seen the previous acknowledge low
+     - the flag keeps its value, and a read served in the first cycle after the release returns it; a clear not yet
+       taken by the clk_mod domain may be lost and must be written again, and the register side sends no clear
+       until it has seen the previous acknowledge low
    * - a standby (the datapath reset) or an aon reset
      - no effect on the flag or the FIFO; during a standby no sample is written or dropped
 
 Revision
 ~~~~~~~~
 
-REVISION reads the release number: 0x0101 for release 1.1 and 0x0102 for release 1.2. Each of its 16 bits is
+REVISION reads the release number: 0x0101, 0x0102 and 0x0103 for releases 1.1 to 1.3, and 0x0201, 0x0301 and
+0x0401 for releases 2.1, 3.1 and 4.1 (0x0200, 0x0300 and 0x0400 before them). Each of its 16 bits is
 driven by a tie cell of its own, so a metal-only change can set any bit to either value and the register then tells
 that layout apart. The value is a constant, so no reset changes it and a read in the first cycle after any reset
 returns it.
@@ -344,7 +354,9 @@ leaves stby_ack high.
 
 The modulator keeps clk_mod running until stby_ack is high, and keeps stby_req high until then. It raises stby_req
 again only after it has seen stby_ack low, and at least 4 clk_mod cycles after the fall. stby_ack falls with the
-datapath release, a few clk_mod cycles after the restart edge, so a request that rises while the previous stby_ack is
+datapath release, a few clk_mod cycles after the restart edge. If SOFT_RESET.mod is set at the restart, stby_ack
+falls at the second clk_mod edge after the restart edge, and the datapath stays in reset until SOFT_RESET.mod is
+cleared. A request that rises while the previous stby_ack is
 still high is outside the handshake. The controller could not tell it from the previous one, and the modulator
 could take the old level as the acknowledge and stop clk_mod while the datapath runs.
 
@@ -366,7 +378,8 @@ Resets
      - nothing; tables must be reloaded
    * - mod
      - por_n, SOFT_RESET.mod
-     - SOFT_RESET.mod set for 4 clk_reg cycles
+     - SOFT_RESET.mod set for 4 clk_reg cycles; a shorter set, or one that ends while clk_mod is stopped, still
+       resets the domain
      - datapath pipelines, LMS working state, gain (to 16384), output FIFO both sides, STATUS.overrun
      - tables and delay-line contents, controller, bridge, register file, clk_out and clk_aon logic
    * - out
@@ -377,12 +390,13 @@ Resets
    * - reg
      - por_n, pulse from SOFT_RESET.reg
      - generated: two clk_aon cycles
-     - register file, bridge register side, STATUS.refused
-     - every clk_mod, clk_out and clk_aon function
+     - register file (CTRL, SOFT_RESET levels, LMS_STEP, DL_DELAY, MOD_LATENCY and TABLE_ADDR to their reset
+       values, so adaptation stops and a held mod or out reset ends), bridge register side, STATUS.refused
+     - the clk_mod, clk_out and clk_aon logic, with those settings
    * - aon
      - por_n, pulse from SOFT_RESET.aon
      - generated: two clk_reg cycles
-     - clk_mod monitor, standby counter, reg soft-reset pulse generator
+     - clk_mod monitor's quiet count and flag, standby counter, reg soft-reset pulse generator
      - everything else
    * - datapath
      - standby, mod reset
@@ -397,12 +411,19 @@ during a mod reset.
 
 Writing 1 to SOFT_RESET.reg arms the reset. It fires after that write's handshake has completed. From the arming
 write until the register domain is released, a new request is left unanswered (reg_ack low) and is served after the
-release.
+release. The register side's synchronizers of the other domains' state are cleared by por_n alone, so a request
+served at the first edge after the release sees STATUS, STANDBY_COUNT and GAIN or TABLE_DATA as the other domains
+hold them.
 
-A mod soft reset drains and closes the root gate before any clk_mod flop is reset (see the specification, Standby
-and restart), and while clk_mod is stopped it waits for the clock. STATUS.mod_reset is high from the moment the
-domain is in reset until its release. After SOFT_RESET.mod is cleared the controller restarts the datapath as after
-a standby, and out_valid returns within 96 clk_mod cycles.
+A SOFT_RESET write acts at the clk_reg edge that raises its reg_ack. A mod soft reset drains and closes the root gate
+before any clk_mod flop is reset (see the specification, Standby and restart), and while clk_mod is stopped it waits
+for the clock. The register side holds the request after a set of SOFT_RESET.mod until the clk_mod side has seen
+it, so a set that is cleared while clk_mod is stopped resets the domain when the clock returns. STATUS.mod_reset is
+high from the moment the domain is in reset until its release. If the request reaches the controller during a
+restart, within its four reset cycles, the datapath stays in reset; later in the restart the controller releases
+the datapath and then runs the mod reset's own drain, gate closure and reset, so the datapath runs a few cycles in
+between. After SOFT_RESET.mod is cleared the controller restarts the datapath as after a standby, and out_valid
+returns within 96 clk_mod cycles of the first clk_mod edge after that write's reg_ack.
 
 Scan
 ----

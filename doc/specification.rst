@@ -161,17 +161,24 @@ Table update. When CTRL.table_adapt is set, every even error group g >= G0 issue
 A host read or write of table k takes the update slot of one even group, and that slot's update of lane k is
 dropped. Updates of the other lanes in that slot go ahead.
 
+This update does not converge. Its mean effect on the table error has a diagonal P(a = A) * E[d | a = A], whose
+sum over all entries is E[d] = 0, so some of its modes grow, for either sign and wherever the modulator adds the
+dither. With the dither added as the interface states, the entries reached only with a set bit grow
+(doc/table_update, a model of the update in Python). The reference model fixes the update, so the RTL keeps it.
+
 Gain update. When CTRL.gain_adapt is set, every error group g >= G0 adds
 
     sum over k of sigma(e_k(g)) * r_k(h),   sigma(e) = +1 for e >= 0, -1 otherwise,
 
 to a 24-bit accumulator. Blocks of 2^LMS_STEP.gain_block error groups are counted from G0. After the last group g
-of a block, the gain becomes
+of a block with gain_adapt set, the gain becomes
 
-    G = sat16( G - (accumulator >>> LMS_STEP.gain_shift) ),
+    G = sat16( G + (accumulator >>> LMS_STEP.gain_shift) ),
 
-and the accumulator is cleared. The block count runs, and the accumulator is cleared at block ends, whether or not
-gain_adapt is set.
+and the accumulator is cleared. The sum has the sign of the difference between the gain that cancels and G, so
+each update moves G towards it. The block count runs, and the accumulator is cleared at block ends, whether or not
+gain_adapt is set. A block end with gain_adapt clear leaves the gain, which then changes only by host writes and
+the mod reset.
 
 Adaptation timing
 ~~~~~~~~~~~~~~~~~
@@ -293,15 +300,18 @@ Standby entry runs on clk_mod_free.
 
 1. stby_req is synchronized (two flops).
 2. Drain: no new table update or host access is issued. Updates and bridge accesses already taken finish, in at most
-   6 cycles.
+   6 cycles. A gain update due at a block end during the drain is applied.
 3. The root gate closes. One edge later the datapath reset asserts and stby_ack rises. The limit is 16 cycles from
    stby_req at the pin, and the design takes at most 12.
 4. The modulator may then stop clk_mod.
 
-A mod soft reset uses the same sequence: the SOFT_RESET.mod bit is synchronized to clk_mod_free, the controller
-drains and closes the gate, and then asserts the mod domain reset. stby_ack does not change. With clk_mod stopped
-the request waits, with no effect, until the clock runs again. The register side refuses accesses to clk_mod state
-meanwhile, because it sees the clock stopped.
+A mod soft reset uses the same sequence: the request is synchronized to clk_mod_free, the controller drains and
+closes the gate, and then asserts the mod domain reset. stby_ack does not change. The register side raises the
+request with SOFT_RESET.mod and holds it after a set of that bit until the controller's synchronizer, read back
+through a synchronizer on clk_reg, has shown it. The controller in turn holds a request seen while it runs until
+the gate has closed and the domain is in reset. A set that ends while clk_mod is stopped therefore still resets the
+domain when the clock runs again. The register side refuses accesses to clk_mod state meanwhile, because it sees
+the clock stopped.
 
 Restart is counted from the first clk_mod edge at which stby_req is low at the pin (the restart edge). The
 controller opens the root gate with the datapath reset held for 4 more cycles, releases it through the regional
@@ -326,6 +336,11 @@ clk_aon up to 20% fast or slow, five clk_aon cycles last 417 to 625 ns, more tha
 The counter is cleared by por_n alone, through the controller's reset synchronizer, and starts at zero. It counts
 every clk_mod edge from the third after the rise of por_n, so bit 4 first rises at edge 18 (edge 1 being the first
 edge after the rise) and changes again every 16 edges (edges 34, 50 and so on). An aon reset does not clear it.
+
+The aon reset clears the quiet count and the flag, but not the bit's synchronizer and previous sample, which carry
+no reset and follow the bit through the reset (por_n is longer than the synchronizer). After the release the count
+therefore runs from the last change, and a running clock never reaches five quiet cycles at any clk_aon period
+within 20% of 100 ns.
 
 Floorplan
 ---------
@@ -1218,3 +1233,46 @@ register clock-pin slew at tt 140.6 ps (130 ps was budgeted; sign-off's limit is
 +2.225 ns of setup at ss (+0.773 ns). Removal at ff is +0.083 ns, from the controller's datapath reset into the
 linearization's regional flop, and recovery at ss +6.358 ns (the halfband's region reset). The static IR drop is
 0.129% (2.31 mV) with 3 mW per SRAM, about half of release 3.0's 0.239%, as the shorter straps predict.
+
+Releases 1.3, 2.1, 3.1 and 4.1
+------------------------------
+
+Releases 1.3, 2.1, 3.1 and 4.1 correct seven faults that releases 1.0 to 4.0 share, in the logic common to every
+build, and are each implemented again from synthesis to GDS in their release's outline and flow: release 1.3 with
+release 2.0's flow at 12.5 ns in release 1.0's outline, 2.1, 3.1 and 4.1 with their own. REVISION reads 0x0103,
+0x0201, 0x0301 and 0x0401. Nothing else changes at the pins, in the registers' layout or in the latencies in clk_mod
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in releases 1.0 to 4.0
+     - Correction
+   * - the gain update subtracted the correction, which moved the gain away from the value that cancels
+     - it adds the correction (Adaptation, Gain update)
+   * - a block end with gain_adapt clear still applied the partial sum, after any host write of GAIN
+     - a block end updates the gain only with gain_adapt set (the gated gain register of releases 3.1 and 4.1
+       loads on the same condition)
+   * - a SOFT_RESET.mod pulse set and cleared while clk_mod was stopped was never seen by the controller
+     - the register side holds the request until the controller's synchronizer shows it, and the controller holds
+       a request seen while it runs until the domain is in reset (Standby and restart)
+   * - the register side's status synchronizers were cleared by the reg reset, so the first requests after its
+       release saw standby, reset and a zero count, and bridge accesses were refused
+     - they are cleared by por_n alone (interface, Resets)
+   * - the monitor's synchronizer and previous sample were cleared by the aon reset, so with clk_aon faster than
+       100 ns a running clock was flagged stopped
+     - they carry no reset (clk_mod monitor)
+   * - a bridge access performed after a short standby was reported refused when the monitor showed the stop
+       late, after the clock had run again
+     - a stopped clock alone ends the register side's wait only from the eighth clk_reg cycle after the request
+       was sent (interface, Accesses to clk_mod state)
+   * - LMS_STEP, DL_DELAY and MOD_LATENCY were copied into clk_mod at every edge while both adapt bits were clear,
+       so an edge inside a write's skew could copy a value never written
+     - they are copied at the edge that sees a settings toggle change, which the register side flips with each
+       write of these registers and after the reg reset's release
+
+The settings toggle crosses through a two-flop synchronizer in the gated clk_mod domain, and the copy is taken at
+the edge after the synchronizer's output changes, at most four clk_mod cycles (50 ns) after the write. The port's
+handshake puts at least two clk_reg cycles (100 ns) between two writes, so the fields are stable at every copy.
+While the datapath is in reset the fields are copied at every edge, as before, because the adapt bits may already
+be set when the gate opens after a standby, and no copy is read until the hold-off ends.
