@@ -14,6 +14,31 @@ below give those of the later releases. Every measured figure names the run that
 and registers, the handshakes and the resets are specified in the interface specification, and the clocking,
 floorplan and power grid in the specification.
 
+Releases 1.3, 2.1, 3.1 and 4.1
+------------------------------
+
+Releases 1.3, 2.1, 3.1 and 4.1 replace releases 1.2, 2.0, 3.0 and 4.0. They correct seven faults in the logic that
+every earlier release shares (specification, Releases 1.3, 2.1, 3.1 and 4.1) and are laid out again, each in its
+predecessor's outline, macro plan, grid and pin edges, with every bus in bit order, so release 1.0's pin table
+applies to none of them. REVISION reads 0x0103, 0x0201, 0x0301 and 0x0401. ``make landscape_signoff``, ``make
+grade90_signoff``, ``make lowpower_signoff`` and ``make portrait_signoff`` write their views into
+``build/landscape/views``, ``build/grade90/views``, ``build/lowpower/views`` and ``build/portrait/views`` with the
+same file names as release 1.0's. The SDC of each is its predecessor's.
+
+For the chip's firmware and test:
+
+- gain adaptation now moves GAIN towards the value that cancels; firmware that compensated the wrong sign must not;
+- clearing CTRL.gain_adapt stops gain updates at once, so GAIN may be written right after;
+- a SOFT_RESET.mod pulse written while clk_mod is stopped resets the mod domain when the clock returns;
+- after a reg reset the first request is served with the true STATUS, STANDBY_COUNT and bridge outcome;
+- an aon reset no longer makes the monitor flag a running clk_mod when clk_aon is fast;
+- an access to GAIN or TABLE_DATA that meets a stopped clock without a standby is refused about 10 clk_reg cycles
+  after it was sent at the earliest, not 2;
+- LMS_STEP, DL_DELAY and MOD_LATENCY reach the clk_mod domain within four clk_mod cycles of their write.
+
+The table adaptation as specified does not converge (specification, Adaptation), so firmware should load the
+tables from a calibration and keep CTRL.table_adapt clear until the specification changes.
+
 90 MHz grade (release 2.0)
 --------------------------
 
@@ -176,8 +201,8 @@ low loads a gated group only where its functional enable is high.
 Release 1.2
 -----------
 
-Release 1.2, commit 65174e5, is the current release (run 14; see the README), and its views are the ones
-to integrate. It is a metal-only change on release 1.1: every cell keeps its master and place, the pins, pin order,
+Release 1.2, commit 65174e5, was the 80 MHz grade's release before release 1.3 (run 14; see the README). It is a
+metal-only change on release 1.1: every cell keeps its master and place, the pins, pin order,
 outline, power grid and clock trees are release 1.1's, and the via3, met4, via4 and met5 masks are unchanged. Two
 things change at the ports:
 
@@ -186,14 +211,15 @@ things change at the ports:
   undriven by the block's function, and needs no other pull or gate on them.
 - REVISION (0x0B) reads 0x0102.
 
-``make eco2_signoff`` writes release 1.2's views into ``build/eco2/views`` with the same file names as release
-1.0's, and its SDC is release 1.0's. The functional timing models have no arc to scan_out, since it is constant
-there, and the functional SDC's output budget on scan_out has no path to time; the shift models time scan_out
-through the gate. Release 1.2's wires differ from release 1.1's only on the changed nets (see the specification,
-Release 1.2), so its SPEF, timing models and GDS replace those of 1.1 in the chip; the pin table is unchanged. On
-run 14's build the abstract comparison of release 1.2's timing models against its flat routed block passed (largest
-difference 0.090 ns), and every slack and clock figure equals release 1.1's within 2 ps but the worst register
-clock-pin slew at tt, 146.995 ps against 146.977 ps (limit 150 ps), which new wires crossing a clk_out trunk raised.
+At commit 959d087 ``make eco2_signoff`` writes release 1.2's views into ``build/eco2/views`` with the same file
+names as release 1.0's, and its SDC is release 1.0's. The functional timing models have no arc to scan_out, since it
+is constant there, and the functional SDC's output budget on scan_out has no path to time; the shift models time
+scan_out through the gate. Release 1.2's wires differ from release 1.1's only on the changed nets (see the
+specification, Release 1.2), so its SPEF, timing models and GDS replace those of 1.1 in the chip; the pin table is
+unchanged. On run 14's build the abstract comparison of release 1.2's timing models against its flat routed block
+passed (largest difference 0.090 ns), and every slack and clock figure equals release 1.1's within 2 ps but the
+worst register clock-pin slew at tt, 146.995 ps against 146.977 ps (limit 150 ps), which new wires crossing a
+clk_out trunk raised.
 
 Release 1.1
 -----------
@@ -276,8 +302,8 @@ clk_mod pin and reaches every register, the other roots selecting it through the
 The functional mode holds test_mode and scan_en at 0 and the shift mode holds both at 1. Setup uncertainty is 3% of
 the period on every clock but clk_mod, which has the specification's 0.35 ns. Both modes apply a derate of 5% on
 cell and net delays (0.95 early, 1.05 late) and 10% on the SRAM's cell delays (0.90 early, 1.10 late), because the
-SRAM has a typical view only. The transition limit is 0.75 ns on every net and 0.5 ns on the clock paths (specification,
-Clock tree and power). The written SDC names the SRAM library
+SRAM has a typical view only. The transition limit is 0.75 ns on every net and 0.5 ns on the clock paths
+(specification, Clock tree and power). The written SDC names the SRAM library
 ``sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_lib`` in its derate, so the chip must load that SRAM Liberty for the
 derate to apply. Capture with test_mode = 1 and scan_en = 0 is not a signed-off mode.
 
@@ -402,7 +428,8 @@ clk_mod.
 
 The figures are from the clock-tree check of run 9 (``make clock_check``), which judges clk_mod and reports the
 others. It also reads the slew at every pin of every tree against the 0.5 ns clock-path limit. The worst at ss is
-0.394 ns on clk_mod (and scan_clk), 0.356 ns on clk_reg, 0.230 ns on clk_out and 0.217 ns on clk_aon. scan_clk's skew spans the trees of all five roots, and the shift mode's timing at ss and ff covers it.
+0.394 ns on clk_mod (and scan_clk), 0.356 ns on clk_reg, 0.230 ns on clk_out and 0.217 ns on clk_aon. scan_clk's
+skew spans the trees of all five roots, and the shift mode's timing at ss and ff covers it.
 
 Drivers and loads
 ~~~~~~~~~~~~~~~~~

@@ -21,9 +21,10 @@ Alignment
 The testbench cannot see the datapath reset. After every datapath reset it finds group 0 from the first change of
 mod_dither, as the specification provides. Where the specification leaves a timing to the implementation (the
 clk_mod edge at which a CTRL change takes effect, the start of a drain, the slot of a host table access, the edge of
-a host gain write and, separately, the edge at which a gain read samples the gain), the testbench keeps one model for each value that the specification allows, prunes them by
-what the pins and the read-back show, and fails when none is left or when more than 400 stay open. TAPS is found
-the same way among the legal lengths, and the runs check that it is 47.
+a host gain write and, separately, the edge at which a gain read samples the gain), the testbench keeps one model
+for each value that the specification allows, prunes them by what the pins and the read-back show, and fails when
+none is left or when more than 400 stay open. TAPS is found the same way among the legal lengths, and the runs check
+that it is 47.
 
 Runs
 ----
@@ -176,20 +177,20 @@ Own checks
        ss model read at ff, and a missing model
 
 The four-state and the stop and restart simulations also run on a netlist (``make xstate_gate`` and ``make
-restart_gate``, with ``NETLIST`` by default the hand-off netlist that ``make views`` writes), with the kit's cell models in their functional
-form and the SRAM model. Cells switch with zero delay and flops 1 ns after their clock, so that the zero-delay
-clock tree cannot race them. These runs check function and reset sequencing after synthesis, scan insertion and
-repair, not timing. No SDF is annotated, so setup, hold, recovery, removal and the timing of the crossings are left
-to sign-off. The stop and restart draw is cut to 50 events (``GATE_EVENTS``) to keep a run under about ten
-minutes, because the netlist runs about ten times slower than the RTL. On the routed netlist of run 6 the 50
-events took 7 minutes 46 seconds, against 2 minutes 40 seconds for 200 events on the RTL. The por_n pulses, the mod soft resets and the adaptation window are
-placed in proportion to the event count, so the cut draw keeps all of them. The testbench reads the SRAM contents
-by instance name, which the flat netlist keeps as escaped names, and reads the gain only through the register port.
-On a netlist the gain read after a restart is compared with the gain at the stop only where no gain update can have
-come between them, a restart whose gain at the release is not known is left out of the model comparison and
-counted in the report, and the datapath reset is judged at the pins only. scan_out is not judged on a netlist,
-because the last register of each chain has no reset and holds an unknown value until its clock has run. The
-report counts those samples (1,217, up to 4.3 us after por_n on run 6's netlist).
+restart_gate``, with ``NETLIST`` by default the hand-off netlist that ``make views`` writes), with the kit's cell
+models in their functional form and the SRAM model. Cells switch with zero delay and flops 1 ns after their clock,
+so that the zero-delay clock tree cannot race them. These runs check function and reset sequencing after synthesis,
+scan insertion and repair, not timing. No SDF is annotated, so setup, hold, recovery, removal and the timing of the
+crossings are left to sign-off. The stop and restart draw is cut to 50 events (``GATE_EVENTS``) to keep a run under
+about ten minutes, because the netlist runs about ten times slower than the RTL. On the routed netlist of run 6 the
+50 events took 7 minutes 46 seconds, against 2 minutes 40 seconds for 200 events on the RTL. The por_n pulses, the
+mod soft resets and the adaptation window are placed in proportion to the event count, so the cut draw keeps all of
+them. The testbench reads the SRAM contents by instance name, which the flat netlist keeps as escaped names, and
+reads the gain only through the register port. On a netlist the gain read after a restart is compared with the gain
+at the stop only where no gain update can have come between them, a restart whose gain at the release is not known
+is left out of the model comparison and counted in the report, and the datapath reset is judged at the pins only.
+scan_out is not judged on a netlist, because the last register of each chain has no reset and holds an unknown value
+until its clock has run. The report counts those samples (1,217, up to 4.3 us after por_n on run 6's netlist).
 
 Release 1.1
 -----------
@@ -421,8 +422,77 @@ restarts with the model, none left out because of the gain (the earlier script l
 no output and 2 no group 0 before the next restart edge, so they have nothing to compare. The figures of the
 derivative's own netlist are in its release record.
 
+Releases 1.3, 2.1, 3.1 and 4.1
+------------------------------
+
+Every build's bench is the locked testbench with the locked model, which adds the gain correction and leaves the
+gain at a block end with gain_adapt clear, and the build's patches. Only the expected REVISION changes in the
+patches (0x0103, 0x0201, 0x0301 and 0x0401). The benches of releases 1.0 to 4.0 fail under that model on the runs
+that adapt the gain, and pass on the corrected RTL.
+
+Seven directed cases (tests/errata, one testbench of ``kennet_dbe`` in Icarus Verilog with the cell and SRAM
+models) check the corrections from the interface document and the specification. ``make errata_sim`` runs them on
+the common sources and on the RTL of each build, where each must pass; ``make errata_unmended`` runs them on the
+common sources with the corrections taken out (release 1.0's RTL), where each must fail; both run in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it drives and checks
+     - On release 1.0's RTL
+   * - 1 gain update
+     - linear tables, codes from a modulator with gain +4096 (20,000 cycles) and -4096 (4,000 cycles), gain_adapt
+       on from GAIN = 0; the gain must end with the modulator's sign and nearer to it
+     - GAIN 0 to -3,122
+   * - 2 gain after gain_adapt clears
+     - 16 rounds of gain_adapt on for 60 to 200 cycles, off, GAIN = -2,022 at once; GAIN must read -2,022 200 cycles
+       later
+     - 13 of 16 rounds wrong
+   * - 3 mod soft reset while clk_mod is stopped
+     - SOFT_RESET.mod set for 4 to 12 clk_reg cycles during a standby with clk_mod stopped; GAIN must read 16,384
+       and STATUS.overrun 0 after the restart. Then a set written right after a clear must hold the domain in
+       reset
+     - GAIN 4,609 in every round
+   * - 4 register side after a reg reset
+     - STANDBY_COUNT and STATUS read at once after SOFT_RESET.reg, and 30 GAIN or TABLE_DATA writes 0 to 14 clk_reg
+       cycles after it; the count must read 3, STATUS 0, and every write be performed
+     - 0, 0x1C, 25 of 30 refused
+   * - 5 monitor after an aon reset
+     - 240 aon resets with clk_aon at 90.9 ns and STATUS and GAIN read back to back for 1.6 us; no read may show
+       mod_clock_stopped or be refused
+     - 4 reads with the flag, 6 refused
+   * - 6 access after a short stop
+     - 200 standbys with clk_mod stopped for about four to five clk_aon cycles (92.3 ns) and a GAIN write 120 to 310
+       ns after stby_req falls; a write reported refused must leave GAIN, a write reported done must set it
+     - 21 of 200 reported refused and performed
+   * - 7 settings crossing
+     - 24 writes of MOD_LATENCY, DL_DELAY and LMS_STEP with the register's output forced to a mix of the old and
+       new values over one or two clk_mod edges (a write's skew, which a zero-delay simulation does not have); the
+       clk_mod copies may hold only the old or the new value, must hold the new one 12 cycles later, and, without
+       the skew, four clk_mod edges after the write
+     - latency_held took 9 between 7 and 8 (31 values outside)
+
+Sign-off's mutant draw on the common sources (bench and coverage pass, mutants 2 of 2 items) left three survivors
+in the new logic: the settings synchronizer's first stage stuck at 0, the settings toggle's condition inverted, and
+the resend of a mod reset request after its echo stuck at 0. ``make errata_survivors`` applies each to a copy of
+the common sources and requires case 7, 7 and 3 to fail on it, and they do.
+
+The specification's table update was also modelled in Python (doc/table_update): its mean effect on the table error
+cannot be stable in every mode, whatever the sign or the point where the modulator adds the dither. The locked
+model fixes the update, so the benches check the update as specified and nothing here checks that it converges.
+
 Known weaknesses
 ----------------
+
+- The table update does not converge (specification, Adaptation; doc/table_update). With the dither added as the
+  interface states, the entries reached only with a set dither bit grow. The RTL and the locked model both follow
+  the specification, so this is open until the specification changes.
+- Case 7 emulates a write's skew by forcing the register file's outputs for a few ns and reads the LMS engine's
+  held settings by name. Case 5 depends on the phase of the aon reset: release 1.0's RTL fails in about 3 to 4% of
+  the rounds, so its 240 rounds leave a small chance that a fault of that kind passes. Cases 1 and 2 run one seed,
+  and case 3 does not read STATUS.mod_reset in its first part. The cases run at clk_mod 12.5 ns on every build,
+  the 90 MHz grade's too.
 
 - Sign-off's mutant draw on releases 3.0 and 4.0 (runs 30 and 35) passes its bar with one survivor: the clock of
   u_halfband.g_odd_slice[33]'s gate inverted, which clocks byte 0 of the odd line's last entry (the centre sample).
@@ -459,10 +529,8 @@ Known weaknesses
   fell 0.24 clk_mod cycles after stby_req rose, with stby_req still high). A request that rises while the previous
   stby_ack is high is outside the handshake that the interface document states, so this run is kept as a listed
   miss and is not part of ``make restart_sim``.
-- The interface document does not state the clk_reg edge at which a write to SOFT_RESET.mod takes effect, nor the
-  edge from which the 96-cycle bound after a mod soft reset counts. The stop and restart simulation counts from the
-  first clk_mod edge after reg_ack rises for the write that clears SOFT_RESET.mod. No first-output bound is stated
-  after a por_n in traffic, so that latency (81.2 to 82.8 cycles in the default draw) is reported, not checked.
+- No first-output bound is stated after a por_n in traffic, so that latency (81.2 to 82.8 cycles in the default
+  draw) is reported, not checked.
 - The check on port 0 of the table SRAMs sits in the SRAM model, because the sign-off bench may not reach inside
   the design. It matches each write to a read of the same word three edges before, and requires reads without a
   write-back to lie at least 16 edges apart. A read without a write-back that comes 16 or more edges after the

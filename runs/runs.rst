@@ -443,3 +443,48 @@ at the fast corner.
      -
      -
      - run37_portrait_rebuild.rst
+   * - 38
+     - 92346e4 with 3d4f3ce's release 1.3 build (working tree)
+     - release 1.3, 87.46 mW; SIGNOFF FAIL on kennet_dbe-landscape: scan_out[1] without a port buffer, 47 clock pins
+       over 150 ps at tt
+     - +0.765
+     - 0.00
+     - +0.100
+     - 0
+     - 0
+     - 27,708 synthesized
+     -
+     - run38_corrected_first.rst
+   * - 39
+     - 92346e4 (working tree)
+     - release 2.1, 98.89 mW; SIGNOFF FAIL on kennet_dbe_90: scan_out[1] without a port buffer
+     - +0.243
+     - 0.00
+     - +0.129
+     - 0
+     - 0
+     - 27,708 synthesized
+     -
+     - run38_corrected_first.rst
+   * - 40
+     - 92346e4 (working tree)
+     - release 3.1, 78.35 mW; SIGNOFF FAIL on kennet_dbe-low_power: 8 clock pins over 150 ps at tt
+     - +0.753
+     - 0.00
+     - +0.183
+     - 0
+     - 0
+     - 27,848 synthesized
+     -
+     - run38_corrected_first.rst
+   * - 41
+     - 92346e4 (working tree)
+     - release 4.1, 76.74 mW; SIGNOFF FAIL on kennet_dbe-portrait: 52 clock pins over 150 ps at tt
+     - +0.893
+     - 0.00
+     - +0.125
+     - 0
+     - 0
+     - 27,848 synthesized
+     -
+     - run38_corrected_first.rst
