@@ -1276,3 +1276,13 @@ the edge after the synchronizer's output changes, at most four clk_mod cycles (5
 handshake puts at least two clk_reg cycles (100 ns) between two writes, so the fields are stable at every copy.
 While the datapath is in reset the fields are copied at every edge, as before, because the adapt bits may already
 be set when the gate opens after a standby, and no copy is read until the hold-off ends.
+
+Each release is laid out with its predecessor's flow and three changes. The scan stitch puts at least one buf_8
+repeater between every scan_out gate and its port, so that a buffer drives each port (in the first layouts of
+releases 1.3 and 2.1 a chain ended within 1,000 um of its pin and the gate drove the port). Release 1.3's tree
+builder splits a leaf of more than 24 sinks, since k-means leaves them uneven, and gives a leaf more than 150 um from
+its region's tap a tap of its own; in the first layout one read register 270 um from its tap slowed that tap's edge,
+and 47 registers saw 187 ps at tt. Releases 3.1 and 4.1 move a register group's register more than 50 um from its
+gate beside it after global placement, and release 4.1 also splits leaves of more than 24 sinks; their first
+layouts had 8 and 52 registers over 150 ps behind gates and a leaf of 36 registers. Release 3.1 keeps its tree
+builder otherwise, since its power had 0.55 mW left under the goal.
