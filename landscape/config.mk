@@ -8,6 +8,6 @@ export PRE_FLOORPLAN_TCL = $(flow_dir)/grade90_ties.tcl
 export POST_GLOBAL_PLACE_TCL = $(flow_dir)/grade90_spares.tcl
 export SPARE_PITCH = 200
 
-# the antenna stage after the router's repair rounds, as in release 3.0: the first layout of release 1.3 kept one
-# met1 violation after them (ratio 1,082 against 400)
+# the antenna stage after the router's repair rounds, as in release 3.0: run 42 kept one met1 violation after them
+# (ratio 1,082 against 400)
 export POST_DETAIL_ROUTE_TCL = $(flow_dir)/antenna_eco.tcl
