@@ -13,7 +13,7 @@ ls_macros = $(ls_work)/macros
 ls_config = $(abspath $(ls_src))/flow/landscape.mk
 ls_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ls_config) WORK_HOME=$(ls_work) \
 	MACRO_VIEWS=$(abspath $(ls_macros)) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(ls_variant)
-ls_patches = grade90/04_flow.patch grade90/06_pins.patch $(sort $(wildcard landscape/*.patch))
+ls_patches = grade90/04_flow.patch grade90/06_pins.patch grade90/07_cts.patch $(sort $(wildcard landscape/*.patch))
 
 # The source copy, written in a scratch folder and copied over by content, as the low-power build's is.
 .PHONY: landscape_src
