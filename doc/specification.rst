@@ -1279,10 +1279,11 @@ be set when the gate opens after a standby, and no copy is read until the hold-o
 
 Each release is laid out with its predecessor's flow and three changes. The scan stitch puts at least one buf_8
 repeater between every scan_out gate and its port, so that a buffer drives each port (in the first layouts of
-releases 1.3 and 2.1 a chain ended within 1,000 um of its pin and the gate drove the port). Release 1.3's tree
-builder splits a leaf of more than 24 sinks, since k-means leaves them uneven, and gives a leaf more than 150 um from
-its region's tap a tap of its own; in the first layout one read register 270 um from its tap slowed that tap's edge,
-and 47 registers saw 187 ps at tt. Releases 3.1 and 4.1 move a register group's register more than 50 um from its
+releases 1.3 and 2.1 a chain ended within 1,000 um of its pin and the gate drove the port). The tree builder of
+releases 1.3 and 2.1 splits a leaf of more than 24 sinks, since k-means leaves them uneven, and gives a leaf more than
+150 um from its region's tap a tap of its own. In release 1.3's first layout one read register 270 um from its tap
+slowed that tap's edge and 47 registers saw 187 ps at tt, and in release 2.1's first release build 32 registers saw
+up to 153 ps. Releases 3.1 and 4.1 move a register group's register more than 50 um from its
 gate beside it after global placement, and release 4.1 also splits leaves of more than 24 sinks; their first
 layouts had 8 and 52 registers over 150 ps behind gates and a leaf of 36 registers. Release 3.1 keeps its tree
 builder otherwise, since its power had 0.55 mW left under the goal.

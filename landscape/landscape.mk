@@ -1,7 +1,7 @@
 # Release 1.3, the 80 MHz build in release 1.0's outline (level kennet_dbe, configuration kennet_dbe-landscape):
 # release 1.2's function implemented again from synthesis to GDS, in a source copy and a build folder of its own.
-# The copy is release 1.2's patched copy with release 2.0's scan stitching and pin order patches and the patches in
-# landscape/; releases 2.0 to 4.0 read none of it.
+# The copy is release 1.2's patched copy with release 2.0's scan stitching, pin order and tree builder patches and
+# the patches in landscape/; releases 2.0 to 4.0 read none of it.
 
 LS_HOME ?= build/landscape
 ls_src = $(LS_HOME)/src
