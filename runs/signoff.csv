@@ -54,36 +54,36 @@ kennet_dbe-low_power,bench_restart_latency_cycles,81
 kennet_dbe-low_power,bench_samples_per_kcycle,500
 kennet_dbe-low_power,bench_standby_ack_cycles,10
 kennet_dbe-low_power,bench_update_latency_cycles,4
-kennet_dbe-low_power,cell_area_um2,322048
+kennet_dbe-low_power,cell_area_um2,323832
 kennet_dbe-low_power,core_area_um2,2.95601e+06
 kennet_dbe-low_power,die_area_um2,3.02982e+06
-kennet_dbe-low_power,excepted_endpoints,442
+kennet_dbe-low_power,excepted_endpoints,410
 kennet_dbe-low_power,exceptions,33
-kennet_dbe-low_power,hold_slack_ns,0.032905
+kennet_dbe-low_power,hold_slack_ns,0.197356
 kennet_dbe-low_power,max_delays_ns,87.5
 kennet_dbe-low_power,period_ns,12.5
-kennet_dbe-low_power,power_mw,78.4894
-kennet_dbe-low_power,setup_slack_ns,0.77332
-kennet_dbe-low_power,synth_cells,27758
-kennet_dbe-low_power,timed_endpoints,20213
-kennet_dbe-low_power,wire_length_um,1.43119e+06
+kennet_dbe-low_power,power_mw,78.0222
+kennet_dbe-low_power,setup_slack_ns,0.692708
+kennet_dbe-low_power,synth_cells,27848
+kennet_dbe-low_power,timed_endpoints,20254
+kennet_dbe-low_power,wire_length_um,1.42948e+06
 kennet_dbe-portrait,bench_restart_latency_cycles,81
 kennet_dbe-portrait,bench_samples_per_kcycle,500
 kennet_dbe-portrait,bench_standby_ack_cycles,10
 kennet_dbe-portrait,bench_update_latency_cycles,4
-kennet_dbe-portrait,cell_area_um2,302450
+kennet_dbe-portrait,cell_area_um2,304677
 kennet_dbe-portrait,core_area_um2,2.94043e+06
 kennet_dbe-portrait,die_area_um2,3.01377e+06
-kennet_dbe-portrait,excepted_endpoints,406
+kennet_dbe-portrait,excepted_endpoints,422
 kennet_dbe-portrait,exceptions,33
-kennet_dbe-portrait,hold_slack_ns,0.083239
+kennet_dbe-portrait,hold_slack_ns,0.085307
 kennet_dbe-portrait,max_delays_ns,87.5
 kennet_dbe-portrait,period_ns,12.5
-kennet_dbe-portrait,power_mw,76.1763
-kennet_dbe-portrait,setup_slack_ns,0.225647
-kennet_dbe-portrait,synth_cells,27758
-kennet_dbe-portrait,timed_endpoints,20195
-kennet_dbe-portrait,wire_length_um,1.49504e+06
+kennet_dbe-portrait,power_mw,76.7855
+kennet_dbe-portrait,setup_slack_ns,0.833983
+kennet_dbe-portrait,synth_cells,27848
+kennet_dbe-portrait,timed_endpoints,20260
+kennet_dbe-portrait,wire_length_um,1.50423e+06
 kennet_dbe_90,bench_restart_latency_cycles,82
 kennet_dbe_90,bench_samples_per_kcycle,500
 kennet_dbe_90,bench_standby_ack_cycles,10
