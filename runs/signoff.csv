@@ -50,6 +50,23 @@ kennet_dbe-eco2,setup_slack_ns,1.01121
 kennet_dbe-eco2,synth_cells,27664
 kennet_dbe-eco2,timed_endpoints,21861
 kennet_dbe-eco2,wire_length_um,1.4346e+06
+kennet_dbe-landscape,bench_restart_latency_cycles,81
+kennet_dbe-landscape,bench_samples_per_kcycle,500
+kennet_dbe-landscape,bench_standby_ack_cycles,10
+kennet_dbe-landscape,bench_update_latency_cycles,4
+kennet_dbe-landscape,cell_area_um2,315307
+kennet_dbe-landscape,core_area_um2,2.95601e+06
+kennet_dbe-landscape,die_area_um2,3.02982e+06
+kennet_dbe-landscape,excepted_endpoints,410
+kennet_dbe-landscape,exceptions,33
+kennet_dbe-landscape,hold_slack_ns,0.070129
+kennet_dbe-landscape,max_delays_ns,87.5
+kennet_dbe-landscape,period_ns,12.5
+kennet_dbe-landscape,power_mw,87.9612
+kennet_dbe-landscape,setup_slack_ns,0.865279
+kennet_dbe-landscape,synth_cells,27708
+kennet_dbe-landscape,timed_endpoints,21928
+kennet_dbe-landscape,wire_length_um,1.39806e+06
 kennet_dbe-low_power,bench_restart_latency_cycles,81
 kennet_dbe-low_power,bench_samples_per_kcycle,500
 kennet_dbe-low_power,bench_standby_ack_cycles,10
@@ -88,16 +105,16 @@ kennet_dbe_90,bench_restart_latency_cycles,82
 kennet_dbe_90,bench_samples_per_kcycle,500
 kennet_dbe_90,bench_standby_ack_cycles,10
 kennet_dbe_90,bench_update_latency_cycles,4
-kennet_dbe_90,cell_area_um2,318996
+kennet_dbe_90,cell_area_um2,318314
 kennet_dbe_90,core_area_um2,2.95601e+06
 kennet_dbe_90,die_area_um2,3.02982e+06
-kennet_dbe_90,excepted_endpoints,406
+kennet_dbe_90,excepted_endpoints,410
 kennet_dbe_90,exceptions,33
-kennet_dbe_90,hold_slack_ns,0.11457
+kennet_dbe_90,hold_slack_ns,0.110562
 kennet_dbe_90,max_delays_ns,86.11
 kennet_dbe_90,period_ns,11.11
-kennet_dbe_90,power_mw,98.86
-kennet_dbe_90,setup_slack_ns,0.148317
-kennet_dbe_90,synth_cells,27664
-kennet_dbe_90,timed_endpoints,21869
-kennet_dbe_90,wire_length_um,1.41277e+06
+kennet_dbe_90,power_mw,99.6173
+kennet_dbe_90,setup_slack_ns,0.11496
+kennet_dbe_90,synth_cells,27708
+kennet_dbe_90,timed_endpoints,21928
+kennet_dbe_90,wire_length_um,1.41601e+06
