@@ -1287,3 +1287,9 @@ up to 153 ps. Releases 3.1 and 4.1 move a register group's register more than 50
 gate beside it after global placement, and release 4.1 also splits leaves of more than 24 sinks; their first
 layouts had 8 and 52 registers over 150 ps behind gates and a leaf of 36 registers. Release 3.1 keeps its tree
 builder otherwise, since its power had 0.55 mW left under the goal.
+
+All four releases pass sign-off on their configurations (runs 42 to 45). Against their predecessors, power on the
+workload reads 87.96 mW in release 1.3 (release 1.2: 87.69 mW), 99.62 mW in release 2.1 (98.86 mW), 78.02 mW in
+release 3.1 (78.49 mW, goal 78.9 mW) and 76.79 mW in release 4.1 (76.18 mW), and the worst setup slack at ss +0.865,
++0.115, +0.693 and +0.834 ns. Release 3.1's clk_mod skew at ss reads 0.605 ns in the clock check, 5 ps over the
+0.6 ns limit; the other three keep 0.520, 0.381 and 0.430 ns.

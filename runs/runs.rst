@@ -488,3 +488,51 @@ at the fast corner.
      - 27,848 synthesized
      -
      - run38_corrected_first.rst
+   * - 42
+     - 379c5db (clean clone; route redone at 5f7cb47)
+     - release 1.3, 87.96 mW; SIGNOFF PASS on kennet_dbe-landscape (29 passed), --release passing; every own
+       check passing
+     - +0.865
+     - 0.00
+     - +0.070
+     - 0
+     - 0
+     - 27,708 synthesized, 35,013 placed
+     - 50.34% routed
+     - run42_corrected_releases.rst
+   * - 43
+     - 379c5db (clean clone; clock tree onwards redone at c77ae02)
+     - release 2.1, 99.62 mW; SIGNOFF PASS on kennet_dbe_90 (29 passed), --release passing; every own
+       check passing
+     - +0.115
+     - 0.00
+     - +0.111
+     - 0
+     - 0
+     - 27,708 synthesized, 35,107 placed
+     - 50.44% routed
+     - run42_corrected_releases.rst
+   * - 44
+     - 379c5db (clean clone)
+     - release 3.1, 78.02 mW; SIGNOFF PASS on kennet_dbe-low_power (29 passed), --release passing; own clock check
+       failing (clk_mod skew 0.605 ns at ss)
+     - +0.693
+     - 0.00
+     - +0.197
+     - 0
+     - 0
+     - 27,848 synthesized, 36,897 placed
+     - 50.63% routed
+     - run42_corrected_releases.rst
+   * - 45
+     - 379c5db (clean clone)
+     - release 4.1, 76.79 mW; SIGNOFF PASS on kennet_dbe-portrait (29 passed), --release passing; every own check
+       passing
+     - +0.834
+     - 0.00
+     - +0.085
+     - 0
+     - 0
+     - 27,848 synthesized, 35,197 placed
+     - 50.23% routed
+     - run42_corrected_releases.rst

@@ -8,52 +8,87 @@ calibrates the tables and the gain in the background from a dither that it drive
 flat level, `kennet_dbe`, in sky130hd with six `sky130_sram_1kbyte_1rw1r_32x256_8` macros, four asynchronous clocks,
 independent resets, clock stop and restart, and a scan shift mode.
 
-<img src="runs/run09_routed.png" width="480" alt="routed kennet_dbe: two rows of three SRAMs, logic in the central band">
+<img src="runs/run09_routed.png" width="480" alt="routed kennet_dbe: two rows of three SRAMs, logic in the central
+band">
 
 The block comes in two grades, a low-power build of the 80 MHz grade and a portrait derivative of that build for a
-tall slot. Each is signed off by `signoff` on its own configuration and level:
+tall slot. Each is signed off by `signoff` on its own configuration and level. The current releases, 1.3, 2.1, 3.1
+and 4.1, correct seven faults that every earlier release has (see Releases 1.3, 2.1, 3.1 and 4.1 below), and each is
+a new layout of its predecessor's function, outline and flow:
 
-- **80 MHz grade (320 MS/s modulator): release 1.2, commit 65174e5** (run 14: a clean clone next to the locked
-  limits, in which `make eco_final NUM_CORES=10` rebuilt releases 1.0 and 1.1 from an empty build folder, then `make
-  eco2_signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` ended in SIGNOFF PASS on `signoff/kennet_dbe-eco2.toml` with
-  every own check passing, and its `--release` run passed; runs/run14_release_signoff.rst). It is release 1.1 with
-  the two changes below, made in metal only on release 1.1's routed database.
-- **90 MHz grade (360 MS/s modulator): release 2.0, commit e28fa8b** (run 21: a clean clone next to the locked
-  limits with an empty build folder, in which `make grade90_signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` ended in
-  SIGNOFF PASS on `signoff/kennet_dbe_90.toml`, level kennet_dbe_90, with every own check passing, and its
-  `--release` run passed; runs/run21_grade90_release.rst). It is release 1.2's function, registers and latencies in
-  clk_mod cycles, implemented again from synthesis to GDS with clk_mod at 11.11 ns (see Release 2.0 below).
-- **80 MHz low-power build: release 3.0, commit b75fc09** (run 30: a clean clone next to the locked limits with an
-  empty build folder, in which `make lowpower_signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` ended in SIGNOFF PASS on
-  `signoff/kennet_dbe-low_power.toml`, level kennet_dbe with its power goal, at 78.49 mW on the workload against
-  78.9 mW (release 1.2: 87.69 mW), with every own check passing, and its `--release` run passed;
-  runs/run30_lowpower_release.rst). It is release 1.2's function, registers and
-  cycle behaviour at the pins, implemented again from synthesis to GDS with SRAM port clock gating, a half-rate
-  halfband history and clock gates on register groups (see Release 3.0 below).
-- **80 MHz low-power build, portrait: release 4.0, commit a2f9704** (run 35: a clean clone next to the locked limits
-  with an empty build folder, in which `make portrait_signoff NUM_CORES=10 SIGNOFF_FLAGS=--record` ended in SIGNOFF
-  PASS on `signoff/kennet_dbe-portrait.toml`, level kennet_dbe with its die and power goals, 1,429.68 x 2,108.00 um
-  and 76.18 mW on the workload against 78.9 mW, with every own check passing, and its `--release` run passed;
-  runs/run35_portrait_release.rst). It is release 3.0's function, registers, clock gates and cycle behaviour at the
-  pins, implemented again from synthesis to GDS in a tall outline for the next chip's slot (see Release 4.0 below).
+- **80 MHz grade (320 MS/s modulator): release 1.3** on `signoff/kennet_dbe-landscape.toml`, in release 1.2's
+  outline with release 2.0's flow at 12.5 ns (`make landscape_signoff`).
+- **90 MHz grade (360 MS/s modulator): release 2.1** on `signoff/kennet_dbe_90.toml`, level kennet_dbe_90
+  (`make grade90_signoff`).
+- **80 MHz low-power build: release 3.1** on `signoff/kennet_dbe-low_power.toml`, with its power goal of 78.9 mW
+  (`make lowpower_signoff`).
+- **80 MHz low-power build, portrait: release 4.1** on `signoff/kennet_dbe-portrait.toml`, with its die and power
+  goals (`make portrait_signoff`).
 
-**Release 1.1, commit 99d742a** (run 12: a clean clone next to the locked limits, `make eco_signoff NUM_CORES=10
-SIGNOFF_FLAGS=--record` ending in SIGNOFF PASS on `signoff/kennet_dbe-eco1.toml` with every own check passing, then
-its `--release` run passing; runs/run12_release_signoff.rst) stays buildable: its patches, scripts and configuration
-are unchanged, run 14's clean build rebuilt its 5_1_eco.odb and 6_final.odb byte for byte equal to run 12's, and
-`make eco_checks` on that build signed it off again (SIGNOFF PASS, 31 passed, record 19 of 19, every own check
-passing).
+Releases 1.3, 2.1, 3.1 and 4.1 were built from one clean clone of 379c5db (runs 42 to 45,
+runs/run42_corrected_releases.rst), release 1.3's route redone at 5f7cb47 and release 2.1's clock tree onwards at
+c77ae02, each with `SIGNOFF_FLAGS=--record`. Every one ended in SIGNOFF PASS on its configuration, with its goals,
+and its `--release` run passed (releases 3.1 and 4.1 from 27ce91b, releases 1.3 and 2.1 from 16fc9a5, which hold the
+runs' rows of runs/signoff.csv). Every own check passed but one: release 3.1's clock check reads clk_mod's skew at
+0.605 ns at ss against the specification's 0.6 ns (listed open below). The figures in this README that name runs 42
+to 45 come from those runs, at commits 379c5db to 16fc9a5.
 
-**Release 1.0, commit 24bcf5c** (run 9: SIGNOFF PASS on `signoff/kennet_dbe.toml`, every own check passing, and
-the `--release` run passing) stays buildable. Its RTL and scripts are unchanged in this repository, and `make
-signoff` still builds it exactly: the clean builds of runs 11, 12 and 14 rebuilt its 4_cts.odb, 5_route.odb and
-6_final.odb byte for byte equal to run 9's.
+The earlier releases are release 1.0 (commit 24bcf5c, run 9), 1.1 (99d742a, run 12), 1.2 (65174e5, run 14), 2.0
+(e28fa8b, run 21), 3.0 (b75fc09, run 30) and 4.0 (a2f9704, run 35), each signed off with its `--release` run as its
+record states. They build at commit 959d087 with `NUM_CORES=10`: runs 34, 36 and 37 (clean clones of ee27fca,
+8a35fca and e63f10c, whose build files 959d087 keeps) rebuilt their final databases byte for byte. Releases 1.1 and
+1.2 were ECOs on release 1.0's routed database (`make eco_signoff` and `make eco2_signoff`, with
+`signoff/kennet_dbe-eco1.toml` and `signoff/kennet_dbe-eco2.toml`). Those stages, their scripts in `eco/` and
+`eco2/` and their configurations stay in the tree, outside the build and CI, and run at commit 959d087; at this
+commit the RTL and bench patches in `eco/` and `eco2/` serve only as the source of release 1.3's function. `rtl/`
+holds the common sources, release 1.0's function with the corrections, which every build patches; `make signoff`
+builds them in release 1.0's outline and flow, which is no release.
 
-Every release was built with `NUM_CORES=10`, the Makefile's default. The flow repeats its results exactly only at
-one thread count, so `make signoff`, `make eco_signoff`, `make eco2_signoff`, `make grade90_signoff`, `make
-lowpower_signoff` and `make portrait_signoff` rebuild the releases exactly as they stand (runs 34, 36 and 37
-rebuilt releases 1.0 to 4.0 byte for byte); another `NUM_CORES` gives a different, equally valid layout that the
-records do not describe.
+The flow repeats its results exactly only at one thread count. Releases 1.3 to 4.1 were built with `NUM_CORES=4`,
+now the Makefile's default, and the `*_signoff` targets build them with the same settings; no byte-for-byte rebuild
+of these releases has been run yet. Another `NUM_CORES` gives a different, equally valid layout that the records do
+not describe. The sections after Releases 1.3, 2.1, 3.1 and 4.1
+describe releases 4.0 to 1.0 as they were built at their commits.
+
+## Releases 1.3, 2.1, 3.1 and 4.1
+
+Releases 1.0 to 4.0 share seven faults in the LMS engine, the register side and the standby controller: the gain
+update moved the gain away from the value that cancels, a block end with gain_adapt clear still changed the gain, a
+SOFT_RESET.mod pulse while clk_mod was stopped was lost, the first requests after a reg reset saw stale status and
+were refused, an aon reset with a fast clk_aon made the monitor flag a running clock, an access after a short
+standby could be performed and reported refused, and LMS_STEP, DL_DELAY and MOD_LATENCY crossed into clk_mod
+unqualified (specification, Releases 1.3, 2.1, 3.1 and 4.1). Each is corrected at its cause in `rtl/` and in every
+build's patches, the locked model now adds the gain correction, and each fault has a directed case in tests/errata
+that fails on release 1.0's RTL and passes on every build's (verification plan, Releases 1.3, 2.1, 3.1 and 4.1).
+Nothing changes at the pins but REVISION and the corrected behaviour; the interface states the dither's injection
+point and the gaps that readers had to guess.
+
+Every release is laid out again from synthesis in its predecessor's outline and flow, in one clean clone of 379c5db
+with an empty build folder (runs 42 to 45 for releases 1.3, 2.1, 3.1 and 4.1, side by side at `NUM_CORES=4`, each
+build with its own source copies), with three
+flow changes from the first layouts (runs 38 to 41, runs/run38_corrected_first.rst): a buffer before every
+scan_out, the tree builder's split of uneven leaves and a tap for a far leaf (releases 1.3 and 2.1), and gated
+registers gathered to their gates (releases 3.1 and 4.1; release 4.1 also splits uneven leaves). Release 1.3's
+route was redone at 5f7cb47 with the low-power builds' antenna stage, and release 2.1's clock tree onwards at
+c77ae02 with release 1.3's tree builder (runs/run42_corrected_releases.rst).
+
+| Figure | Release 1.3 (predecessor 1.2) | Release 2.1 (2.0) | Release 3.1 (3.0) | Release 4.1 (4.0) |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS, 29 passed; `--release` passed (30 passed, record 19 of 19) | SIGNOFF PASS, 29 passed; `--release` passed (30 passed, record 19 of 19) | SIGNOFF PASS, 29 passed; `--release` passed (30 passed, record 19 of 19) | SIGNOFF PASS, 29 passed; `--release` passed (30 passed, record 19 of 19) |
+| own checks | all passed | all passed | all passed but the clock check: clk_mod skew 0.605 ns at ss (limit 0.6 ns) | all passed |
+| power on the workload | 87.96 mW (87.69) | 99.62 mW (98.86) | 78.02 mW (78.49), goal 78.9 mW | 76.79 mW (76.18), goal 78.9 mW |
+| setup, worst anywhere | +0.865 ns (+1.011) | +0.115 ns, an output budget at ss (+0.148) | +0.693 ns (+0.773) | +0.834 ns (+0.226) |
+| hold and removal, worst anywhere | +0.070 ns (+0.049) | +0.111 ns (+0.115) | +0.197 ns (+0.033) | +0.085 ns (+0.083) |
+| clk_mod insertion / skew at ss | 3.013 / 0.520 ns (2.997 / 0.373) | 2.987 / 0.381 ns (3.043 / 0.413) | 3.108 / 0.605 ns (3.058 / 0.509) | 2.945 / 0.430 ns (2.853 / 0.493) |
+| register clock-pin slew at tt | 109.8 ps (147.0) | 141.0 ps (121.8) | 137.9 ps (139.8) | 133.3 ps (140.6) |
+| IR drop | 0.253% (0.25%) | 0.288% (0.29%) | 0.233% (0.239%) | 0.130% (0.129%) |
+| cells, utilization routed | 27,708 synthesized, 35,013 placed, 50.34% | 27,708 synthesized, 35,107 placed, 50.44% | 27,848 synthesized, 36,897 placed, 50.63% | 27,848 synthesized, 35,197 placed, 50.23% |
+
+Figures come from each build's sign-off report.json and `make clock_check` in runs 42 to 45; the predecessors' from
+runs 14, 21, 30 and 35. Power and IR drop are estimates on the SRAMs' typical view and 3 mW per macro.
+
+<img src="runs/run45_portrait.png" width="320" alt="release 4.1: cells coloured by unit, clock gates black, SRAMs
+grey">
 
 ## Release 4.0, the portrait derivative
 
@@ -64,7 +99,8 @@ release 3.0's (REVISION 0x0400 is the only RTL change), with every limit of leve
 locked workload, and the configuration's die goals (specification, Portrait derivative; design review T1 to T14 and
 V1 to V8).
 
-<img src="runs/run35_portrait.png" width="320" alt="release 4.0: cells coloured by unit, clock gates black, SRAMs grey">
+<img src="runs/run35_portrait.png" width="320" alt="release 4.0: cells coloured by unit, clock gates black, SRAMs
+grey">
 
 The picture shows run 35's cells coloured by unit (as release 3.0's), the clock gates black and the SRAMs grey,
 without fill and tap cells. `make portrait_signoff` writes a source copy of release 3.0's with the patches in
@@ -132,7 +168,8 @@ cycle behaviour at the pins (REVISION 0x0300), in the same die, macro plan and p
 kennet_dbe and the configuration's own goal of at most 78.9 mW on the locked workload, 10% below release 1.2's 87.69
 mW (specification, Low-power build; design review P1 to P5 and L1 to L8).
 
-<img src="runs/run30_lowpower.png" width="480" alt="release 3.0: cells coloured by unit, clock gates black, SRAMs grey">
+<img src="runs/run30_lowpower.png" width="480" alt="release 3.0: cells coloured by unit, clock gates black, SRAMs
+grey">
 
 The picture shows run 30's cells coloured by unit (linearization blue, cancellation green, CIC olive, halfband
 orange, LMS purple, FIFO cyan, bridge pink, capture brown, clock tree navy, ports and diodes grey), the clock gates
@@ -393,6 +430,19 @@ slack passed.
 
 ## Status
 
+Closed for releases 1.3, 2.1, 3.1 and 4.1 (commit 379c5db and the later fixes named below; runs 38 to 45): the seven
+faults corrected at their cause in the common sources and in every build's patches, with the locked model that adds
+the gain correction; the errata cases, one for each fault, passing on every build's RTL and each failing on release
+1.0's RTL, and the three mutants that sign-off's draw left alive in the new logic caught by them (`make errata_ci`,
+in CI); the interface's false reset row and output sentence and eight gaps (the reg_ack edge, the FIFO drained
+before the 100 ns stop, stby_ack with SOFT_RESET.mod set at the restart, STANDBY_COUNT's wrap, a gain update during
+the drain, a mod reset request during a restart, the SOFT_RESET edge and the 96-cycle count, and the dither's
+injection point, weight and sign); release 1.3's build (`landscape/`); the first full layouts and their faults (runs
+38 to 41); and the release builds: runs 42 to 45, each ending in SIGNOFF PASS with its `--release` run passing and
+every own check passing but release 3.1's clock check (skew 0.605 ns at ss). The ECO and metal-only stages of
+releases 1.1 and 1.2 left the build and CI, and `make ci` runs six groups (1,129 s on a clean clone of 27ce91b with
+an empty HOME, beside the release runs; the later commits change only documents, run records and runs/signoff.csv).
+
 Closed for release 4.0, the portrait derivative: the outline derived core first for the slot (47.99% at the
 floorplan, 1,429.68 x 2,108.00 um), six trials of four macro plans taken to global routing and the chosen one's
 reason (run 32; specification, Portrait derivative), the pin plan, grid and feed points for the outline, the clock
@@ -449,6 +499,18 @@ eco2_signoff` passing, and its `--release` run passed (from 895bb31, which holds
 SIGNOFF PASS, 31 passed, record 19 of 19, release true). `tb/pending` is empty.
 
 Open, and listed in doc/verification.rst and doc/integration.rst:
+- For releases 1.3, 2.1, 3.1 and 4.1: the specification's table update does not converge, for either sign and
+  wherever the modulator adds the dither (doc/table_update, a model in Python of the update's mean effect and of
+  runs from a perturbed table; specification, Adaptation). The locked reference model fixes the update, so the RTL
+  keeps it until the specification changes, and the integration notes advise keeping CTRL.table_adapt clear. The
+  dither's injection point, weight and sign are now stated in the interface. The errata cases run at 12.5 ns on
+  every build, case 7 forces the register file's outputs to emulate a write's skew, and case 5's fault shows in
+  only 3 to 4% of its rounds on release 1.0's RTL. Release 3.1's clk_mod skew at ss reads 0.605 ns in the
+  clock check, 5 ps over the specification's 0.6 ns (run 44; tt and ff 0.359 and 0.243 ns; sign-off passed), and
+  was not repaired. The register clock-pin slew of release 2.1 rose to 141.0 ps at tt (release 2.0: 121.8 ps, limit
+  150 ps). The corrected releases have not been rebuilt byte for byte. The mutant draws of releases 1.3 to 4.1 keep
+  two survivors in the settings crossing, which the errata cases catch on the common sources but sign-off's benches
+  do not.
 - For release 4.0: setup at ss keeps +0.226 ns on the LMS engine's accumulator paths (release 3.0: +0.773 ns on the
   dither outputs, +1.106 ns there), with clock skew against the path (design review V3), and removal at ff +0.083 ns
   on the linearization's regional reset flop (release 3.0: +0.212 ns). The six regional reset flops sit together,
@@ -483,27 +545,27 @@ Open, and listed in doc/verification.rst and doc/integration.rst:
   shift-mode port paths more pessimistically than sign-off.
 - From release 1.0: `+before_ack=1` is a listed miss outside the standby handshake; the SRAM model's port 0 check
   accepts a read without a write-back 16 or more edges after the previous one; the timing models' clock-to-output
-  arcs carry no derate and the SDC's `-ignore_clock_latency` bounds need numbers at the chip; the interface does not
-  state the clk_reg edge at which a write to SOFT_RESET.mod takes effect; SRAM timing, power and IR drop are
+  arcs carry no derate and the SDC's `-ignore_clock_latency` bounds need numbers at the chip; SRAM timing, power and IR drop are
   estimates on the typical view and 3 mW per SRAM; DRC and LVS treat the SRAMs as black boxes; the gate-level
   simulations have no SDF.
 
 ## RTL freeze (release 1.0)
 
-The RTL is frozen at commit db28e3a. That commit added keep attributes to the output FIFO's Gray registers and to the
-synchronizer stages, so that synthesis keeps the crossing registers under their RTL names. Its reason is run 5's
-crossings report line, quoted in runs/run07_clock_tree_trial.rst. The logic is otherwise that of 228843b. The outline
-is a core of 1,990.42 x 1,485.12 um at (10.12, 10.88) in a die of 2,010.66 x 1,506.88 um (1.34:1, 3,029,823 um2
-against the specification's goal of at most 3,030,000 um2), with a starting utilization of 48.02% at the floorplan (run 2).
+The RTL is frozen at commit db28e3a. That commit added keep attributes to the output FIFO's Gray registers and to
+the synchronizer stages, so that synthesis keeps the crossing registers under their RTL names. Its reason is run 5's
+crossings report line, quoted in runs/run07_clock_tree_trial.rst. The logic is otherwise that of 228843b. The
+outline is a core of 1,990.42 x 1,485.12 um at (10.12, 10.88) in a die of 2,010.66 x 1,506.88 um (1.34:1, 3,029,823
+um2 against the specification's goal of at most 3,030,000 um2), with a starting utilization of 48.02% at the
+floorplan (run 2).
 
 ## Hand-off
 
-`make eco2_signoff` writes the hand-off files of release 1.2, the 80 MHz grade's current release, into
-`build/eco2/views` from the final database that sign-off judges, and `make grade90_signoff` those of release 2.0, the
-90 MHz grade, into `build/grade90/views`, `make lowpower_signoff` those of release 3.0, the low-power build, into
-`build/lowpower/views`, and `make portrait_signoff` those of release 4.0, the portrait derivative, into
-`build/portrait/views`; `make eco_signoff` writes release 1.1's into `build/eco1/views` and `make views`
-release 1.0's into `build/flow/views`, with the same names:
+`make landscape_signoff` writes the hand-off files of release 1.3, the 80 MHz grade's current release, into
+`build/landscape/views` from the final database that sign-off judges, `make grade90_signoff` those of release 2.1,
+the 90 MHz grade, into `build/grade90/views`, `make lowpower_signoff` those of release 3.1, the low-power build, into
+`build/lowpower/views`, and `make portrait_signoff` those of release 4.1, the portrait derivative, into
+`build/portrait/views`, with the same names (at commit 959d087 the same targets, `make eco2_signoff` and `make
+eco_signoff` write those of releases 2.0, 3.0, 4.0, 1.2 and 1.1):
 
 | File | View |
 |---|---|
@@ -520,15 +582,15 @@ doc/integration.rst is the integration team's reference.
 
 ## Using the repository
 
-Required tools, as installed on the build machine: `signoff` (the project's sign-off command, `/usr/local/bin/signoff`),
-OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and the
-sky130A PDK with its SRAM macros in `$PDK_ROOT`. Only `signoff` decides sign-off; nothing here wraps or repeats its
-checks.
+Required tools, as installed on the build machine: `signoff` (the project's sign-off command,
+`/usr/local/bin/signoff`), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator,
+Icarus Verilog, KLayout and the sky130A PDK with its SRAM macros in `$PDK_ROOT`. Only `signoff` decides sign-off;
+nothing here wraps or repeats its checks.
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing test: `make ci` |
-| `make ci` | `signoff run signoff/kennet_dbe.toml --only lock,design,bench,mutants,coverage`, the four-state and the stop and restart simulations of the RTL, the flow through detailed placement with `scripts/check_floorplan.tcl`, `signoff run --early` on the placed database, `make eco_ci`, `make eco2_ci`, `make grade90_ci`, `make lowpower_ci` and `make portrait_ci`, the six groups side by side with their logs in `build/ci/` |
+| `make ci` | `signoff run signoff/kennet_dbe.toml --only lock,design,bench,mutants,coverage`, the four-state and the stop and restart simulations of the common sources, the flow through detailed placement with `scripts/check_floorplan.tcl`, `signoff run --early` on the placed database, `make landscape_ci`, `make grade90_ci`, `make lowpower_ci`, `make portrait_ci` and `make errata_ci`, the six groups side by side with their logs in `build/ci/` |
 | `make flow` | synthesis through detailed placement in `build/flow`, then the floorplan and scan check |
 | `make final`, `make clock_check` | the flow to GDS, and the clock-tree check on its database (clk_mod insertion and skew, and the slew at every clock-tree pin at ss, tt and ff in both modes) |
 | `make signoff` | the flow to GDS, the sign-off run in both modes (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv), then clock_check, check_final, scan_sim, xstate_sim, restart_sim, views, abstract_check, xstate_gate and restart_gate; it fails if any step fails |
@@ -540,23 +602,26 @@ checks.
 | `make scan_sim` | the scan shift simulation of the placed netlist |
 | `make xstate_sim` | the four-state simulation of the RTL after por_n |
 | `make placed_timing`, `make picture`, `make outline` | the run records' timing report, layout picture and outline derivation |
-| `make eco_signoff` | release 1.1: release 1.0's database if absent, the patched copy and its synthesis, the ECO (`eco_cones`, `eco_patch`, `eco_route`, `eco_final`), then `eco_checks`: `signoff run signoff/kennet_dbe-eco1.toml` (`SIGNOFF_FLAGS=--record` renews its rows of runs/signoff.csv), clock_check, check_final, views and abstract_check on the ECO's layout, and the scan shift, four-state and stop and restart simulations on its netlist and on the patched RTL; it fails if any step fails |
-| `make eco_src`, `make eco_ci` | the patched copy in `build/eco1/src`, and its landing checks (lock, design, bench, mutants and coverage, four-state and stop and restart simulations) |
+| `make landscape_signoff` | release 1.3: its source copy (`landscape_src`, in `build/landscape/src`: release 1.2's function from `eco/` and `eco2/` on the common sources, release 2.0's scan stitching and pin order, and `landscape/`), the flow from synthesis to GDS in `build/landscape/flow`, then `landscape_checks`: `signoff run signoff/kennet_dbe-landscape.toml`, clock_check, check_final, views and abstract_check on its layout, the scan shift, four-state and stop and restart simulations on its netlist and RTL, and the overrun unit bench; it fails if any step fails |
+| `make landscape_flow`, `make landscape_final`, `make landscape_ci`, `make landscape_picture` | release 1.3's flow through detailed placement with the floorplan check, and to GDS; its landing checks (lock, design, bench, mutants and coverage, the RTL simulations, the overrun unit bench, the flow through placement, `signoff run --early`); its layout picture |
+| `make errata_sim`, `make errata_unmended`, `make errata_survivors`, `make errata_ci` | the seven errata cases (tests/errata) on the common sources and every build's RTL (`ERRATA_RTL`), each of which must pass; on the common sources without the corrections, where each must fail; on the three mutants that sign-off's draw left alive in the corrections, each caught by its case; and all three after writing every build's source copy |
+| `make eco_signoff` | at commit 959d087, release 1.1: release 1.0's database if absent, the patched copy and its synthesis, the ECO (`eco_cones`, `eco_patch`, `eco_route`, `eco_final`), then `eco_checks`: `signoff run signoff/kennet_dbe-eco1.toml` (`SIGNOFF_FLAGS=--record` renews its rows of runs/signoff.csv), clock_check, check_final, views and abstract_check on the ECO's layout, and the scan shift, four-state and stop and restart simulations on its netlist and on the patched RTL; it fails if any step fails |
+| `make eco_src`, `make eco_ci` | release 1.1's function on the common sources in `build/eco1/src`, a step of every build's source copy, and at commit 959d087 release 1.1's landing checks (lock, design, bench, mutants and coverage, four-state and stop and restart simulations) |
 | `make eco_picture` | the ECO's layout picture (added cells, spares and the touched nets' global routes) |
-| `make eco2_signoff` | release 1.2: release 1.1's database if absent, the patched copy (`eco2_src`) and its synthesis, the metal-only stage (`eco2_connect`, `eco2_route`, `eco2_splice`, `eco2_final`), then `eco2_checks`: `signoff run signoff/kennet_dbe-eco2.toml` (`SIGNOFF_FLAGS=--record` renews its rows of runs/signoff.csv), every own check of `eco_checks` on the new layout, views and netlist, and the overrun unit bench; it fails if any step fails |
-| `make eco2_src`, `make eco2_ci` | release 1.2's patched copy in `build/eco2/src`, and its landing checks (lock, design, bench, mutants and coverage, four-state and stop and restart simulations, the overrun unit bench on release 1.1's and 1.2's RTL and on the clear-wins copy) |
+| `make eco2_signoff` | at commit 959d087, release 1.2: release 1.1's database if absent, the patched copy (`eco2_src`) and its synthesis, the metal-only stage (`eco2_connect`, `eco2_route`, `eco2_splice`, `eco2_final`), then `eco2_checks`: `signoff run signoff/kennet_dbe-eco2.toml` (`SIGNOFF_FLAGS=--record` renews its rows of runs/signoff.csv), every own check of `eco_checks` on the new layout, views and netlist, and the overrun unit bench; it fails if any step fails |
+| `make eco2_src`, `make eco2_ci` | release 1.2's function on the common sources in `build/eco2/src`, a step of every build's source copy, and at commit 959d087 release 1.2's landing checks (lock, design, bench, mutants and coverage, four-state and stop and restart simulations, the overrun unit bench on release 1.1's and 1.2's RTL and on the clear-wins copy) |
 | `make overrun_unit`, `make overrun_unit_mutant` | the overrun flag's unit bench on the RTL folders in `OVERRUN_RTL`, and on a copy in which the clear wins, which must fail |
 | `make eco2_picture` | release 1.2's layout picture (used spares, REVISION tie cells and the changed nets' wires) |
-| `make grade90_signoff` | release 2.0, the 90 MHz grade: its source copy (`grade90_src`, in `build/grade90/src`), the flow from synthesis to GDS in `build/grade90/flow`, then `grade90_checks`: `signoff run signoff/kennet_dbe_90.toml` (`SIGNOFF_FLAGS=--record` renews its rows of runs/signoff.csv), clock_check, check_final, views and abstract_check on its layout, the scan shift, four-state and stop and restart simulations on its netlist and RTL with clk_mod at 11.11 ns, and the overrun unit bench; it fails if any step fails |
+| `make grade90_signoff` | release 2.1, the 90 MHz grade: its source copy (`grade90_src`, in `build/grade90/src`), the flow from synthesis to GDS in `build/grade90/flow`, then `grade90_checks`: `signoff run signoff/kennet_dbe_90.toml` (`SIGNOFF_FLAGS=--record` renews its rows of runs/signoff.csv), clock_check, check_final, views and abstract_check on its layout, the scan shift, four-state and stop and restart simulations on its netlist and RTL with clk_mod at 11.11 ns, and the overrun unit bench; it fails if any step fails |
 | `make grade90_flow`, `make grade90_grt`, `make grade90_final` | the grade's flow through detailed placement with the floorplan check, through global routing, and to GDS; `make grade90_budget` reads the setup budget at ss on the global-route database by unit (run 15) |
 | `make grade90_ci` | the grade's landing checks: lock, design, bench at 11.11 ns, mutants and coverage, the RTL simulations and the overrun unit bench at 11.11 ns, the flow through placement with the floorplan check, and `signoff run --early` on the placed database |
 | `make grade90_picture` | the grade's layout picture |
-| `make lowpower_signoff` | release 3.0, the low-power build: its source copy (`lowpower_src`, in `build/lowpower/src`), the flow from synthesis to GDS in `build/lowpower/flow`, then `lowpower_checks`: `signoff run signoff/kennet_dbe-low_power.toml` with its power goal, clock_check, check_final, views and abstract_check on its layout, the scan shift simulation with the capture step, the four-state and stop and restart simulations on its netlist and RTL, and the overrun unit bench; it fails if any step fails |
+| `make lowpower_signoff` | release 3.1, the low-power build: its source copy (`lowpower_src`, in `build/lowpower/src`), the flow from synthesis to GDS in `build/lowpower/flow`, then `lowpower_checks`: `signoff run signoff/kennet_dbe-low_power.toml` with its power goal, clock_check, check_final, views and abstract_check on its layout, the scan shift simulation with the capture step, the four-state and stop and restart simulations on its netlist and RTL, and the overrun unit bench; it fails if any step fails |
 | `make lowpower_flow`, `make lowpower_final` | the build's flow through detailed placement with the floorplan check, and to GDS |
 | `make lowpower_ci` | the build's landing checks: lock, design, bench, mutants and coverage, the RTL simulations, the overrun unit bench, the flow through placement with the floorplan check, and `signoff run --early` |
 | `make lowpower_halfband` | the halfband's two half-rate lines against release 1.2's history for every legal tap count |
 | `make lowpower_units_picture` | the build's layout picture, cells coloured by unit |
-| `make portrait_signoff` | release 4.0, the portrait derivative: its source copy (`portrait_src`, in `build/portrait/src`), the flow from synthesis to GDS in `build/portrait/flow`, then `portrait_checks`: `signoff run signoff/kennet_dbe-portrait.toml` with its die and power goals, clock_check, check_final, views and abstract_check on its layout, the scan shift simulation with the capture step, the four-state and stop and restart simulations (every clock gate and SRAM clock pin watched) on its netlist and RTL, the overrun unit bench and the halfband comparison; it fails if any step fails |
+| `make portrait_signoff` | release 4.1, the portrait derivative: its source copy (`portrait_src`, in `build/portrait/src`), the flow from synthesis to GDS in `build/portrait/flow`, then `portrait_checks`: `signoff run signoff/kennet_dbe-portrait.toml` with its die and power goals, clock_check, check_final, views and abstract_check on its layout, the scan shift simulation with the capture step, the four-state and stop and restart simulations (every clock gate and SRAM clock pin watched) on its netlist and RTL, the overrun unit bench and the halfband comparison; it fails if any step fails |
 | `make portrait_flow`, `make portrait_grt`, `make portrait_final` | the derivative's flow through detailed placement with the start check (`portrait_start_check`) and the placed check, through global routing, and to GDS; `MACRO_PLAN=east`, `centre` or `edge_flipped` runs another plan of run 32 |
 | `make portrait_ci` | the derivative's landing checks: lock, design and bench on its RTL, the flow through placement with both floorplan checks, and `signoff run --early` |
 | `make portrait_units_picture` | the derivative's layout picture, cells coloured by unit |
@@ -578,15 +643,16 @@ running.
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, verification plan, integration notes |
+| `doc/` | specification, interface, design review, verification plan, integration notes, and the model of the table update in Python (`doc/table_update`) |
 | `rtl/` | SystemVerilog, one module per file, with the SRAM, clock gate, clock mux and synchronizer wrappers |
 | `model/` | reference model, halfband coefficient generator, SRAM simulation model |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | scan shift, four-state, and stop and restart simulations |
+| `tests/` | scan shift, four-state, and stop and restart simulations, and the errata cases (`tests/errata`) |
 | `constraints/` | SDC for the func and shift modes, for each grade |
 | `flow/` | ORFS configuration and the Tcl hooks by stage |
 | `scripts/` | floorplan and clock-tree checks, view checks and abstract comparison, SRAM run-time views, record scripts |
-| `signoff/` | the sign-off configurations of release 1.0 (`kennet_dbe.toml`), release 1.1 (`kennet_dbe-eco1.toml`) and release 1.2 (`kennet_dbe-eco2.toml`), release 2.0 (`kennet_dbe_90.toml`), release 3.0 (`kennet_dbe-low_power.toml`), release 4.0 (`kennet_dbe-portrait.toml`) and the specification's locked limits of each grade |
+| `signoff/` | the sign-off configurations of release 1.3 (`kennet_dbe-landscape.toml`), 2.1 (`kennet_dbe_90.toml`), 3.1 (`kennet_dbe-low_power.toml`) and 4.1 (`kennet_dbe-portrait.toml`), of the common sources (`kennet_dbe.toml`, release 1.0's at commit 959d087), of releases 1.1 and 1.2 (`kennet_dbe-eco1.toml`, `kennet_dbe-eco2.toml`, run at 959d087), and the specification's locked limits of each grade |
+| `landscape/` | release 1.3: the REVISION, bench and tree-builder patches, its flow settings, make targets and design.json writer |
 | `eco/` | release 1.1: the RTL and bench patches, the cone extraction, the patch stage, the Makefile part and the picture scripts |
 | `eco2/` | release 1.2: the RTL, bench and views-check patches, the connect, route and splice stages with their wire encoding routines, the Makefile part, the picture script, and the overrun flag's unit bench (`eco2/overrun`) |
 | `lowpower/` | release 3.0, the low-power build: the patches on release 1.2's copy (REVISION, bench, SRAM model, halfband, register group gates, flow, floorplan band, scan capture step), its flow settings and hooks (fitted layer values), its make targets, the halfband comparison and the picture scripts |
