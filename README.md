@@ -635,7 +635,8 @@ checks added and the five groups run side by side, it took 1,408 s on a clean cl
 clone of 9c83aff with an empty HOME and nothing else running, well inside CI's limit of 180 minutes. With the
 portrait derivative's landing checks as a sixth group, it took 1,101 s on a clean clone of 540faee beside the rebuild
 of releases 1.0 to 2.0 and a sign-off run, and 721 s on a clean clone of 1d64ff2 with an empty HOME and nothing else
-running.
+running. With release 1.3's landing checks and the errata cases in place of releases 1.1's and 1.2's
+groups, it took 1,129 s on a clean clone of 27ce91b with an empty HOME, beside the release runs 42 to 45.
 
 `build/` holds every generated file. Make it a link to a cache folder if you like; it is never committed.
 
