@@ -130,7 +130,8 @@ clk_mod edge and holds 4'hD while the datapath is in reset. The first change aft
 that captured sample group 0. The modulator must apply the dither word on the pins during cycle t to the samples
 that it delivers MOD_LATENCY + 1 edges later (register MOD_LATENCY). It adds lane k's bit to the input of that
 lane's first-stage quantizer, inside the noise-shaping loop, with a weight of 1/8 of a first-stage LSB (256 at the
-scale of the cancellation output): a set bit adds 1/8 LSB and a clear bit subtracts it.
+scale of the cancellation output): a set bit adds 1/8 LSB and a clear bit subtracts it. The residue that the VCO
+stage digitizes is the error that the first-stage loop feeds back, so it contains the dither.
 
 Output interface
 ----------------

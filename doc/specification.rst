@@ -153,18 +153,33 @@ error of lane k of group g is e_k(g) = y(4g+k). It is paired with the delay-line
 2), so the reset value DL_DELAY = 2 aligns the error with its own group. Adaptation uses error groups g >= G0 =
 DL_DELAY + MOD_LATENCY + 3, so that every paired word was written after the release.
 
-Table update. When CTRL.table_adapt is set, every even error group g >= G0 issues one update for each lane k:
+Table update. When CTRL.table_adapt is set, every even error group g >= G0 issues one update for each lane k. It
+is made to the entry of the sample m = 4(h-1)+k, the same lane of the group before the paired group, with the second
+difference of the errors of that sample and the two after it:
 
-    T_k[a_k(h)] = (T_k[a_k(h)] + inc) mod 2^32
-    inc = - d_k(h) * e_k(g) * 2^(15 - LMS_STEP.table_step)    (as a 32-bit signed value)
+    eps_k(g) = e(m') - 2 e(m'+1) + e(m'+2),   m' = 4(g-1) + k   (18 bits, exact)
+    T_k[a_k(h-1)] = (T_k[a_k(h-1)] + inc) mod 2^32
+    inc = (eps_k(g) * 2^(15 - LMS_STEP.table_step)) >>> 2    (as a 32-bit signed value)
+
+where e(m) = y(m) is the error of sample m, so the errors of lanes 2 and 3 take lanes 0 and 1 of group g. With
+DL_DELAY = 2 the entry is that of sample m' itself.
+
+An entry's level reaches the error of its own sample and of the two after it through the noise-transfer copy, with
+the weights 1, -2 and 1 of the second difference. eps is therefore the correlation of the error with the entry's
+regressor, and inc follows the gradient of the error power with respect to the entry. Every visited entry has a
+self term of the mean update with the sign that reduces its error, and the tables move towards the levels that
+cancel, up to a common offset in each table that the second difference does not see. The correlation carries no
+term of the input signal, because the dither keeps the residue, and so the addresses, independent of the input, and
+the second difference suppresses the in-band signal. At LMS_STEP.table_step = 8 with a sine input of up to 3
+first-stage LSB the table error falls by half in about 15,000 groups (run records, table update).
+
+The increment is not weighted by the dither bit. The dither moves the address, so with that weight the mean update's
+self term of entry A is P(a = A) * E[d | a = A] up to a positive factor. These terms sum to E[d] = 0 over the
+entries, so some modes grow for either sign of the weight and wherever the modulator adds the dither. The dither bit
+stays in delay line 1, and the table update does not read it.
 
 A host read or write of table k takes the update slot of one even group, and that slot's update of lane k is
 dropped. Updates of the other lanes in that slot go ahead.
-
-This update does not converge. Its mean effect on the table error has a diagonal P(a = A) * E[d | a = A], whose
-sum over all entries is E[d] = 0, so some of its modes grow, for either sign and wherever the modulator adds the
-dither. With the dither added as the interface states, the entries reached only with a set bit grow
-(doc/table_update, a model of the update in Python). The reference model fixes the update, so the RTL keeps it.
 
 Gain update. When CTRL.gain_adapt is set, every error group g >= G0 adds
 

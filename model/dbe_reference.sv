@@ -513,7 +513,6 @@ package dbe_reference_pkg;
       int paired;
       int stamp;
       adapt_change_t adapt;
-      int unsigned addresses;
       int unsigned regressors;
       bit paired_known;
 
@@ -526,25 +525,31 @@ package dbe_reference_pkg;
 
       if (n < first_error_group) return;
       paired = n - (segment_dl_delay - 2);
-      addresses = delay_address[paired % 256];
       regressors = delay_regressor[paired % 256];
       paired_known = delay_known[paired % 256];
       adapt = adapt_at(stamp);
 
-      // table update on even error groups
+      // table update on even error groups: the entry of the previous paired group's sample, with the second
+      // difference of the errors of that sample and the two after it
       if ((n % 2) == 0 && adapt.table_adapt && stamp < drain_edge)
         for (int k = 0; k < 4; k++) begin
           table_op_t op;
           longint increment;
+          int window [6];
+          bit window_known;
           if (slot_taken(stamp, k)) continue;
-          increment = longint'(lane_error[k]) <<< (15 - segment_table_step);
-          if (regressors[8 * k + 7]) increment = -increment;
+          for (int i = 0; i < 4; i++) window[i] = error_history[4 + i];
+          window[4] = lane_error[0];
+          window[5] = lane_error[1];
+          window_known = error_known[4 + k] && ((k + 1 < 4) ? error_known[5 + k] : lane_known[k - 3]) &&
+                         ((k + 2 < 4) ? error_known[6 + k] : lane_known[k - 2]);
+          increment = ((longint'(window[k] - 2 * window[k + 1] + window[k + 2])) <<< (15 - segment_table_step)) >>> 2;
           op.stamp = stamp;
           op.lane = k;
-          op.entry = addresses[8 * k +: 8];
+          op.entry = delay_address[(paired + 255) % 256][8 * k +: 8];
           op.kind = TABLE_ADD;
           op.value = int'(increment);
-          op.known = lane_known[k] && paired_known;
+          op.known = window_known && delay_known[(paired + 255) % 256];
           op.tag = -1;
           insert_table_op(op);
         end

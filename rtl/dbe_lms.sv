@@ -39,7 +39,9 @@ module dbe_lms (
   logic [7:0]         delay_held;
   logic [3:0]         latency_held;
   logic               settings_seen;
-  logic               settings_taken;
+  logic               settings_previous;
+  logic               settings_changed;
+  logic               settings_pending;
   logic               settings_take;
 
   logic [14:0]        lfsr;
@@ -57,9 +59,12 @@ module dbe_lms (
   logic [31:0]        regressor_rdata;
 
   logic [63:0]        error;
+  logic [63:0]        error_previous;
+  logic [95:0]        error_window;
   logic [31:0]        regressor_word;
   logic [31:0]        address_word;
-  logic [16:0]        weighted_error [4];
+  logic [31:0]        address_previous;
+  logic [17:0]        error_difference [4];
 
   logic [14:0]        group_count;
   logic               elapsed;
@@ -89,6 +94,12 @@ module dbe_lms (
   logic               gain_take;
   logic               gain_write;
 
+  function automatic logic [31:0] increment_of(logic [17:0] difference, logic [3:0] step);
+    logic [33:0] scaled;
+    scaled = {{16{difference[17]}}, difference} << (4'd15 - step);
+    return scaled[33:2];
+  endfunction
+
   dbe_reset_sync u_region_reset (
     .clk         (clk),
     .rst_n_async (dp_rst_n_src),
@@ -106,9 +117,10 @@ module dbe_lms (
   // settings, copied at the edge that sees the register side's settings toggle change while both adapt bits are
   // clear: the toggle changes with each write, and the fields then stay as written for at least two clk_reg cycles,
   // so the copy never takes a field in the middle of a write. A change seen while either adapt bit is set is kept
-  // (settings_taken stays behind) and copied once both are clear. Until the first edge after the datapath reset
-  // the fields are copied at every edge: the adapt bits are synchronized on the free-running clock and may already
-  // be set when the gate opens after a standby, and nothing reads the copies before the hold-off ends.
+  // pending, however many writes follow, and the fields are copied at the first edge with both bits clear, which
+  // comes at least 100 ns after the last write. Until the first edge after the datapath reset the fields are
+  // copied at every edge: the adapt bits are synchronized on the free-running clock and may already be set when
+  // the gate opens after a standby, and nothing reads the copies before the hold-off ends.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -124,11 +136,16 @@ module dbe_lms (
     .q     (settings_seen)
   );
 
-  assign settings_take = !running || (settings_seen != settings_taken && !table_adapt && !gain_adapt);
+  assign settings_changed = settings_seen != settings_previous;
+  assign settings_take = !running || ((settings_changed || settings_pending) && !table_adapt && !gain_adapt);
+
+  always_ff @(posedge clk) begin
+    settings_previous <= settings_seen;
+    settings_pending <= (settings_pending || settings_changed) && !settings_take;
+  end
 
   always_ff @(posedge clk) begin
     if (settings_take) begin
-      settings_taken <= settings_seen;
       step_held <= table_step;
       shift_held <= gain_shift;
       block_held <= gain_block;
@@ -218,19 +235,24 @@ module dbe_lms (
     .port1_rdata  (regressor_rdata)
   );
 
-  // error and regressor word at edge 10, signed error and addresses at edge 11
+  // error and regressor word at edge 10, error differences and addresses at edge 11
+  // A table entry's level reaches the error of its own sample and of the two after it through the second
+  // difference, so each lane's difference is taken over the previous group's sample and the two after it, and is
+  // paired with the previous group's address.
   always_ff @(posedge clk) begin
     error <= cancel_out;
+    error_previous <= error;
     regressor_word <= regressor_rdata;
     address_word <= address_rdata;
+    address_previous <= address_word;
     for (int lane = 0; lane < 4; lane++) begin
-      if (regressor_word[8*lane+7]) begin
-        weighted_error[lane] <= -{error[16*lane+15], error[16*lane +: 16]};
-      end else begin
-        weighted_error[lane] <= {error[16*lane+15], error[16*lane +: 16]};
-      end
+      error_difference[lane] <= {{2{error_window[16*lane+15]}}, error_window[16*lane +: 16]}
+                                - {error_window[16*lane+31], error_window[16*lane+16 +: 16], 1'b0}
+                                + {{2{error_window[16*lane+47]}}, error_window[16*lane+32 +: 16]};
     end
   end
+
+  assign error_window = {error[31:0], error_previous};
 
   // hold-off and gain blocks, counted in error groups
   assign holdoff = {1'b0, delay_held} + {5'b0, latency_held} + 9'd13;
@@ -296,9 +318,9 @@ module dbe_lms (
   end
 
   always_ff @(posedge clk) begin
-    upd_addr <= address_word;
+    upd_addr <= address_previous;
     for (int lane = 0; lane < 4; lane++) begin
-      upd_inc[32*lane +: 32] <= {{15{weighted_error[lane][16]}}, weighted_error[lane]} << (4'd15 - step_held);
+      upd_inc[32*lane +: 32] <= increment_of(error_difference[lane], step_held);
     end
   end
 

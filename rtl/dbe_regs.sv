@@ -333,13 +333,14 @@ module dbe_regs (
 
   // mod reset request to the controller: SOFT_RESET.mod, and after a set of that bit, until the controller's
   // synchronizer has shown the request, so that a set that ends while clk_mod is stopped resets the domain when the
-  // clock returns. A set while the previous request is still shown waits for it to fall and is sent again.
+  // clock returns. A set while the previous request is still shown waits for it to fall and is sent again. The
+  // request is cleared by por_n alone, so that a reg reset before the clock returns does not drop it.
   assign mod_write = local_write && reg_addr == ADDR_SOFT_RESET;
   assign mod_set = mod_write && reg_wdata[0] && !soft_reset_mod_bit;
   assign mod_bit_next = mod_write ? reg_wdata[0] : soft_reset_mod_bit;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge por_rst_n) begin
+    if (!por_rst_n) begin
       soft_reset_mod <= 1'b0;
       mod_again <= 1'b0;
     end else if (mod_set) begin

@@ -102,7 +102,7 @@ reason = "bridge read data and outcome, held while bridge_ack is high and taken 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.table_step", "u_regs.gain_shift", "u_regs.gain_block", "u_regs.mod_latency", "u_regs.dl_delay"]
-reason = "adaptation settings, copied on clk_mod at the edge that sees the settings toggle change, at most four clk_mod cycles after the write that changed it, while the next write comes two clk_reg cycles (100 ns) after it; during the datapath reset they are copied at every edge, and nothing reads the copies until the hold-off ends"
+reason = "adaptation settings, copied on clk_mod at the edge that sees the settings toggle change with both adapt bits clear, at most four clk_mod cycles after the write that changed it, while the next write comes two clk_reg cycles (100 ns) after it; a change seen while either adapt bit is set is held and copied at the first edge with both bits clear, at most four clk_mod cycles after the control write that cleared them, itself at least 100 ns after the last settings write and before the next; during the datapath reset they are copied at every edge, and nothing reads the copies until the hold-off ends"
 
 [[crossing]]
 scheme = "qualified"
