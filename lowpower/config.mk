@@ -16,6 +16,9 @@ export POST_DETAIL_ROUTE_TCL = $(flow_dir)/antenna_eco.tcl
 # inputs, where a hold buffer had become a buf_2, one slew and two scan_out port buffers.
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/lowpower_grt.tcl
 
+# clk_mod leaf trimming on global-route parasitics, for release 3.1's skew (specification, Low-power build)
+export POST_GLOBAL_ROUTE_TCL = $(flow_dir)/lowpower_leaf_trim.tcl
+
 # hold repair after the clock tree keeps 0.25 ns in hand, not 0.1 ns: the leaf balancing delays the registers near
 # the modulator pins, and their input paths, repaired with 0.1 ns against the placement estimate, missed hold by
 # 0.07 ns at tt and ff on the routed layout (run 28)

@@ -28,6 +28,7 @@ lowpower_src: eco2_src
 	cp grade90/spares.tcl $(LP_HOME)/src.new/flow/grade90_spares.tcl
 	cp lowpower/grt.tcl $(LP_HOME)/src.new/flow/lowpower_grt.tcl
 	cp lowpower/layer_rc.tcl $(LP_HOME)/src.new/flow/layer_rc.tcl
+	cp lowpower/leaf_trim.tcl $(LP_HOME)/src.new/flow/lowpower_leaf_trim.tcl
 	for patch in $(lp_patches); do patch -s -p1 -d $(LP_HOME)/src.new < $$patch || exit 1; done
 	python3 lowpower/design_json.py $(eco2_src)/design.json $(eco2_src) $(lp_src) $(LP_HOME)/src.new/design.json
 	mkdir -p $(lp_src)
