@@ -16,7 +16,8 @@ export POST_DETAIL_ROUTE_TCL = $(flow_dir)/antenna_eco.tcl
 # inputs, where a hold buffer had become a buf_2, one slew and two scan_out port buffers.
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/lowpower_grt.tcl
 
-# clk_mod leaf trimming on global-route parasitics, for release 3.1's skew (specification, Low-power build)
+# clk_mod leaf trimming on global-route parasitics, for release 3.2's skew (specification, Releases 1.4, 2.2, 3.2
+# and 4.2)
 export POST_GLOBAL_ROUTE_TCL = $(flow_dir)/lowpower_leaf_trim.tcl
 
 # hold repair after the clock tree keeps 0.25 ns in hand, not 0.1 ns: the leaf balancing delays the registers near

@@ -11,7 +11,7 @@ estimate_parasitics -global_routing
 set leaf_slew 0.20
 set stronger {clkbuf_16 clkbuf_8}
 set weaker {clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
-set clock_pins [all_registers -clock [get_clocks clk_mod] -clock_pins]
+set ::leaf_trim_pins [all_registers -clock [get_clocks clk_mod] -clock_pins]
 
 proc driver_of {pin} {
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
@@ -24,7 +24,7 @@ proc driver_of {pin} {
 proc spread {} {
   set earliest ""
   set latest ""
-  foreach pin $::clock_pins {
+  foreach pin $::leaf_trim_pins {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival]} continue
     if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
