@@ -14,30 +14,36 @@ below give those of the later releases. Every measured figure names the run that
 and registers, the handshakes and the resets are specified in the interface specification, and the clocking,
 floorplan and power grid in the specification.
 
-Releases 1.3, 2.1, 3.1 and 4.1
+Releases 1.4, 2.2, 3.2 and 4.2
 ------------------------------
 
-Releases 1.3, 2.1, 3.1 and 4.1 replace releases 1.2, 2.0, 3.0 and 4.0. They correct seven faults in the logic that
-every earlier release shares (specification, Releases 1.3, 2.1, 3.1 and 4.1) and are laid out again, each in its
-predecessor's outline, macro plan, grid and pin edges, with every bus in bit order, so release 1.0's pin table
-applies to none of them. REVISION reads 0x0103, 0x0201, 0x0301 and 0x0401. ``make landscape_signoff``, ``make
-grade90_signoff``, ``make lowpower_signoff`` and ``make portrait_signoff`` write their views into
-``build/landscape/views``, ``build/grade90/views``, ``build/lowpower/views`` and ``build/portrait/views`` with the
-same file names as release 1.0's. The SDC of each is its predecessor's.
+Releases 1.4, 2.2, 3.2 and 4.2 replace every earlier release. They correct ten faults in the logic that the earlier
+releases share (specification, Releases 1.4, 2.2, 3.2 and 4.2) and are laid out again, each in its predecessor's
+outline, macro plan, grid and pin edges, with every bus in bit order, so release 1.0's pin table applies to none of
+them. REVISION reads 0x0104, 0x0202, 0x0302 and 0x0402. ``make landscape_signoff``, ``make grade90_signoff``,
+``make lowpower_signoff`` and ``make portrait_signoff`` write their views into ``build/landscape/views``,
+``build/grade90/views``, ``build/lowpower/views`` and ``build/portrait/views`` with the same file names as release
+1.0's. The SDC of each is its predecessor's.
 
 For the chip's firmware and test:
 
-- gain adaptation now moves GAIN towards the value that cancels; firmware that compensated the wrong sign must not;
+- table adaptation converges: with CTRL.table_adapt set and a signal present, the tables move to the levels that
+  cancel, and at LMS_STEP.table_step = 8 the table error halves in about 15,000 to 20,000 clk_mod cycles, so a
+  nominal table can be loaded and left to adapt;
+- CTRL.table_adapt and CTRL.gain_adapt must not be set together, since the gain and the tables then drift against
+  each other (specification, Adaptation);
+- gain adaptation moves GAIN towards the value that cancels from far away, but settles a few percent from it, so a
+  calibrated GAIN should be written rather than left to gain adaptation;
 - clearing CTRL.gain_adapt stops gain updates at once, so GAIN may be written right after;
-- a SOFT_RESET.mod pulse written while clk_mod is stopped resets the mod domain when the clock returns;
+- a SOFT_RESET.mod pulse written while clk_mod is stopped resets the mod domain when the clock returns, also when a
+  reg reset follows before then;
 - after a reg reset the first request is served with the true STATUS, STANDBY_COUNT and bridge outcome;
-- an aon reset no longer makes the monitor flag a running clk_mod when clk_aon is fast;
+- an aon reset does not make the monitor flag a running clk_mod when clk_aon is fast;
 - an access to GAIN or TABLE_DATA that meets a stopped clock without a standby is refused about 10 clk_reg cycles
-  after it was sent at the earliest, not 2;
-- LMS_STEP, DL_DELAY and MOD_LATENCY reach the clk_mod domain within four clk_mod cycles of their write.
-
-The table adaptation as specified does not converge (specification, Adaptation), so firmware should load the
-tables from a calibration and keep CTRL.table_adapt clear until the specification changes.
+  after it was sent at the earliest;
+- LMS_STEP, DL_DELAY and MOD_LATENCY reach the clk_mod domain within four clk_mod cycles of their write while both
+  adapt bits are clear, and within four clk_mod cycles of the write that clears the last of them otherwise, however
+  many writes were made in between.
 
 90 MHz grade (release 2.0)
 --------------------------

@@ -194,7 +194,7 @@ crosses the bridge to the clk_mod domain and takes about 4 to 7 clk_reg cycles.
      - CTRL
      - RW
      - 0
-     - [0] table_adapt, [1] gain_adapt
+     - [0] table_adapt, [1] gain_adapt; set at most one of them (specification, Adaptation)
    * - 0x02
      - SOFT_RESET
      - RW
@@ -244,13 +244,13 @@ crosses the bridge to the clk_mod domain and takes about 4 to 7 clk_reg cycles.
    * - 0x0B
      - REVISION
      - R
-     - 0x0103
+     - 0x0104
      - [15:8] major, [7:0] minor release number; release 1.0 reads 0
 
 Other addresses read as zero and ignore writes, and are acknowledged like clk_reg registers. CTRL reaches the
 clk_mod domain through a synchronizer, two or three clk_mod cycles after its write. LMS_STEP, DL_DELAY and
 MOD_LATENCY are copied by the clk_mod domain within four clk_mod cycles of a write, when both adapt bits are clear
-there. A write made while either is set is copied once both are clear. Write them before setting CTRL, or with CTRL
+there. Writes made while either is set, however many, are copied once both are clear. Write them before setting CTRL, or with CTRL
 clear. After a reg reset the clk_mod domain copies their reset values in the same way.
 
 Table contents are undefined after power-up, and a por_n pulse during operation can leave them undefined again, so
@@ -339,8 +339,8 @@ write of 1 to bit 5 is acknowledged like any clk_reg register and does not wait 
 Revision
 ~~~~~~~~
 
-REVISION reads the release number: 0x0101, 0x0102 and 0x0103 for releases 1.1 to 1.3, and 0x0201, 0x0301 and
-0x0401 for releases 2.1, 3.1 and 4.1 (0x0200, 0x0300 and 0x0400 before them). Each of its 16 bits is
+REVISION reads the release number: 0x0101 to 0x0104 for releases 1.1 to 1.4, 0x0200 to 0x0202 for releases 2.0 to
+2.2, 0x0300 to 0x0302 for releases 3.0 to 3.2, and 0x0400 to 0x0402 for releases 4.0 to 4.2. Each of its 16 bits is
 driven by a tie cell of its own, so a metal-only change can set any bit to either value and the register then tells
 that layout apart. The value is a constant, so no reset changes it and a read in the first cycle after any reset
 returns it.
@@ -419,7 +419,9 @@ hold them.
 A SOFT_RESET write acts at the clk_reg edge that raises its reg_ack. A mod soft reset drains and closes the root gate
 before any clk_mod flop is reset (see the specification, Standby and restart), and while clk_mod is stopped it waits
 for the clock. The register side holds the request after a set of SOFT_RESET.mod until the clk_mod side has seen
-it, so a set that is cleared while clk_mod is stopped resets the domain when the clock returns. STATUS.mod_reset is
+it, so a set that is cleared while clk_mod is stopped resets the domain when the clock returns. That request is
+cleared by por_n alone, so a reg reset that follows before the clock returns ends the SOFT_RESET.mod level but not
+the reset that was asked for. STATUS.mod_reset is
 high from the moment the domain is in reset until its release. If the request reaches the controller during a
 restart, within its four reset cycles, the datapath stays in reset; later in the restart the controller releases
 the datapath and then runs the mod reset's own drain, gate closure and reset, so the datapath runs a few cycles in

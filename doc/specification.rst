@@ -154,32 +154,50 @@ error of lane k of group g is e_k(g) = y(4g+k). It is paired with the delay-line
 DL_DELAY + MOD_LATENCY + 3, so that every paired word was written after the release.
 
 Table update. When CTRL.table_adapt is set, every even error group g >= G0 issues one update for each lane k. It
-is made to the entry of the sample m = 4(h-1)+k, the same lane of the group before the paired group, with the second
-difference of the errors of that sample and the two after it:
+is made to the entry a_k(h-1) of the sample 4(h-1)+k, the same lane of the group before the paired group, from the
+second difference of the errors of the sample m = 4(g-1)+k and the two after it:
 
-    eps_k(g) = e(m') - 2 e(m'+1) + e(m'+2),   m' = 4(g-1) + k   (18 bits, exact)
-    T_k[a_k(h-1)] = (T_k[a_k(h-1)] + inc) mod 2^32
-    inc = (eps_k(g) * 2^(15 - LMS_STEP.table_step)) >>> 2    (as a 32-bit signed value)
+    eps_k = e(m) - 2 e(m+1) + e(m+2)    (18 bits, exact)
+    p_k = (eps_k * 2^(15 - LMS_STEP.table_step)) >>> 2    (exact, and within 32 bits for every table_step)
+    S = p_0 + p_1 + p_2 + p_3
+    inc_k = p_k - ((S + k) >>> 2)
+    T_k[a_k(h-1)] = (T_k[a_k(h-1)] + inc_k) mod 2^32
 
 where e(m) = y(m) is the error of sample m, so the errors of lanes 2 and 3 take lanes 0 and 1 of group g. With
-DL_DELAY = 2 the entry is that of sample m' itself.
+DL_DELAY = 2 the entry is that of sample m itself. The shares (S + k) >>> 2 add up to S exactly, so the four
+increments of a slot sum to zero.
 
 An entry's level reaches the error of its own sample and of the two after it through the noise-transfer copy, with
 the weights 1, -2 and 1 of the second difference. eps is therefore the correlation of the error with the entry's
-regressor, and inc follows the gradient of the error power with respect to the entry. Every visited entry has a
-self term of the mean update with the sign that reduces its error, and the tables move towards the levels that
-cancel, up to a common offset in each table that the second difference does not see. The correlation carries no
-term of the input signal, because the dither keeps the residue, and so the addresses, independent of the input, and
-the second difference suppresses the in-band signal. At LMS_STEP.table_step = 8 with a sine input of up to 3
-first-stage LSB the table error falls by half in about 15,000 groups (run records, table update).
+regressor, and p follows the gradient of the error power with respect to the entry. Every visited entry has a self
+term of the mean update with the sign that reduces its error, and the tables move towards the levels that cancel.
+The second difference does not see an offset common to the four tables, so the gradient has no mean along it, but
+its noise and the rounding of p would walk that offset until a level wraps. Taking the slot's sum out of its four
+increments keeps the sum of all 1,024 entries constant, and with it the common offset of the visited entries once
+their differences have converged. The correlation carries no term of an in-band input, because the dither keeps the
+residue, and so the addresses, independent of the input, and the second difference suppresses the input's in-band
+content. It does not suppress content above the band: an input tone well above 16 MHz biases the tables.
+
+The table error (the rms difference from the cancelling levels over the visited entries, weighted by visits, with
+the offset common to the four tables removed) halves in about 15,000 to 20,000 groups at LMS_STEP.table_step = 8
+for sine inputs from 0 to 6 first-stage LSB, and settles at a few levels (run records, Table update). A smaller
+table_step converges faster to a higher floor. With the 11-group latency of an update, table_step 0 is unstable
+when the VCO gives 12 or fewer phase codes per first-stage LSB.
 
 The increment is not weighted by the dither bit. The dither moves the address, so with that weight the mean update's
 self term of entry A is P(a = A) * E[d | a = A] up to a positive factor. These terms sum to E[d] = 0 over the
 entries, so some modes grow for either sign of the weight and wherever the modulator adds the dither. The dither bit
 stays in delay line 1, and the table update does not read it.
 
-A host read or write of table k takes the update slot of one even group, and that slot's update of lane k is
-dropped. Updates of the other lanes in that slot go ahead.
+A host read or write of a table takes the update slot of one even group, and that slot's updates of all four lanes
+are dropped, so that every slot that updates the tables sums to zero.
+
+Table and gain adaptation must not run together. Scaling every entry by a factor and the gain by its inverse leaves
+the output unchanged, so with both CTRL bits set the two updates drift along that direction: in a model of the
+updates the gain fell from 16,384 to 8,925 in 4,000,000 groups (run records, Table update). Set one bit at a time.
+
+DL_DELAY = 2 pairs each error with its own sample's regressors. Any other value pairs it with another group's, and
+neither update then converges.
 
 Gain update. When CTRL.gain_adapt is set, every error group g >= G0 adds
 
@@ -190,8 +208,10 @@ of a block with gain_adapt set, the gain becomes
 
     G = sat16( G + (accumulator >>> LMS_STEP.gain_shift) ),
 
-and the accumulator is cleared. The sum has the sign of the difference between the gain that cancels and G, so
-each update moves G towards it. The block count runs, and the accumulator is cleared at block ends, whether or not
+and the accumulator is cleared. With G far from the gain that cancels, the sum has the sign of the difference, so
+each update moves G towards it. Near that gain the rounding down of r and of the correction, and a sign of the error
+that the input biases, leave G settled away from it: in a model of the update with a 1 LSB sine input G settled at
+14,505 against the 16,384 that cancels (run records, Table update). The block count runs, and the accumulator is cleared at block ends, whether or not
 gain_adapt is set. A block end with gain_adapt clear leaves the gain, which then changes only by host writes and
 the mod reset.
 
@@ -1249,62 +1269,35 @@ register clock-pin slew at tt 140.6 ps (130 ps was budgeted; sign-off's limit is
 linearization's regional flop, and recovery at ss +6.358 ns (the halfband's region reset). The static IR drop is
 0.129% (2.31 mV) with 3 mW per SRAM, about half of release 3.0's 0.239%, as the shorter straps predict.
 
-Releases 1.3, 2.1, 3.1 and 4.1
+Releases 1.4, 2.2, 3.2 and 4.2
 ------------------------------
 
-Releases 1.3, 2.1, 3.1 and 4.1 correct seven faults that releases 1.0 to 4.0 share, in the logic common to every
-build, and are each implemented again from synthesis to GDS in their release's outline and flow: release 1.3 with
-release 2.0's flow at 12.5 ns in release 1.0's outline, 2.1, 3.1 and 4.1 with their own. REVISION reads 0x0103,
-0x0201, 0x0301 and 0x0401. Nothing else changes at the pins, in the registers' layout or in the latencies in clk_mod
-cycles.
+Releases 1.4, 2.2, 3.2 and 4.2 carry the logic common to every build as this specification and the interface
+specification state it, and are each implemented again from synthesis to GDS in their release's outline and flow:
+release 1.4 with release 2.0's flow at 12.5 ns in release 1.0's outline, 2.2, 3.2 and 4.2 with their own. REVISION
+reads 0x0104, 0x0202, 0x0302 and 0x0402. Against releases 1.0 to 4.0 their function differs in these rules only:
+Adaptation (the table and gain updates), Standby and restart and the interface's Resets (the mod soft reset
+request, the register side's synchronizers), clk_mod monitor, and the interface's Accesses to clk_mod state and
+Register port (the settings copy). Nothing changes at the pins, in the registers' layout or in the latencies in
+clk_mod cycles.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Fault in releases 1.0 to 4.0
-     - Correction
-   * - the gain update subtracted the correction, which moved the gain away from the value that cancels
-     - it adds the correction (Adaptation, Gain update)
-   * - a block end with gain_adapt clear still applied the partial sum, after any host write of GAIN
-     - a block end updates the gain only with gain_adapt set (the gated gain register of releases 3.1 and 4.1
-       loads on the same condition)
-   * - a SOFT_RESET.mod pulse set and cleared while clk_mod was stopped was never seen by the controller
-     - the register side holds the request until the controller's synchronizer shows it, and the controller holds
-       a request seen while it runs until the domain is in reset (Standby and restart)
-   * - the register side's status synchronizers were cleared by the reg reset, so the first requests after its
-       release saw standby, reset and a zero count, and bridge accesses were refused
-     - they are cleared by por_n alone (interface, Resets)
-   * - the monitor's synchronizer and previous sample were cleared by the aon reset, so with clk_aon faster than
-       100 ns a running clock was flagged stopped
-     - they carry no reset (clk_mod monitor)
-   * - a bridge access performed after a short standby was reported refused when the monitor showed the stop
-       late, after the clock had run again
-     - a stopped clock alone ends the register side's wait only from the eighth clk_reg cycle after the request
-       was sent (interface, Accesses to clk_mod state)
-   * - LMS_STEP, DL_DELAY and MOD_LATENCY were copied into clk_mod at every edge while both adapt bits were clear,
-       so an edge inside a write's skew could copy a value never written
-     - they are copied at the edge that sees a settings toggle change, which the register side flips with each
-       write of these registers and after the reg reset's release
-
-The settings toggle crosses through a two-flop synchronizer in the gated clk_mod domain, and the copy is taken at
-the edge after the synchronizer's output changes, at most four clk_mod cycles (50 ns) after the write. The port's
+The settings toggle crosses through a two-flop synchronizer in the gated clk_mod domain. A change of its output seen
+with both adapt bits clear is copied at that edge, at most four clk_mod cycles (50 ns) after the write. A change
+seen while either bit is set is held pending, however many follow, and the fields are copied at the first edge with
+both bits clear, at most four clk_mod cycles after the CTRL write that cleared the last of them. The port's
 handshake puts at least two clk_reg cycles (100 ns) between two writes, so the fields are stable at every copy.
-While the datapath is in reset the fields are copied at every edge, as before, because the adapt bits may already
-be set when the gate opens after a standby, and no copy is read until the hold-off ends.
+While the datapath is in reset the fields are copied at every edge, because the adapt bits may already be set when
+the gate opens after a standby, and no copy is read until the hold-off ends.
 
-Each release is laid out with its predecessor's flow and three changes. The scan stitch puts at least one buf_8
-repeater between every scan_out gate and its port, so that a buffer drives each port (in the first layouts of
-releases 1.3 and 2.1 a chain ended within 1,000 um of its pin and the gate drove the port). The tree builder of
-releases 1.3 and 2.1 splits a leaf of more than 24 sinks, since k-means leaves them uneven, and gives a leaf more than
-150 um from its region's tap a tap of its own. In release 1.3's first layout one read register 270 um from its tap
-slowed that tap's edge and 47 registers saw 187 ps at tt, and in release 2.1's first release build 32 registers saw
-up to 153 ps. Releases 3.1 and 4.1 move a register group's register more than 50 um from its
-gate beside it after global placement, and release 4.1 also splits leaves of more than 24 sinks; their first
-layouts had 8 and 52 registers over 150 ps behind gates and a leaf of 36 registers. Release 3.1 keeps its tree
-builder otherwise, since its power had 0.55 mW left under the goal.
+Each release is laid out with its predecessor's flow and these changes. The scan stitch puts at least one buf_8
+repeater between every scan_out gate and its port, so that a buffer drives each port. The tree builder of releases
+1.4 and 2.2 splits a leaf of more than 24 sinks, since k-means leaves them uneven, and gives a leaf more than 150 um
+from its region's tap a tap of its own, so that no register sees more than 150 ps of clock slew at tt. Releases 3.2
+and 4.2 move a register group's register more than 50 um from its gate beside it after global placement, and
+release 4.2 also splits leaves of more than 24 sinks. Release 3.2 trims its clk_mod leaves after global routing: the
+leaf of the latest and the leaf of the earliest register each try the other leaf masters on global-route
+parasitics, a master is kept only where it narrows the spread of the arrivals, and the changed cells are then
+legalized, their nets routed again and timing repaired. The leaves are balanced after the clock tree on placement
+estimates, and routing moves a single leaf by up to 0.06 ns at ss, which the 0.6 ns skew limit does not leave room
+for in release 3.2's outline.
 
-All four releases pass sign-off on their configurations (runs 42 to 45). Against their predecessors, power on the
-workload reads 87.96 mW in release 1.3 (release 1.2: 87.69 mW), 99.62 mW in release 2.1 (98.86 mW), 78.02 mW in
-release 3.1 (78.49 mW, goal 78.9 mW) and 76.79 mW in release 4.1 (76.18 mW), and the worst setup slack at ss +0.865,
-+0.115, +0.693 and +0.834 ns. Release 3.1's clk_mod skew at ss reads 0.605 ns in the clock check, 5 ps over the
-0.6 ns limit; the other three keep 0.520, 0.381 and 0.430 ns.

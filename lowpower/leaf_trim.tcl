@@ -55,7 +55,6 @@ proc width {ends} {
   return [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 }
 
-global_route -start_incremental
 set ends [spread]
 set start_width [width $ends]
 puts [format "clk_mod register arrivals before leaf trimming: %.3f to %.3f ns" [lindex $ends 0 0] [lindex $ends 1 0]]
@@ -101,6 +100,7 @@ puts [format "leaf trimming: %d leaves changed, spread %.3f -> %.3f ns" [llength
 foreach change $changes {
   puts "  $change"
 }
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 

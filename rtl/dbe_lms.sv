@@ -65,6 +65,8 @@ module dbe_lms (
   logic [31:0]        address_word;
   logic [31:0]        address_previous;
   logic [17:0]        error_difference [4];
+  logic [31:0]        increment [4];
+  logic [33:0]        increment_sum;
 
   logic [14:0]        group_count;
   logic               elapsed;
@@ -98,6 +100,12 @@ module dbe_lms (
     logic [33:0] scaled;
     scaled = {{16{difference[17]}}, difference} << (4'd15 - step);
     return scaled[33:2];
+  endfunction
+
+  function automatic logic [31:0] share_of(logic [33:0] sum, int lane);
+    logic [33:0] biased;
+    biased = sum + 34'(lane);
+    return biased[33:2];
   endfunction
 
   dbe_reset_sync u_region_reset (
@@ -235,10 +243,20 @@ module dbe_lms (
     .port1_rdata  (regressor_rdata)
   );
 
-  // error and regressor word at edge 10, error differences and addresses at edge 11
+  // error and regressor word at edge 10, increments and addresses at edge 11
   // A table entry's level reaches the error of its own sample and of the two after it through the second
   // difference, so each lane's difference is taken over the previous group's sample and the two after it, and is
   // paired with the previous group's address.
+  assign error_window = {error[31:0], error_previous};
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      error_difference[lane] = {{2{error_window[16*lane+15]}}, error_window[16*lane +: 16]}
+                               - {error_window[16*lane+31], error_window[16*lane+16 +: 16], 1'b0}
+                               + {{2{error_window[16*lane+47]}}, error_window[16*lane+32 +: 16]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     error <= cancel_out;
     error_previous <= error;
@@ -246,13 +264,9 @@ module dbe_lms (
     address_word <= address_rdata;
     address_previous <= address_word;
     for (int lane = 0; lane < 4; lane++) begin
-      error_difference[lane] <= {{2{error_window[16*lane+15]}}, error_window[16*lane +: 16]}
-                                - {error_window[16*lane+31], error_window[16*lane+16 +: 16], 1'b0}
-                                + {{2{error_window[16*lane+47]}}, error_window[16*lane+32 +: 16]};
+      increment[lane] <= increment_of(error_difference[lane], step_held);
     end
   end
-
-  assign error_window = {error[31:0], error_previous};
 
   // hold-off and gain blocks, counted in error groups
   assign holdoff = {1'b0, delay_held} + {5'b0, latency_held} + 9'd13;
@@ -317,10 +331,20 @@ module dbe_lms (
     end
   end
 
+  // The four increments of a slot are made to sum to zero: lane k gives up (sum + k) >>> 2, and these shares add up
+  // to the sum exactly. The second difference does not see an offset common to the four tables, so without this the
+  // update noise and the rounding would walk that offset until a level wraps.
+  always_comb begin
+    increment_sum = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      increment_sum = increment_sum + {{2{increment[lane][31]}}, increment[lane]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     upd_addr <= address_previous;
     for (int lane = 0; lane < 4; lane++) begin
-      upd_inc[32*lane +: 32] <= increment_of(error_difference[lane], step_held);
+      upd_inc[32*lane +: 32] <= increment[lane] - share_of(increment_sum, lane);
     end
   end
 
