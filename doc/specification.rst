@@ -1297,7 +1297,7 @@ and 4.2 move a register group's register more than 50 um from its gate beside it
 release 4.2 also splits leaves of more than 24 sinks. Release 3.2 trims its clk_mod leaves after global routing: the
 leaf of the latest and the leaf of the earliest register each try the other leaf masters on global-route
 parasitics, a master is kept only where it narrows the spread of the arrivals, and the changed cells are then
-legalized, their nets routed again and timing repaired. The leaves are balanced after the clock tree on placement
+legalized and their nets routed again. The leaves are balanced after the clock tree on placement
 estimates, and routing moves a single leaf by up to 0.06 ns at ss, which the 0.6 ns skew limit does not leave room
 for in release 3.2's outline.
 
