@@ -701,3 +701,87 @@ ss (the low-power trial: 3.323 and 0.489 ns); recovery +5.93 ns at ss and remova
        537 um), not on the centre line beside the FIFO's write side, with u_delay0's read registers.
      - None; the crossings keep +5.43 ns and global routing has no overflow. Listed as open.
      - Detailed routing's violations (runs 33 and 35: 0), sign-off's crossing items
+
+Table update of releases 1.4 to 4.2
+-----------------------------------
+
+The table update was replaced because its mean effect drove the tables away from the cancelling levels (run
+records, Table update). A reviewer who had no part in the new update got the requirements, the specification and
+the interface specification, and worked it through a model of its own in C, written from the specification's text
+(runs/table_update/adaptation_model.c keeps it): the stand-in modulator with linear and curved VCOs, sine, square,
+DC and out-of-band inputs, every table_step, DL_DELAY and MOD_LATENCY values, host slots and both adaptations. The
+update converged from the perturbed start for sine inputs of 0 to 6 LSB up to 16 MHz, square waves, curved VCOs and
+host reads in every second slot, to 4 to 5 levels, and every paired word came from after the release. The findings
+are A1 to A11; the first form of the update (without the zero-sum share) is the one A1 and A2 were found on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - Serious. The offset common to the four tables has no restoring force, since the second difference does not
+       see it, so the update noise walks it: -46.6 levels after 4,000,000 groups at table_step 4, and a level wraps
+       after about 6.5 h at 80 MHz (1,770 h at table_step 8). At a wrap the in-band residue rose from 3.2 to about
+       1,900 for 4,000 groups.
+     - Each slot's four increments are made to sum to zero (lane k gives up (S + k) >>> 2 of the slot's sum S), and
+       a host access drops the whole slot, so the sum of all entries is constant.
+     - runs/table_update/model_runs.txt: the common offset stays at 0.003 levels over 4,000,000 groups at
+       table_step 4, 8, 14 and 15; the locked bench on every build
+   * - A2
+     - Serious. At table_step 14 and 15 the floor of >>> 2 biases every increment down, and the common offset falls
+       by 0.28 and 0.38 levels in 4,000,000 groups, a wrap in about 2 h.
+     - The zero-sum share of A1 removes the common part of the bias.
+     - runs/table_update/model_runs.txt (table_step 14 and 15)
+   * - A3
+     - Moderate. Any DL_DELAY other than 2 pairs an error with another group's regressors, and neither update
+       converges (table error 3.6 to 120 from the cancelling table in 4,000,000 groups at DL_DELAY = 3).
+     - None in the logic: the register keeps its range. The specification states that only DL_DELAY = 2 aligns.
+     - Specification, Adaptation
+   * - A4
+     - Moderate. An input tone above the band biases the tables: at 127 MHz and 1 LSB the table error settles near
+       30 levels against 4 to 5.
+     - None. The specification states the limit. Listed as open.
+     - runs/table_update/model_runs.txt (tone at 127 MHz); README, Status
+   * - A5
+     - Serious. The gain update alone settles away from the cancelling gain: 14,505 against 16,384 after 4,000,000
+       groups with a 1 LSB sine, and below zero with 1.5 LSB of DC, from the floors of r and of the correction and
+       a sign of the error that the input biases.
+     - None under this change, which leaves the gain update as it is. The specification and the integration notes
+       state it. A gain update that correlates the error with the dither's noise-transfer sequence converged in the
+       reviewer's model (16,394 to 16,402 from 14,000 and 18,000). Listed as open.
+     - runs/table_update/model_runs.txt (gain adaptation alone); README, Status
+   * - A6
+     - Serious. With both adaptations on, scaling the tables and the gain inversely leaves the output unchanged, so
+       the two drift together: the gain fell from 16,384 to 8,925 in 4,000,000 groups.
+     - CTRL's two bits are specified as one at a time. No interlock in the logic, which would change the gain
+       update. Listed as open.
+     - runs/table_update/model_runs.txt (both adaptations); interface, Registers
+   * - A7
+     - Minor. Updates use the samples of odd groups only, so with a perfectly clean DC input the entries visited
+       only in even groups keep their loaded values (in-band residue 9.3 against 0). 0.01 LSB of input noise
+       removes it.
+     - None. Listed as open.
+     - README, Status
+   * - A8
+     - Minor to moderate. table_step 0 is unstable at 12 or fewer VCO codes per LSB with the 11-group latency, and
+       the usable range was not stated.
+     - The specification states it.
+     - runs/table_update/model_runs.txt (table_step 0 at 24 and 12 codes per LSB)
+   * - A9
+     - Minor. The increment's word length was ambiguous; formed in 32 bits it overflows at table_step 0 and 1.
+     - The specification states that it is exact and fits 32 bits.
+     - The locked bench compares the RTL with the model at every table_step that it draws
+   * - A10
+     - Minor. The convergence figure (halving in about 15,000 groups) was not checkable without a measure, and the
+       reviewer's measure gave 19,000 to 20,000 groups.
+     - The specification defines the measure and quotes 15,000 to 20,000 groups.
+     - runs/table_update.rst
+   * - A11
+     - Moderate, against the requirements. Neither update reads the dither, so the LMS engine does not correlate
+       the error with the dither. No per-entry dither weight can train the entries whose mean dither is near zero
+       (17 of 31 visited entries, 71% of visits); d * eps, -d * eps and d * sign(a - 128) * eps all failed.
+     - None under this change: the dither-correlated gain update of A5 would meet it. Listed as open.
+     - Specification, Adaptation; README, Status

@@ -31,13 +31,32 @@ The update
 
 An entry's level reaches the error of its own sample and of the two after it through the noise-transfer copy, with
 the weights 1, -2 and 1. The update now correlates the error with that regressor: the entry of sample m' = 4(g-1)+k
-gets (eps * 2^(15 - table_step)) >>> 2 with eps = e(m') - 2 e(m'+1) + e(m'+2), issued at the same edge as before
-from the previous group's delay-line word (specification, Adaptation). This is the stochastic gradient of the error
-power, so every visited entry has a self term of the sign that reduces its error. The input signal enters eps only
-through its second difference, which the oversampling makes small, and through any dependence of the addresses on
-the input, which the dither removes. The dither bit is no longer a factor of the increment.
+gets p_k = (eps * 2^(15 - table_step)) >>> 2 with eps = e(m') - 2 e(m'+1) + e(m'+2), less a share (S + k) >>> 2 of
+the slot's sum S, issued at the same edge as before from the previous group's delay-line word (specification,
+Adaptation). This is the stochastic gradient of the error power, so every visited entry has a self term of the sign
+that reduces its error. The input signal enters eps only through its second difference, which the oversampling
+makes small, and through any dependence of the addresses on the input, which the dither removes. The dither bit is
+no longer a factor of the increment.
 
-``update_rules.py`` runs the specification's integer back end (32-bit entries, even groups from G0, an update from
+The first form of the update had no share. Its design review (design review, Table update of releases 1.4 to 4.2)
+found that the offset common to the four tables, invisible to the second difference, then walks under the update
+noise until a level wraps, and falls steadily under the floor of >>> 2 at table_step 14 and 15. The share makes the
+four increments of a slot sum to zero exactly, and a host access now drops the whole slot, so the sum of all
+entries is constant. ``model_runs.sh`` runs the review's model (``adaptation_model.c``) on these and the other
+cases that the specification quotes; its output is ``model_runs.txt``:
+
+::
+
+    common offset, rule 0, table_step 4, cancelling start, A = 1 (groups, offset): [ 1 0.003 ] [ 1000000 -28.621 ] [ 2000000 -12.903 ] [ 3000000 -16.859 ] [ 4000000 -46.633 ]
+    common offset, rule 0, table_step 15, cancelling start, A = 1 (groups, offset): [ 1 0.003 ] [ 1000000 -0.103 ] [ 2000000 -0.187 ] [ 3000000 -0.278 ] [ 4000000 -0.382 ]
+    common offset, rule 6, table_step 4, cancelling start, A = 1 (groups, offset): [ 1 0.003 ] ... [ 4000000 0.003 ]
+    both adaptations, rule 6, A = 1 (groups, gain, table error): [ 1 16384 3.57 ] [ 1000000 14533 5.76 ] [ 2000000 12791 6.83 ] [ 3000000 10848 10.18 ] [ 4000000 8925 16.03 ]
+    gain adaptation alone, A = 1 (groups, gain, in-band): [ 1 16384 0.00 ] [ 1000000 15095 3.14 ] [ 2000000 14802 4.65 ] [ 3000000 14550 5.45 ] [ 4000000 14505 5.82 ]
+
+The last two lines are open findings: table and gain adaptation drift together when both run, and the gain update
+alone settles about 11% from the cancelling gain. Both concern the gain update, which this change leaves as it is.
+
+``update_rules.py`` (with the share) runs the specification's integer back end (32-bit entries, even groups from G0, an update from
 group g seen by lookups of groups g + 11 and later) from the perturbed start L* + 0.1 L* + (2k - 3) * 30 on entries
 104 to 152 of table k. The error is taken against the conditional-mean table of the run, which equals L* within
 rounding when the stand-in's VCO is linear (curve 0):
@@ -52,35 +71,35 @@ rounding when the stand-in's VCO is linear (curve 0):
    * - 0
      - 0
      - 8
-     - 94, 26, 10, 6, 4, 4
+     - 94, 26, 11, 7, 5, 4
    * - 1.5
      - 0
      - 8
-     - 94, 26, 10, 6, 4, 4
+     - 94, 27, 11, 6, 5, 4
    * - 3
      - 0
      - 8
-     - 94, 26, 10, 7, 5, 4
+     - 94, 27, 11, 7, 5, 4
    * - 6
      - 0
      - 8
-     - 94, 27, 11, 7, 6, 6
+     - 94, 27, 12, 7, 6, 6
    * - 3
      - 2 (a = 128 + round(24 err + 6 err^2))
      - 8
-     - 110, 31, 12, 7, 4, 4
+     - 110, 32, 13, 7, 4, 4
    * - 3
      - 0
      - 6
-     - 94, 8, 7, 9, 7, 7
+     - 94, 8, 7, 9, 8, 7
    * - 3
      - 0
      - 4
-     - 94, 16, 15, 16, 15, 15
+     - 94, 15, 16, 16, 15, 15
 
 At table_step 8 the error halves in about 15,000 cycles (``update_rules.py gradient 3 40000 5000``: 94, 76, 63, 54,
-46, 39, 34, 30 at reads every 5,000 cycles). Larger steps converge faster to a higher floor, set by the update
+47, 40, 35, 31 at reads every 5,000 cycles). Larger steps converge faster to a higher floor, set by the update
 noise.
 
-What was not modelled: a VCO with a time-varying gain, inputs outside the sine-plus-noise family above, and both
-adaptations running together. The RTL runs of the update are in the verification plan (Errata cases).
+What was not modelled: a VCO with a time-varying gain and inputs outside the families above. The RTL runs of the
+update are in the verification plan (Errata cases).

@@ -2,8 +2,8 @@
 """Table adaptation of the specification's back end against a modulator stand-in, for two update rules.
 
   dither    the earlier rule: T_k[a_k(h)] += -d_k(h) * e_k(g) * 2^(15 - table_step)
-  gradient  the current rule: T_k[a_k(h-1)] += (eps * 2^(15 - table_step)) >>> 2,
-            eps = e(m') - 2 e(m'+1) + e(m'+2), m' = 4(g-1) + k
+  gradient  the current rule: p_k = (eps * 2^(15 - table_step)) >>> 2, eps = e(m') - 2 e(m'+1) + e(m'+2),
+            m' = 4(g-1) + k, and T_k[a_k(h-1)] += p_k - ((S + k) >>> 2) with S the sum of the four p_k
 
 Stand-in (sample m, lane m mod 4): u = A sin(0.0137 m) + uniform noise of +-0.2 LSB; s = u - 2 err(m-1) + err(m-2);
 level = round(s + d/8) clipped to -7..7, d = +-1 from the word on mod_dither in the cycle before the capture
@@ -107,15 +107,20 @@ def run(rule, amplitude, cycles, read_every, curve, table_step):
         y = max(-32768, min(32767, (codes[m] - 8) * 2048 - ((v * 16384) >> 14)))
         errors[m] = y
         if k == 3 and g % 2 == 0 and g >= G0:
+            slot = []
             for lane in range(4):
                 if rule == "dither":
                     sample = 4 * g + lane
-                    increment = (-dithers[sample] * errors[sample]) << (15 - table_step) if table_step <= 15 else 0
+                    increment = (-dithers[sample] * errors[sample]) << (15 - table_step)
                 else:
                     sample = 4 * (g - 1) + lane
                     eps = errors[sample] - 2 * errors[sample + 1] + errors[sample + 2]
                     increment = (eps << (15 - table_step)) >> 2
-                pending.setdefault(g, []).append((lane, addresses[sample], int(increment)))
+                slot.append((lane, addresses[sample], int(increment)))
+            if rule == "gradient":
+                total = sum(increment for _, _, increment in slot)
+                slot = [(lane, entry, increment - ((total + lane) >> 2)) for lane, entry, increment in slot]
+            pending[g] = slot
     figures.append(table_error())
     return figures
 
