@@ -4,7 +4,7 @@ errata_home := $(dir $(lastword $(MAKEFILE_LIST)))
 ERRATA_RTL ?= rtl $(ls_src)/rtl $(g90_src)/rtl $(lp_src)/rtl $(pt_src)/rtl
 errata_survivors = settings_sync:7 settings_toggle:7 mod_again:3
 
-.PHONY: errata_sim errata_unmended errata_survivors errata_ci
+.PHONY: errata_sim errata_unmended errata_previous errata_survivors errata_convergence errata_ci
 errata_sim:
 	status=0; number=0; \
 	for rtl in $(ERRATA_RTL); do \
@@ -21,9 +21,22 @@ errata_unmended:
 	cp -r rtl $(ERRATA_OUT)/unmended/rtl
 	patch -s -p1 -d $(ERRATA_OUT)/unmended < $(errata_home)unmended.patch
 	! $(errata_home)errata_sim.sh $(ERRATA_OUT)/unmended/rtl $(ERRATA_OUT)/unmended/sim
-	for number in 1 2 3 4 5 6 7; do \
+	for number in 1 2 3 4 5 6 7 8 9 10; do \
 		grep -q "^ERRATA FAIL case $$number:" $(ERRATA_OUT)/unmended/sim/case_$$number.log || \
 			{ echo "errata_unmended: case $$number did not fail"; exit 1; }; \
+	done
+
+# The common sources before the table update, mod reset request and settings copy were corrected: cases 8 to 10 must
+# fail.
+errata_previous:
+	rm -rf $(ERRATA_OUT)/previous
+	mkdir -p $(ERRATA_OUT)/previous
+	cp -r rtl $(ERRATA_OUT)/previous/rtl
+	patch -s -p1 -d $(ERRATA_OUT)/previous < $(errata_home)previous.patch
+	! $(errata_home)errata_sim.sh $(ERRATA_OUT)/previous/rtl $(ERRATA_OUT)/previous/sim 8 9 10
+	for number in 8 9 10; do \
+		grep -q "^ERRATA FAIL case $$number:" $(ERRATA_OUT)/previous/sim/case_$$number.log || \
+			{ echo "errata_previous: case $$number did not fail"; exit 1; }; \
 	done
 
 # The mutants that sign-off's draw left alive in the corrections, each caught by the case named after it.
@@ -39,7 +52,13 @@ errata_survivors:
 		echo "errata_survivors: case $$number catches $$name"; \
 	done
 
+# Case 10 at full length on the common sources: 240,000 clk_mod cycles of adaptation, read back every 40,000.
+errata_convergence:
+	ERRATA_TIMEOUT=1800 ERRATA_PLUSARGS="+adapt_cycles=240000 +read_every=40000" \
+		$(errata_home)errata_sim.sh rtl $(ERRATA_OUT)/convergence 10
+
 errata_ci: landscape_src grade90_src lowpower_src portrait_src
 	$(MAKE) --no-print-directory errata_sim
 	$(MAKE) --no-print-directory errata_unmended
+	$(MAKE) --no-print-directory errata_previous
 	$(MAKE) --no-print-directory errata_survivors

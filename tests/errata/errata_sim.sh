@@ -10,8 +10,9 @@ if [ -z "$rtl" ] || [ -z "$out" ]; then
 fi
 shift 2
 cases=("$@")
-[ ${#cases[@]} -eq 0 ] && cases=(1 2 3 4 5 6 7)
+[ ${#cases[@]} -eq 0 ] && cases=(1 2 3 4 5 6 7 8 9 10)
 limit=${ERRATA_TIMEOUT:-600}
+read -r -a plusargs <<< "${ERRATA_PLUSARGS:-}"
 here=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)
 bench=$here/errata_tb.sv
 cells=${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -23,8 +24,8 @@ stop() {
 
 for number in "${cases[@]}"; do
   case "$number" in
-    [1-7]) ;;
-    *) stop "$number is not a case (1 to 7); $usage" ;;
+    [1-9] | 10) ;;
+    *) stop "$number is not a case (1 to 10); $usage" ;;
   esac
 done
 
@@ -76,7 +77,7 @@ passed=0
 for number in "${cases[@]}"; do
   log=$out/case_$number.log
   start=$(date +%s)
-  timeout "$limit" vvp -n "$out/errata.vvp" +case="$number" > "$log" 2>&1
+  timeout "$limit" vvp -n "$out/errata.vvp" +case="$number" "${plusargs[@]}" > "$log" 2>&1
   status=$?
   seconds=$(( $(date +%s) - start ))
 

@@ -22,6 +22,11 @@ module errata_tb;
   localparam int MODE_IDLE = 0;
   localparam int MODE_RANDOM = 1;
   localparam int MODE_CANCEL = 2;
+  localparam int MODE_WINDOW = 3;
+  localparam int MODE_SHAPED = 4;
+
+  localparam int WINDOW_BASE = 120;
+  localparam int WINDOW_SIZE = 16;
 
   logic        clk_mod = 1'b0;
   logic        clk_out = 1'b0;
@@ -207,6 +212,15 @@ module errata_tb;
   integer level_1 = 0;
   integer level_2 = 0;
   reg [7:0] phase_value = 8'd0;
+  reg [15:0] idle_code = 16'h8888;
+  bit window_active = 0;
+
+  real shaped_amplitude = 3.0;
+  real shaped_residue_1 = 0.0;
+  real shaped_residue_2 = 0.0;
+  real shaped_index = 0.0;
+  bit visits_counted = 0;
+  integer visits [0:1023];
 
   function automatic [3:0] cancel_code(input integer step);
     integer level;
@@ -229,6 +243,9 @@ module errata_tb;
   always @(posedge clk_mod) begin : modulator
     integer lane;
     integer step;
+    integer level;
+    real shaped;
+    real residue;
     #1.0;
     case (modulator_mode)
       MODE_RANDOM: begin
@@ -243,8 +260,35 @@ module errata_tb;
           mod_code[4*lane +: 4] = cancel_code(step);
         end
       end
+      MODE_WINDOW: begin
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+          step = WINDOW_BASE + random_range(0, WINDOW_SIZE - 1);
+          phase_value = phase_value + step[7:0];
+          mod_phase[8*lane +: 8] = phase_value;
+          mod_code[4*lane +: 4] = window_active ? random_range(4, 12) : 8;
+        end
+      end
+      // this cycle's mod_dither word goes with the samples of the next edge
+      MODE_SHAPED: begin
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+          shaped = shaped_amplitude * $sin(0.0137 * shaped_index) + random_range(-2000, 2000) / 10000.0
+                   - 2.0 * shaped_residue_1 + shaped_residue_2;
+          level = $rtoi($floor(shaped + (mod_dither[lane] ? 0.125 : -0.125) + 0.5));
+          if (level < -7) level = -7;
+          if (level > 7) level = 7;
+          residue = level - shaped;
+          shaped_residue_2 = shaped_residue_1;
+          shaped_residue_1 = residue;
+          shaped_index = shaped_index + 1.0;
+          step = 128 + $rtoi($floor(24.0 * residue + 0.5));
+          phase_value = phase_value + step[7:0];
+          mod_phase[8*lane +: 8] = phase_value;
+          mod_code[4*lane +: 4] = level + 8;
+          if (visits_counted) visits[lane * 256 + step[7:0]] = visits[lane * 256 + step[7:0]] + 1;
+        end
+      end
       default: begin
-        mod_code = 16'h8888;
+        mod_code = idle_code;
         mod_phase = 32'h0;
       end
     endcase
@@ -1121,6 +1165,707 @@ module errata_tb;
     end
   endtask
 
+  // case 8: mod soft reset and a reg reset while clk_mod is stopped
+  localparam int SEQUENCE_CLEARED = 0;
+  localparam int SEQUENCE_CLEARED_BY_REG = 1;
+  localparam int SEQUENCE_TOGETHER = 2;
+
+  bit        output_watch = 0;
+  integer    output_samples = 0;
+  integer    output_stale = 0;
+  reg [15:0] output_stale_value = 16'h0;
+
+  // taken before the edge updates them, so the values held over a stop of clk_out count at its first edge
+  always @(posedge clk_out)
+    if (output_watch && out_valid === 1'b1) begin
+      output_samples = output_samples + 1;
+      if (out_data !== 16'h0) begin
+        output_stale = output_stale + 1;
+        output_stale_value = out_data;
+      end
+    end
+
+  function automatic string sequence_name(input integer kind);
+    case (kind)
+      SEQUENCE_CLEARED: sequence_name = "SOFT_RESET 1, 0, then 4";
+      SEQUENCE_CLEARED_BY_REG: sequence_name = "SOFT_RESET 1, then 4";
+      default: sequence_name = "SOFT_RESET 5";
+    endcase
+  endfunction
+
+  task automatic mod_reset_across_reg_reset();
+    integer round;
+    integer total;
+    integer each;
+    integer kind;
+    integer lane;
+    integer entry;
+    integer wrong_rounds;
+    integer gain_wrong;
+    integer taken [0:2];
+    integer wrong [0:2];
+    bit overrun_present;
+    bit round_wrong;
+    reg [31:0] written;
+    reg [31:0] value;
+    reg [31:0] status;
+    realtime resume_at;
+    string where;
+    string gains;
+    begin
+      power_up();
+      overrun_present = revision != 0;
+
+      // zero tables, so out_data is 2048 (code - 8) with the phase held
+      for (lane = 0; lane < 4; lane = lane + 1)
+        for (entry = 0; entry < 256; entry = entry + 1)
+          preset_entry(lane, entry, 32'h0);
+
+      each = (rounds > 0) ? rounds : 20;
+      total = 3 * each;
+      for (kind = 0; kind < 3; kind = kind + 1) begin
+        taken[kind] = 0;
+        wrong[kind] = 0;
+      end
+      wrong_rounds = 0;
+      gain_wrong = 0;
+      gains = "";
+      for (round = 0; round < total; round = round + 1) begin
+        kind = random_range(0, 2);
+        while (taken[kind] >= each) kind = (kind + 1) % 3;
+        taken[kind] = taken[kind] + 1;
+        where = $sformatf("round %0d (%0s)", round, sequence_name(kind));
+        round_wrong = 0;
+        shift_phases();
+
+        written = random_word();
+        written = {{16{written[15]}}, written[15:0]};
+        if (written == 32'd16384) written = 32'd16385;
+        reg_write(ADDRESS_GAIN, written);
+        read_gain($sformatf("%0s, before the standby", where), value);
+        if (value !== written)
+          fail($sformatf("%0s: GAIN reads %0d after a write of %0d", where, to_signed16(value), to_signed16(written)));
+
+        // FIFO full of 8192
+        idle_code = 16'hCCCC;
+        mod_cycles(120);
+        out_running = 0;
+        mod_cycles(120);
+        if (overrun_present) begin
+          reg_read(ADDRESS_STATUS, status);
+          if (status[5] !== 1'b1) fail($sformatf("%0s: STATUS %h after a stop of clk_out, overrun expected", where, status));
+        end
+
+        // standby, clk_out still stopped
+        #0.02;
+        stby_req = 1'b1;
+        await_standby(where);
+        mod_running = 0;
+        wait (mod_stopped);
+        idle_code = 16'h8888;
+        mod_code = 16'h8888;
+        #(random_range(1000, 20000) / 10.0);
+
+        // soft reset writes
+        case (kind)
+          SEQUENCE_CLEARED: begin
+            reg_write(ADDRESS_SOFT_RESET, 32'h1);
+            repeat (random_range(4, 12)) @(posedge clk_reg);
+            reg_write(ADDRESS_SOFT_RESET, 32'h0);
+            repeat (random_range(1, 10)) @(posedge clk_reg);
+            reg_write(ADDRESS_SOFT_RESET, 32'h4);
+          end
+          SEQUENCE_CLEARED_BY_REG: begin
+            reg_write(ADDRESS_SOFT_RESET, 32'h1);
+            repeat (random_range(4, 12)) @(posedge clk_reg);
+            reg_write(ADDRESS_SOFT_RESET, 32'h4);
+          end
+          SEQUENCE_TOGETHER: reg_write(ADDRESS_SOFT_RESET, 32'h5);
+        endcase
+
+        // a request after the arming write is answered only once the reg reset is over, so this read puts the
+        // reset before the clock's return
+        reg_read(ADDRESS_SOFT_RESET, value);
+        if (value !== 32'h0) fail($sformatf("%0s: SOFT_RESET reads %h after the reg reset, 0 expected", where, value));
+
+        // clock back
+        resume_at = mod_stopped_at + ($ceil(($realtime - mod_stopped_at) * 10.0) + random_range(500, 10000)) / 10.0;
+        #(resume_at - $realtime);
+        mod_running = 1;
+        mod_cycles(random_range(4, 40));
+
+        // clk_out back before the first new sample
+        output_samples = 0;
+        output_stale = 0;
+        fork
+          release_standby(where);
+          begin
+            wait (stby_req === 1'b0);
+            wait (stby_ack === 1'b0);
+            mod_cycles(16);
+            if (out_valid !== 1'b0 || out_data !== 16'h0) begin
+              round_wrong = 1;
+              fail($sformatf("%0s: out_valid %b and out_data %0d held over the stop of clk_out after the mod reset, 0 and 0 expected",
+                             where, out_valid, $signed(out_data)));
+            end
+            output_watch = 1;
+            out_running = 1;
+          end
+        join
+        wait_running(where);
+
+        // state after the restart
+        read_gain($sformatf("%0s, after the restart", where), value);
+        $display("note: %0s: GAIN %0d written, %0d read after the restart", where, to_signed16(written), to_signed16(value));
+        if (value !== 32'd16384) begin
+          round_wrong = 1;
+          if (gain_wrong < 8) gains = $sformatf("%0s%0s%0d", gains, (gain_wrong > 0) ? " " : "", to_signed16(value));
+          gain_wrong = gain_wrong + 1;
+          fail($sformatf("%0s: GAIN reads %0d after the restart, 16384 expected from the mod reset", where, to_signed16(value)));
+        end
+        if (overrun_present) begin
+          reg_read(ADDRESS_STATUS, status);
+          if (status[5] !== 1'b0) begin
+            round_wrong = 1;
+            fail($sformatf("%0s: STATUS.overrun reads 1 after the restart, 0 expected from the mod reset", where));
+          end
+        end
+        mod_cycles(100);
+        output_watch = 0;
+        if (output_stale > 0) begin
+          round_wrong = 1;
+          fail($sformatf("%0s: %0d of %0d samples after the restart are from before the standby (%0d), none expected",
+                         where, output_stale, output_samples, $signed(output_stale_value)));
+        end
+        if (output_samples == 0) begin
+          round_wrong = 1;
+          fail($sformatf("%0s: no out_valid within 100 clk_mod cycles of the restart", where));
+        end
+        if (round_wrong) begin
+          wrong[kind] = wrong[kind] + 1;
+          wrong_rounds = wrong_rounds + 1;
+        end
+      end
+      if (wrong_rounds > 0)
+        summary = $sformatf("%0d of %0d rounds kept state that the mod reset clears (%0s: %0d of %0d, %0s: %0d of %0d, %0s: %0d of %0d), GAIN read other than 16384 in %0d rounds (first %0s); the first: %0s",
+                            wrong_rounds, total, sequence_name(0), wrong[0], taken[0], sequence_name(1), wrong[1], taken[1],
+                            sequence_name(2), wrong[2], taken[2], gain_wrong, gains, first_failure);
+    end
+  endtask
+
+  // case 9: settings written while adaptation runs
+  localparam int RECORD_DEPTH = 4096;
+
+  integer    capture_count = 0;
+  integer    group_zero_edge = -1;
+  bit        dither_armed = 0;
+  reg [3:0]  dither_before = 4'h0;
+  reg [15:0] captured_code [0:RECORD_DEPTH-1];
+  reg [31:0] captured_phase [0:RECORD_DEPTH-1];
+
+  reg [31:0] table_read [0:1023];
+  reg [31:0] table_expected [0:1023];
+  reg [31:0] table_stale [0:1023];
+
+  integer    write_count = 0;
+  integer    write_field [0:2];
+  reg [11:0] write_value [0:2];
+
+  // mod_dither read at an edge is the word driven after the previous one
+  always @(posedge clk_mod) begin : capture_record
+    capture_count = capture_count + 1;
+    captured_code[capture_count % RECORD_DEPTH] = mod_code;
+    captured_phase[capture_count % RECORD_DEPTH] = mod_phase;
+    if (dither_armed && dither_before === 4'hD && mod_dither !== 4'hD) begin
+      group_zero_edge = capture_count - 1;
+      dither_armed = 0;
+      if (mod_dither !== 4'hB) fail($sformatf("mod_dither takes %h after the datapath reset, B expected", mod_dither));
+    end
+    dither_before = mod_dither;
+  end
+
+  // with GAIN = 0 the error of a sample is its code alone
+  function automatic integer recorded_error(input integer sample);
+    reg [15:0] code;
+    integer value;
+    begin
+      code = captured_code[(group_zero_edge + sample / 4) % RECORD_DEPTH];
+      value = code[4 * (sample % 4) +: 4];
+      recorded_error = (value - 8) * 2048;
+    end
+  endfunction
+
+  function automatic integer recorded_address(input integer sample);
+    reg [31:0] phase;
+    reg [31:0] earlier;
+    reg [7:0]  difference;
+    begin
+      phase = captured_phase[(group_zero_edge + sample / 4) % RECORD_DEPTH];
+      earlier = captured_phase[(group_zero_edge + (sample - 1) / 4) % RECORD_DEPTH];
+      difference = phase[8 * (sample % 4) +: 8] - earlier[8 * ((sample - 1) % 4) +: 8];
+      recorded_address = difference;
+    end
+  endfunction
+
+  // specified table update, even groups first to last
+  task automatic add_updates(input bit stale, input integer first, input integer last, input integer second_from,
+                             input integer step_first, input integer delay_first,
+                             input integer step_second, input integer delay_second);
+    integer group;
+    integer lane;
+    integer sample;
+    integer step;
+    integer delay;
+    integer entry;
+    integer difference;
+    longint wide;
+    longint sum;
+    longint share [0:3];
+    reg [31:0] increment;
+    begin
+      for (group = first + first % 2; group <= last; group = group + 2) begin
+        step = (group < second_from) ? step_first : step_second;
+        delay = (group < second_from) ? delay_first : delay_second;
+        sum = 0;
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+          sample = 4 * (group - 1) + lane;
+          difference = recorded_error(sample) - 2 * recorded_error(sample + 1) + recorded_error(sample + 2);
+          wide = difference;
+          share[lane] = (wide <<< (15 - step)) >>> 2;
+          sum = sum + share[lane];
+        end
+
+        // the slot's sum taken out
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+          entry = lane * 256 + recorded_address(4 * (group - (delay - 2) - 1) + lane);
+          wide = share[lane] - ((sum + lane) >>> 2);
+          increment = wide[31:0];
+          if (stale) table_stale[entry] = table_stale[entry] + increment;
+          else table_expected[entry] = table_expected[entry] + increment;
+        end
+      end
+    end
+  endtask
+
+  task automatic read_tables(input integer first, input integer last);
+    integer lane;
+    integer entry;
+    bit refused;
+    reg [31:0] value;
+    begin
+      for (lane = 0; lane < 4; lane = lane + 1) begin
+        reg_write(ADDRESS_TABLE_ADDR, (lane << 8) | first);
+        for (entry = first; entry <= last; entry = entry + 1) begin
+          reg_read(ADDRESS_TABLE_DATA, value);
+          table_read[lane * 256 + entry] = value;
+        end
+      end
+      clear_refused(refused);
+      if (refused) begin
+        fail("a table read-back was refused");
+        verdict();
+      end
+    end
+  endtask
+
+  function automatic string field_name(input integer field);
+    case (field)
+      FIELD_LATENCY: field_name = "MOD_LATENCY";
+      FIELD_DELAY: field_name = "DL_DELAY";
+      default: field_name = "LMS_STEP";
+    endcase
+  endfunction
+
+  task automatic settings_round(input integer round, output bit wrong);
+    integer index;
+    integer lane;
+    integer entry;
+    integer first;
+    integer second_from;
+    integer last;
+    integer differ;
+    integer stale_match;
+    reg [11:0] step_written;
+    reg [7:0]  delay_written;
+    reg [3:0]  latency_written;
+    string writes;
+    begin
+      // reset settings, copied at once
+      wrong = 0;
+      reg_write(ADDRESS_CTRL, 32'h0);
+      reg_write(ADDRESS_LMS_STEP, 32'h80F);
+      reg_write(ADDRESS_DL_DELAY, 32'd2);
+      reg_write(ADDRESS_MOD_LATENCY, 32'd0);
+      mod_cycles(20);
+      step_written = 12'h80F;
+      delay_written = 8'd2;
+      latency_written = 4'd0;
+      for (lane = 0; lane < 4; lane = lane + 1)
+        for (entry = WINDOW_BASE; entry < WINDOW_BASE + WINDOW_SIZE; entry = entry + 1) begin
+          table_expected[lane * 256 + entry] = table_read[lane * 256 + entry];
+          table_stale[lane * 256 + entry] = table_read[lane * 256 + entry];
+        end
+      first = capture_count - group_zero_edge;
+
+      // first stretch with the writes
+      reg_write(ADDRESS_CTRL, 32'h1);
+      mod_cycles(10);
+      window_active = 1;
+      mod_cycles(40);
+      writes = "";
+      for (index = 0; index < write_count; index = index + 1) begin
+        case (write_field[index])
+          FIELD_LATENCY: begin
+            reg_write(ADDRESS_MOD_LATENCY, {20'h0, write_value[index]});
+            latency_written = write_value[index][3:0];
+          end
+          FIELD_DELAY: begin
+            reg_write(ADDRESS_DL_DELAY, {20'h0, write_value[index]});
+            delay_written = write_value[index][7:0];
+          end
+          default: begin
+            reg_write(ADDRESS_LMS_STEP, {20'h0, write_value[index]});
+            step_written = write_value[index];
+          end
+        endcase
+        if (write_field[index] == FIELD_STEP)
+          writes = $sformatf("%0s%0sLMS_STEP = 0x%h", writes, (index > 0) ? ", " : "", write_value[index]);
+        else
+          writes = $sformatf("%0s%0s%0s = %0d", writes, (index > 0) ? ", " : "", field_name(write_field[index]), write_value[index]);
+      end
+      mod_cycles(80);
+      window_active = 0;
+      mod_cycles(20);
+      reg_write(ADDRESS_CTRL, 32'h0);
+      mod_cycles(50);
+
+      // MOD_LATENCY leaves no trace in the tables once the hold-off has passed, so its copy is read from u_lms
+      if (dut.u_lms.latency_held !== latency_written) begin
+        wrong = 1;
+        fail($sformatf("round %0d (%0s with CTRL.table_adapt set): u_lms.latency_held holds %0d with both adapt bits clear, %0d expected",
+                       round, writes, dut.u_lms.latency_held, latency_written));
+      end
+
+      // second stretch
+      second_from = capture_count - group_zero_edge;
+      reg_write(ADDRESS_CTRL, 32'h1);
+      mod_cycles(10);
+      window_active = 1;
+      mod_cycles(random_range(300, 500) - 30);
+      window_active = 0;
+      mod_cycles(20);
+      reg_write(ADDRESS_CTRL, 32'h0);
+      mod_cycles(20);
+      last = capture_count - group_zero_edge - 1;
+
+      // expected and read-back tables
+      add_updates(0, first, last, second_from, 15, 2, step_written[3:0], delay_written);
+      add_updates(1, first, last, second_from, 15, 2, 15, 2);
+      read_tables(WINDOW_BASE, WINDOW_BASE + WINDOW_SIZE - 1);
+      differ = 0;
+      stale_match = 0;
+      for (lane = 0; lane < 4; lane = lane + 1)
+        for (entry = WINDOW_BASE; entry < WINDOW_BASE + WINDOW_SIZE; entry = entry + 1) begin
+          if (table_read[lane * 256 + entry] !== table_expected[lane * 256 + entry]) differ = differ + 1;
+          if (table_read[lane * 256 + entry] === table_stale[lane * 256 + entry]) stale_match = stale_match + 1;
+        end
+      $display("note: round %0d, %0s: %0d of %0d entries differ from the update with the written settings, %0d match it with the settings before the writes",
+               round, writes, differ, 4 * WINDOW_SIZE, stale_match);
+      if (differ > 0) begin
+        wrong = 1;
+        fail($sformatf("round %0d (%0s with CTRL.table_adapt set): %0d of %0d entries differ from the specified update with table_step %0d and DL_DELAY %0d after CTRL was cleared; %0d match it with the settings before the writes",
+                       round, writes, differ, 4 * WINDOW_SIZE, step_written[3:0], delay_written, stale_match));
+      end
+    end
+  endtask
+
+  task automatic settings_during_adaptation();
+    integer round;
+    integer total;
+    integer wrong_rounds;
+    integer lane;
+    integer entry;
+    bit wrong;
+    bit refused;
+    reg [31:0] value;
+    reg [31:0] upper;
+    begin
+      dither_armed = 1;
+      power_up();
+      if (group_zero_edge < 0) begin
+        fail("no change of mod_dither after the power-up");
+        verdict();
+      end
+
+      // zero tables, GAIN 0
+      for (lane = 0; lane < 4; lane = lane + 1)
+        for (entry = 0; entry < 256; entry = entry + 1)
+          preset_entry(lane, entry, 32'h0);
+      modulator_mode = MODE_WINDOW;
+      reg_write(ADDRESS_CTRL, 32'h0);
+      reg_write(ADDRESS_GAIN, 32'h0);
+      read_gain("start", value);
+      if (value !== 32'h0) fail($sformatf("GAIN reads %0d after a write of 0", to_signed16(value)));
+
+      // window entries through the port
+      for (lane = 0; lane < 4; lane = lane + 1) begin
+        reg_write(ADDRESS_TABLE_ADDR, (lane << 8) | WINDOW_BASE);
+        for (entry = WINDOW_BASE; entry < WINDOW_BASE + WINDOW_SIZE; entry = entry + 1) begin
+          table_read[lane * 256 + entry] = random_word();
+          reg_write(ADDRESS_TABLE_DATA, table_read[lane * 256 + entry]);
+        end
+      end
+      clear_refused(refused);
+      if (refused) begin
+        fail("a table load write was refused");
+        verdict();
+      end
+
+      total = 7;
+      wrong_rounds = 0;
+      for (round = 0; round < total; round = round + 1) begin
+        case (round)
+          0: begin
+            write_count = 2;
+            write_field[0] = FIELD_DELAY;
+            write_value[0] = 12'd40;
+            write_field[1] = FIELD_LATENCY;
+            write_value[1] = 12'd14;
+          end
+          1: begin
+            write_count = 2;
+            write_field[0] = FIELD_LATENCY;
+            write_value[0] = random_range(1, 15);
+            write_field[1] = FIELD_DELAY;
+            write_value[1] = random_range(3, 200);
+          end
+          2: begin
+            write_count = 2;
+            write_field[0] = FIELD_DELAY;
+            write_value[0] = random_range(3, 100);
+            write_field[1] = FIELD_DELAY;
+            write_value[1] = random_range(101, 255);
+          end
+          3: begin
+            upper = random_word();
+            write_count = 2;
+            write_field[0] = FIELD_STEP;
+            write_value[0] = {upper[7:0], 4'd11};
+            write_field[1] = FIELD_STEP;
+            write_value[1] = {upper[15:8], 4'd13};
+          end
+          4: begin
+            write_count = 2;
+            write_field[0] = FIELD_STEP;
+            write_value[0] = 12'h80C;
+            write_field[1] = FIELD_DELAY;
+            write_value[1] = random_range(3, 200);
+          end
+          5: begin
+            write_count = 3;
+            write_field[0] = FIELD_DELAY;
+            write_value[0] = random_range(3, 200);
+            write_field[1] = FIELD_STEP;
+            write_value[1] = 12'h80E;
+            write_field[2] = FIELD_LATENCY;
+            write_value[2] = random_range(1, 15);
+          end
+          default: begin
+            write_count = 2;
+            write_field[0] = FIELD_LATENCY;
+            write_value[0] = random_range(1, 7);
+            write_field[1] = FIELD_LATENCY;
+            write_value[1] = random_range(8, 15);
+          end
+        endcase
+        settings_round(round, wrong);
+        if (wrong) wrong_rounds = wrong_rounds + 1;
+      end
+      if (wrong_rounds > 0)
+        summary = $sformatf("%0d of %0d rounds with writes made while CTRL.table_adapt was set ended with tables, or a copied MOD_LATENCY, other than the written settings give; the first: %0s",
+                            wrong_rounds, total, first_failure);
+    end
+  endtask
+
+  // case 10: table convergence with a signal present
+  localparam int LOAD_FIRST = 104;
+  localparam int LOAD_LAST = 152;
+  localparam int READ_FIRST = 113;
+  localparam int READ_LAST = 143;
+  localparam int READS_MAX = 64;
+  // the update at table_step 8 settles near 5 LSB, so below this figure a read may be above the one before
+  localparam real DEVIATION_FLOOR = 8.0;
+
+  real deviation_common [0:READS_MAX];
+  real deviation_each [0:READS_MAX];
+
+  function automatic real cancelling_level(input integer address);
+    cancelling_level = (address - 128) * 2048.0 / 24.0;
+  endfunction
+
+  function automatic integer rounded(input real value);
+    rounded = $rtoi($floor(value + 0.5));
+  endfunction
+
+  function automatic real entry_deviation(input integer lane, input integer entry);
+    real level;
+    begin
+      level = $signed(table_read[lane * 256 + entry]);
+      entry_deviation = level / 65536.0 - cancelling_level(entry);
+    end
+  endfunction
+
+  // visit-weighted rms deviation
+  task automatic table_deviation(output real common, output real each);
+    integer lane;
+    integer entry;
+    real weight;
+    real deviation;
+    real total;
+    real sum;
+    real offset;
+    real lane_total;
+    real lane_sum;
+    real lane_offset;
+    real square_common;
+    real square_each;
+    begin
+      total = 0.0;
+      sum = 0.0;
+      for (lane = 0; lane < 4; lane = lane + 1)
+        for (entry = READ_FIRST; entry <= READ_LAST; entry = entry + 1) begin
+          weight = visits[lane * 256 + entry];
+          total = total + weight;
+          sum = sum + weight * entry_deviation(lane, entry);
+        end
+      offset = sum / total;
+      square_common = 0.0;
+      square_each = 0.0;
+      for (lane = 0; lane < 4; lane = lane + 1) begin
+        lane_total = 0.0;
+        lane_sum = 0.0;
+        for (entry = READ_FIRST; entry <= READ_LAST; entry = entry + 1) begin
+          weight = visits[lane * 256 + entry];
+          lane_total = lane_total + weight;
+          lane_sum = lane_sum + weight * entry_deviation(lane, entry);
+        end
+        lane_offset = lane_sum / lane_total;
+        for (entry = READ_FIRST; entry <= READ_LAST; entry = entry + 1) begin
+          weight = visits[lane * 256 + entry];
+          deviation = entry_deviation(lane, entry);
+          square_common = square_common + weight * (deviation - offset) * (deviation - offset);
+          square_each = square_each + weight * (deviation - lane_offset) * (deviation - lane_offset);
+        end
+      end
+      common = $sqrt(square_common / total);
+      each = $sqrt(square_each / total);
+    end
+  endtask
+
+  function automatic bit deviation_falls(input real latest, input real earlier);
+    deviation_falls = latest < earlier || latest <= DEVIATION_FLOOR;
+  endfunction
+
+  task automatic table_convergence();
+    integer adapt_cycles;
+    integer read_every;
+    integer reads;
+    integer read;
+    integer lane;
+    integer entry;
+    integer level;
+    integer outside;
+    bit refused;
+    real common;
+    real each;
+    string trace_common;
+    string trace_each;
+    begin
+      if (!$value$plusargs("adapt_cycles=%d", adapt_cycles)) adapt_cycles = 60000;
+      if (!$value$plusargs("read_every=%d", read_every)) read_every = 10000;
+      if (!$value$plusargs("amplitude=%f", shaped_amplitude)) shaped_amplitude = 3.0;
+      reads = adapt_cycles / read_every;
+      if (read_every <= 0 || reads < 1 || reads > READS_MAX) begin
+        fail($sformatf("+adapt_cycles=%0d and +read_every=%0d give %0d reads, 1 to %0d allowed", adapt_cycles, read_every,
+                       reads, READS_MAX));
+        verdict();
+      end
+      power_up();
+
+      // cancelling tables, then the perturbed entries
+      for (lane = 0; lane < 4; lane = lane + 1)
+        for (entry = 0; entry < 256; entry = entry + 1) begin
+          level = rounded(cancelling_level(entry));
+          preset_entry(lane, entry, {level[15:0], 16'h8000});
+        end
+      for (entry = 0; entry < 1024; entry = entry + 1) visits[entry] = 0;
+      visits_counted = 1;
+      modulator_mode = MODE_SHAPED;
+      reg_write(ADDRESS_CTRL, 32'h0);
+      reg_write(ADDRESS_LMS_STEP, 32'h888);
+      reg_write(ADDRESS_DL_DELAY, 32'd2);
+      reg_write(ADDRESS_MOD_LATENCY, 32'd0);
+      reg_write(ADDRESS_GAIN, 32'd16384);
+      for (lane = 0; lane < 4; lane = lane + 1) begin
+        reg_write(ADDRESS_TABLE_ADDR, (lane << 8) | LOAD_FIRST);
+        for (entry = LOAD_FIRST; entry <= LOAD_LAST; entry = entry + 1) begin
+          level = rounded(1.1 * cancelling_level(entry) + (2 * lane - 3) * 30.0);
+          reg_write(ADDRESS_TABLE_DATA, {level[15:0], 16'h8000});
+        end
+      end
+      clear_refused(refused);
+      if (refused) begin
+        fail("a table load write was refused");
+        verdict();
+      end
+
+      // adaptation and read-back
+      trace_common = "";
+      trace_each = "";
+      for (read = 0; read <= reads; read = read + 1) begin
+        if (read > 0) begin
+          reg_write(ADDRESS_CTRL, 32'h1);
+          mod_cycles(read_every);
+          reg_write(ADDRESS_CTRL, 32'h0);
+          mod_cycles(20);
+        end
+        read_tables(READ_FIRST, READ_LAST);
+        table_deviation(common, each);
+        deviation_common[read] = common;
+        deviation_each[read] = each;
+        trace_common = $sformatf("%0s %0.1f", trace_common, common);
+        trace_each = $sformatf("%0s %0.1f", trace_each, each);
+        $display("note: after %0d clk_mod cycles of adaptation the table error is %0.1f rms with the common offset removed, %0.1f with each table's own",
+                 read * read_every, common, each);
+      end
+
+      // falls at every read
+      outside = 0;
+      for (lane = 0; lane < 4; lane = lane + 1)
+        for (entry = 0; entry < 256; entry = entry + 1)
+          if (entry < READ_FIRST || entry > READ_LAST) outside = outside + visits[lane * 256 + entry];
+      if (outside > 0) fail($sformatf("the modulator stand-in reached %0d samples outside entries %0d to %0d", outside, READ_FIRST, READ_LAST));
+
+      for (read = 1; read <= reads; read = read + 1) begin
+        if (!deviation_falls(deviation_common[read], deviation_common[read - 1]))
+          fail($sformatf("the table error with the common offset removed went from %0.1f to %0.1f at read %0d", deviation_common[read - 1],
+                         deviation_common[read], read));
+        if (!deviation_falls(deviation_each[read], deviation_each[read - 1]))
+          fail($sformatf("the table error with each table's offset removed went from %0.1f to %0.1f at read %0d", deviation_each[read - 1],
+                         deviation_each[read], read));
+      end
+      if (!(deviation_common[reads] < deviation_common[0] / 3.0))
+        fail($sformatf("the table error with the common offset removed ends at %0.1f, below a third of %0.1f expected",
+                       deviation_common[reads], deviation_common[0]));
+      if (!(deviation_each[reads] < deviation_each[0] / 3.0))
+        fail($sformatf("the table error with each table's offset removed ends at %0.1f, below a third of %0.1f expected",
+                       deviation_each[reads], deviation_each[0]));
+      if (failures > 0)
+        summary = $sformatf("table error (rms over the visited entries) every %0d clk_mod cycles of adaptation at a sine of %0.1f LSB:%0s with the common offset removed,%0s with each table's own, expected to fall at each read and end below a third of the start; the first: %0s",
+                            read_every, shaped_amplitude, trace_common, trace_each, first_failure);
+    end
+  endtask
+
   // case selection
   initial begin
     #0.001;
@@ -1134,8 +1879,11 @@ module errata_tb;
       5: monitor_after_aon_reset();
       6: write_after_short_stop();
       7: settings_crossing();
+      8: mod_reset_across_reg_reset();
+      9: settings_during_adaptation();
+      10: table_convergence();
       default: begin
-        $display("errata_tb: +case=%0d is not a case (1 to 7)", case_number);
+        $display("errata_tb: +case=%0d is not a case (1 to 10)", case_number);
         $finish;
       end
     endcase
