@@ -422,25 +422,27 @@ restarts with the model, none left out because of the gain (the earlier script l
 no output and 2 no group 0 before the next restart edge, so they have nothing to compare. The figures of the
 derivative's own netlist are in its release record.
 
-Releases 1.3, 2.1, 3.1 and 4.1
+Releases 1.4, 2.2, 3.2 and 4.2
 ------------------------------
 
-Every build's bench is the locked testbench with the locked model, which adds the gain correction and leaves the
-gain at a block end with gain_adapt clear, and the build's patches. Only the expected REVISION changes in the
-patches (0x0103, 0x0201, 0x0301 and 0x0401). The benches of releases 1.0 to 4.0 fail under that model on the runs
-that adapt the gain, and pass on the corrected RTL.
+Every build's bench is the locked testbench with the reference model, whose table update follows the
+specification's Adaptation and is no longer compared with a locked copy, and the build's patches. Only the expected
+REVISION changes in the patches (0x0104, 0x0202, 0x0302 and 0x0402). The bench compares every table update and the
+gain with the model, so it checks the update's arithmetic, but not that the tables converge.
 
-Seven directed cases (tests/errata, one testbench of ``kennet_dbe`` in Icarus Verilog with the cell and SRAM
-models) check the corrections from the interface document and the specification. ``make errata_sim`` runs them on
-the common sources and on the RTL of each build, where each must pass; ``make errata_unmended`` runs them on the
-common sources with the corrections taken out (release 1.0's RTL), where each must fail; both run in CI.
+Ten directed cases (tests/errata, one testbench of ``kennet_dbe`` in Icarus Verilog with the cell and SRAM models)
+check the corrections from the interface document and the specification. ``make errata_sim`` runs them on the
+common sources and on the RTL of each build, where each must pass. ``make errata_unmended`` runs them on the common
+sources turned back into release 1.0's RTL, where each must fail, and ``make errata_previous`` runs cases 8 to 10 on
+the common sources as they were before the last three corrections (commit 1d7e4d4, releases 1.3 to 4.1), where
+each must fail. All three run in CI.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - What it drives and checks
-     - On release 1.0's RTL
+     - On the RTL without the correction
    * - 1 gain update
      - linear tables, codes from a modulator with gain +4096 (20,000 cycles) and -4096 (4,000 cycles), gain_adapt
        on from GAIN = 0; the gain must end with the modulator's sign and nearer to it
@@ -472,22 +474,50 @@ common sources with the corrections taken out (release 1.0's RTL), where each mu
        clk_mod copies may hold only the old or the new value, must hold the new one 12 cycles later, and, without
        the skew, four clk_mod edges after the write
      - latency_held took 9 between 7 and 8 (31 values outside)
+   * - 8 mod soft reset, then a reg reset, with clk_mod stopped
+     - 60 rounds during a standby with clk_mod stopped, 20 of each: SOFT_RESET = 1 for 4 to 12 clk_reg cycles, 0,
+       then 4; 1, then 4; and 5. SOFT_RESET is read back as 0 before the clock returns, so the reg reset is over by
+       then. After the restart GAIN must read 16,384, the FIFO must hold no word from before the stop, and
+       out_valid must return
+     - 60 of 60 rounds keep GAIN and the FIFO's words (1d7e4d4)
+   * - 9 settings written during adaptation
+     - 7 rounds with CTRL.table_adapt set for 150 clk_mod cycles, two or three writes of DL_DELAY, MOD_LATENCY and
+       LMS_STEP in that time, CTRL cleared, then set for 300 to 500 cycles with GAIN = 0; the 64 entries read back
+       must equal the specified update with the written settings, computed by the bench from the codes and
+       addresses it drove, and u_lms.latency_held must hold the written MOD_LATENCY (read by name, since it leaves
+       no trace in the tables once the hold-off has passed)
+     - 7 of 7 rounds wrong (1d7e4d4)
+   * - 10 table convergence with a signal present
+     - the modulator stand-in of the specification's Adaptation with a 3 LSB sine and the dither inside the first
+       stage's loop, tables 0 to 3 loaded with a 10% slope error and lane offsets of -90 to +90 on entries 104 to
+       152, CTRL.table_adapt set for 60,000 clk_mod cycles and the tables read back every 10,000; the table error
+       must fall at every read (or stay under 8 levels) and end below a third of the start. ``make
+       errata_convergence`` runs 240,000 cycles with reads every 40,000
+     - 93.0 to 338.2 levels (1d7e4d4); the corrected RTL 93.0, 62.4, 44.9, 33.3, 25.6, 19.7 and 15.4
 
-Sign-off's mutant draw on the common sources (bench and coverage pass, mutants 2 of 2 items) left three survivors
-in the new logic: the settings synchronizer's first stage stuck at 0, the settings toggle's condition inverted, and
-the resend of a mod reset request after its echo stuck at 0. ``make errata_survivors`` applies each to a copy of
-the common sources and requires case 7, 7 and 3 to fail on it, and they do.
+On the corrected common sources the ten cases pass in 4 min 58 s (case 10 alone 155 s). Each of cases 8 to 10 also
+failed with only its own correction taken out (case 9 in 6 of 7 rounds: the round with three writes passes, as an
+odd number of writes was never lost).
 
-The specification's table update was also modelled in Python (doc/table_update): its mean effect on the table error
-cannot be stable in every mode, whatever the sign or the point where the modulator adds the dither. The locked
-model fixes the update, so the benches check the update as specified and nothing here checks that it converges.
+Sign-off's mutant draw on the common sources of releases 1.3 to 4.1 left three survivors in the logic added then:
+the settings synchronizer's first stage stuck at 0, the settings toggle's condition inverted, and the resend of a
+mod reset request after its echo stuck at 0. ``make errata_survivors`` applies each to a copy of the common sources
+and requires case 7, 7 and 3 to fail on it, and they do.
+
+The table update was also modelled in Python and in C (run records, Table update): the earlier update's mean effect
+cannot be stable in every mode, and the current one converges from the perturbed start for the inputs, VCO curves
+and steps listed there.
 
 Known weaknesses
 ----------------
 
-- The table update does not converge (specification, Adaptation; doc/table_update). With the dither added as the
-  interface states, the entries reached only with a set dither bit grow. The RTL and the locked model both follow
-  the specification, so this is open until the specification changes.
+- Case 10 runs one seed and one amplitude in CI, judges entries 113 to 143 only, and allows a rise at a read only
+  under 8 levels, a margin taken from the model's settling level. Case 9 reads u_lms.latency_held by name, and its
+  reference is the specified update, so on 1d7e4d4 it also fails through the update rule; only the run with the
+  settings correction alone taken out shows the settings fault by itself. Case 8 does not read STATUS.overrun on the
+  common sources, where REVISION reads 0.
+- The table update is not checked in RTL with both adaptations on, with input content above the band, or with a
+  clean DC input (design review A4, A6 and A7), and nothing checks the gain update's settling point (A5).
 - Case 7 emulates a write's skew by forcing the register file's outputs for a few ns and reads the LMS engine's
   held settings by name. Case 5 depends on the phase of the aon reset: release 1.0's RTL fails in about 3 to 4% of
   the rounds, so its 240 rounds leave a small chance that a fault of that kind passes. Cases 1 and 2 run one seed,
