@@ -712,7 +712,7 @@ the interface specification, and worked it through a model of its own in C, writ
 DC and out-of-band inputs, every table_step, DL_DELAY and MOD_LATENCY values, host slots and both adaptations. The
 update converged from the perturbed start for sine inputs of 0 to 6 LSB up to 16 MHz, square waves, curved VCOs and
 host reads in every second slot, to 4 to 5 levels, and every paired word came from after the release. The findings
-are A1 to A11; the first form of the update (without the zero-sum share) is the one A1 and A2 were found on.
+are A1 to A11, found on the first form of the update, whose quarter was rounded down.
 
 .. list-table::
    :header-rows: 1
@@ -726,15 +726,17 @@ are A1 to A11; the first form of the update (without the zero-sum share) is the 
        see it, so the update noise walks it: -46.6 levels after 4,000,000 groups at table_step 4, and a level wraps
        after about 6.5 h at 80 MHz (1,770 h at table_step 8). At a wrap the in-band residue rose from 3.2 to about
        1,900 for 4,000 groups.
-     - Each slot's four increments are made to sum to zero (lane k gives up (S + k) >>> 2 of the slot's sum S), and
-       a host access drops the whole slot, so the sum of all entries is constant.
-     - runs/table_update/model_runs.txt: the common offset stays at 0.003 levels over 4,000,000 groups at
-       table_step 4, 8, 14 and 15; the locked bench on every build
+     - Taking each slot's sum out of its four increments held the offset exactly (run records, Table update), but
+       the locked testbench could no longer tell the host slot's timing apart (444 candidates against 400 at 11.11
+       ns) and the low-power build rose to 82.59 mW, so it was dropped. The specification states the drift times and
+       tells the host to remove the common offset for longer adaptation. Listed as open.
+     - runs/table_update/model_runs.txt (drift per table_step); README, Status
    * - A2
      - Serious. At table_step 14 and 15 the floor of >>> 2 biases every increment down, and the common offset falls
        by 0.28 and 0.38 levels in 4,000,000 groups, a wrap in about 2 h.
-     - The zero-sum share of A1 removes the common part of the bias.
-     - runs/table_update/model_runs.txt (table_step 14 and 15)
+     - The increment is rounded to nearest, ties to even, at table_step 14 and 15.
+     - runs/table_update/model_runs.txt (rule 7 at table_step 14 and 15: -0.041 and -0.019 levels, no trend); the
+       locked bench on every build compares the rounding with the model
    * - A3
      - Moderate. Any DL_DELAY other than 2 pairs an error with another group's regressors, and neither update
        converges (table error 3.6 to 120 from the cancelling table in 4,000,000 groups at DL_DELAY = 3).
@@ -755,7 +757,7 @@ are A1 to A11; the first form of the update (without the zero-sum share) is the 
      - runs/table_update/model_runs.txt (gain adaptation alone); README, Status
    * - A6
      - Serious. With both adaptations on, scaling the tables and the gain inversely leaves the output unchanged, so
-       the two drift together: the gain fell from 16,384 to 8,925 in 4,000,000 groups.
+       the two drift together: the gain fell from 16,384 to 8,898 in 4,000,000 groups.
      - CTRL's two bits are specified as one at a time. No interlock in the logic, which would change the gain
        update. Listed as open.
      - runs/table_update/model_runs.txt (both adaptations); interface, Registers

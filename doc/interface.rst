@@ -215,12 +215,14 @@ crosses the bridge to the clk_mod domain and takes about 4 to 7 clk_reg cycles.
      - DL_DELAY
      - RW
      - 2
-     - [7:0] delay-line delay, 2 to 255; a write of 0 or 1 stores 2
+     - [7:0] delay-line delay, 2 to 255; a write of 0 or 1 stores 2; only 2 aligns the errors with their
+       regressors (specification, Adaptation)
    * - 0x06
      - MOD_LATENCY
      - RW
      - 0
-     - [3:0] modulator dither latency in clk_mod cycles
+     - [3:0] modulator dither latency in clk_mod cycles; it lengthens the adaptation's hold-off (specification,
+       Adaptation)
    * - 0x07
      - GAIN
      - RW, bridge

@@ -148,7 +148,7 @@ Adaptation
 ~~~~~~~~~~
 
 The delay lines store one 32-bit word per group, written at the stage where the group's regressors exist:
-``u_delay0`` holds the four addresses a(4n+k) (byte k), and ``u_delay1`` holds byte k = {d_k(n), r(4n+k)}. The
+``u_delay0`` holds the four addresses a(4n+k) (byte k), and ``u_delay1`` holds byte k = {0, r(4n+k)}. The
 error of lane k of group g is e_k(g) = y(4g+k). It is paired with the delay-line word of group h = g - (DL_DELAY -
 2), so the reset value DL_DELAY = 2 aligns the error with its own group. Adaptation uses error groups g >= G0 =
 DL_DELAY + MOD_LATENCY + 3, so that every paired word was written after the release.
@@ -158,25 +158,21 @@ is made to the entry a_k(h-1) of the sample 4(h-1)+k, the same lane of the group
 second difference of the errors of the sample m = 4(g-1)+k and the two after it:
 
     eps_k = e(m) - 2 e(m+1) + e(m+2)    (18 bits, exact)
-    p_k = (eps_k * 2^(15 - LMS_STEP.table_step)) >>> 2    (exact, and within 32 bits for every table_step)
-    S = p_0 + p_1 + p_2 + p_3
-    inc_k = p_k - ((S + k) >>> 2)
+    inc_k = eps_k * 2^(13 - LMS_STEP.table_step)    (exact for table_step up to 13, rounded to the nearest
+                                                     integer, ties to even, at 14 and 15; within 32 bits)
     T_k[a_k(h-1)] = (T_k[a_k(h-1)] + inc_k) mod 2^32
 
 where e(m) = y(m) is the error of sample m, so the errors of lanes 2 and 3 take lanes 0 and 1 of group g. With
-DL_DELAY = 2 the entry is that of sample m itself. The shares (S + k) >>> 2 add up to S exactly, so the four
-increments of a slot sum to zero.
+DL_DELAY = 2 the entry is that of sample m itself.
 
 An entry's level reaches the error of its own sample and of the two after it through the noise-transfer copy, with
 the weights 1, -2 and 1 of the second difference. eps is therefore the correlation of the error with the entry's
-regressor, and p follows the gradient of the error power with respect to the entry. Every visited entry has a self
-term of the mean update with the sign that reduces its error, and the tables move towards the levels that cancel.
-The second difference does not see an offset common to the four tables, so the gradient has no mean along it, but
-its noise and the rounding of p would walk that offset until a level wraps. Taking the slot's sum out of its four
-increments keeps the sum of all 1,024 entries constant, and with it the common offset of the visited entries once
-their differences have converged. The correlation carries no term of an in-band input, because the dither keeps the
-residue, and so the addresses, independent of the input, and the second difference suppresses the input's in-band
-content. It does not suppress content above the band: an input tone well above 16 MHz biases the tables.
+regressor, and inc follows the gradient of the error power with respect to the entry. Every visited entry has a
+self term of the mean update with the sign that reduces its error, and the tables move towards the levels that
+cancel, up to one offset common to the four tables, which the second difference does not see. The correlation
+carries no term of an in-band input, because the dither keeps the residue, and so the addresses, independent of the
+input, and the second difference suppresses the input's in-band content. It does not suppress content above the
+band: an input tone well above 16 MHz biases the tables.
 
 The table error (the rms difference from the cancelling levels over the visited entries, weighted by visits, with
 the offset common to the four tables removed) halves in about 15,000 to 20,000 groups at LMS_STEP.table_step = 8
@@ -184,17 +180,22 @@ for sine inputs from 0 to 6 first-stage LSB, and settles at a few levels (run re
 table_step converges faster to a higher floor. With the 11-group latency of an update, table_step 0 is unstable
 when the VCO gives 12 or fewer phase codes per first-stage LSB.
 
+Nothing pulls the common offset back, so the update noise walks it. Its rms drift reaches a level's wrap after about
+6.5 hours of continuous adaptation at table_step 4, 1,800 hours at 8 and 29,000 hours at 10 (run records, Table
+update). For adaptation that runs longer than that, the host reads the tables and writes them back less their
+common offset. The rounding at table_step 14 and 15 adds no bias to the walk.
+
 The increment is not weighted by the dither bit. The dither moves the address, so with that weight the mean update's
 self term of entry A is P(a = A) * E[d | a = A] up to a positive factor. These terms sum to E[d] = 0 over the
-entries, so some modes grow for either sign of the weight and wherever the modulator adds the dither. The dither bit
-stays in delay line 1, and the table update does not read it.
+entries, so some modes grow for either sign of the weight and wherever the modulator adds the dither. The dither
+bits are therefore not stored: bit 7 of each byte of delay line 1 is written as zero, and MOD_LATENCY sets only G0.
 
-A host read or write of a table takes the update slot of one even group, and that slot's updates of all four lanes
-are dropped, so that every slot that updates the tables sums to zero.
+A host read or write of table k takes the update slot of one even group, and that slot's update of lane k is
+dropped. Updates of the other lanes in that slot go ahead.
 
 Table and gain adaptation must not run together. Scaling every entry by a factor and the gain by its inverse leaves
 the output unchanged, so with both CTRL bits set the two updates drift along that direction: in a model of the
-updates the gain fell from 16,384 to 8,925 in 4,000,000 groups (run records, Table update). Set one bit at a time.
+updates the gain fell from 16,384 to 8,898 in 4,000,000 groups (run records, Table update). Set one bit at a time.
 
 DL_DELAY = 2 pairs each error with its own sample's regressors. Any other value pairs it with another group's, and
 neither update then converges.
@@ -424,7 +425,7 @@ The macros stand in two rows of three, along the north and south core edges, 60 
      - 3
      - north
      - R0
-     - regressor and dither delay line
+     - regressor delay line
 
 With these orientations every macro's port 0 pins face the central band, where the update loops sit. Port 1's read
 data face the outer channel, where each lookup's read register is placed within 50 um of the pins. The logic runs

@@ -104,6 +104,9 @@ detailed_placement
 global_route -end_incremental
 check_placement -verbose
 
+# minimum input delay of the modulator inputs back to the constraints' value (see lowpower_grt.tcl)
+set_input_delay -clock clk_mod -min 0.0 [get_ports {mod_code[*] mod_phase[*]}]
+
 # The stage's timing repair has run before this step, and a repair here stops on the estimator's state after the
 # master swaps (EST-0104), so the slack is only reported: the swaps move a few leaves by hundredths of a ns, and
 # hold was repaired with 0.25 ns in hand.

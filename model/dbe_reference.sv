@@ -530,37 +530,29 @@ package dbe_reference_pkg;
       adapt = adapt_at(stamp);
 
       // table update on even error groups: the entry of the previous paired group's sample, with the second
-      // difference of the errors of that sample and the two after it, less a share of the slot's sum so that the four
-      // increments sum to zero; a host access in the slot drops all four
-      if ((n % 2) == 0 && adapt.table_adapt && stamp < drain_edge &&
-          !slot_taken(stamp, 0) && !slot_taken(stamp, 1) && !slot_taken(stamp, 2) && !slot_taken(stamp, 3)) begin
-        longint increment [4];
-        longint increment_sum;
-        bit window_known [4];
-        int window [6];
-        for (int i = 0; i < 4; i++) window[i] = error_history[4 + i];
-        window[4] = lane_error[0];
-        window[5] = lane_error[1];
-        increment_sum = 0;
-        for (int k = 0; k < 4; k++) begin
-          window_known[k] = error_known[4 + k] && ((k + 1 < 4) ? error_known[5 + k] : lane_known[k - 3]) &&
-                            ((k + 2 < 4) ? error_known[6 + k] : lane_known[k - 2]);
-          increment[k] = ((longint'(window[k] - 2 * window[k + 1] + window[k + 2])) <<< (15 - segment_table_step)) >>> 2;
-          increment_sum += increment[k];
-        end
+      // difference of the errors of that sample and the two after it, its quarter rounded to nearest, ties to even
+      if ((n % 2) == 0 && adapt.table_adapt && stamp < drain_edge)
         for (int k = 0; k < 4; k++) begin
           table_op_t op;
+          longint scaled;
+          int window [6];
+          bit window_known;
+          if (slot_taken(stamp, k)) continue;
+          for (int i = 0; i < 4; i++) window[i] = error_history[4 + i];
+          window[4] = lane_error[0];
+          window[5] = lane_error[1];
+          window_known = error_known[4 + k] && ((k + 1 < 4) ? error_known[5 + k] : lane_known[k - 3]) &&
+                         ((k + 2 < 4) ? error_known[6 + k] : lane_known[k - 2]);
+          scaled = longint'(window[k] - 2 * window[k + 1] + window[k + 2]) <<< (15 - segment_table_step);
           op.stamp = stamp;
           op.lane = k;
           op.entry = delay_address[(paired + 255) % 256][8 * k +: 8];
           op.kind = TABLE_ADD;
-          op.value = int'(increment[k] - ((increment_sum + k) >>> 2));
-          op.known = window_known[0] && window_known[1] && window_known[2] && window_known[3] &&
-                     delay_known[(paired + 255) % 256];
+          op.value = int'((scaled + 1 + ((scaled >>> 2) & 1)) >>> 2);
+          op.known = window_known && delay_known[(paired + 255) % 256];
           op.tag = -1;
           insert_table_op(op);
         end
-      end
 
       // gain correlation
       if (adapt.gain_adapt) begin

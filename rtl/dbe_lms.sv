@@ -46,8 +46,6 @@ module dbe_lms (
 
   logic [14:0]        lfsr;
   logic [14:0]        lfsr_next;
-  logic [3:0]         dither_history [20];
-  logic [3:0]         dither;
 
   logic [31:0]        address6;
   logic [31:0]        address7;
@@ -65,8 +63,6 @@ module dbe_lms (
   logic [31:0]        address_word;
   logic [31:0]        address_previous;
   logic [17:0]        error_difference [4];
-  logic [31:0]        increment [4];
-  logic [33:0]        increment_sum;
 
   logic [14:0]        group_count;
   logic               elapsed;
@@ -96,16 +92,22 @@ module dbe_lms (
   logic               gain_take;
   logic               gain_write;
 
+  // difference * 2^(13 - step), exact up to table_step 13 and rounded to nearest, ties to even, at 14 and 15.
+  // Rounding down there would bias every increment and walk the offset common to the four tables, which the
+  // second difference does not see, until a level wraps.
   function automatic logic [31:0] increment_of(logic [17:0] difference, logic [3:0] step);
-    logic [33:0] scaled;
-    scaled = {{16{difference[17]}}, difference} << (4'd15 - step);
-    return scaled[33:2];
-  endfunction
-
-  function automatic logic [31:0] share_of(logic [33:0] sum, int lane);
-    logic [33:0] biased;
-    biased = sum + 34'(lane);
-    return biased[33:2];
+    logic [19:0] extended;
+    logic [19:0] rounded;
+    extended = {{2{difference[17]}}, difference};
+    if (step == 4'd15) begin
+      rounded = extended + {19'd0, difference[2]} + 20'd1;
+      return {{14{rounded[19]}}, rounded[19:2]};
+    end else if (step == 4'd14) begin
+      rounded = extended + {19'd0, difference[1]};
+      return {{13{rounded[19]}}, rounded[19:1]};
+    end else begin
+      return {{14{difference[17]}}, difference} << (4'd13 - step);
+    end
   endfunction
 
   dbe_reset_sync u_region_reset (
@@ -179,16 +181,6 @@ module dbe_lms (
 
   assign mod_dither = lfsr[3:0];
 
-  // modulator latency, lfsr[11:8] holds the word driven two cycles ago
-  always_ff @(posedge clk) begin
-    dither_history[0] <= lfsr[11:8];
-    for (int age = 1; age < 20; age++) begin
-      dither_history[age] <= dither_history[age-1];
-    end
-  end
-
-  assign dither = dither_history[latency_held + 5'd4];
-
   // delay-line write at edge 8
   always_ff @(posedge clk) begin
     address6 <= level_addr;
@@ -197,7 +189,7 @@ module dbe_lms (
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      regressor_line[8*lane +: 8] = {dither[lane], regressor[7*lane +: 7]};
+      regressor_line[8*lane +: 8] = {1'b0, regressor[7*lane +: 7]};
     end
   end
 
@@ -243,28 +235,31 @@ module dbe_lms (
     .port1_rdata  (regressor_rdata)
   );
 
-  // error and regressor word at edge 10, increments and addresses at edge 11
+  // error and regressor word at edge 10, error differences and addresses at edge 11
   // A table entry's level reaches the error of its own sample and of the two after it through the second
   // difference, so each lane's difference is taken over the previous group's sample and the two after it, and is
   // paired with the previous group's address.
   assign error_window = {error[31:0], error_previous};
 
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      error_difference[lane] = {{2{error_window[16*lane+15]}}, error_window[16*lane +: 16]}
-                               - {error_window[16*lane+31], error_window[16*lane+16 +: 16], 1'b0}
-                               + {{2{error_window[16*lane+47]}}, error_window[16*lane+32 +: 16]};
-    end
-  end
-
   always_ff @(posedge clk) begin
     error <= cancel_out;
-    error_previous <= error;
     regressor_word <= regressor_rdata;
     address_word <= address_rdata;
-    address_previous <= address_word;
-    for (int lane = 0; lane < 4; lane++) begin
-      increment[lane] <= increment_of(error_difference[lane], step_held);
+  end
+
+  // Only every second group issues an update, so these stages load only in the cycles that lead to an issue edge
+  // (upd_slot low before it), which keeps the update loops' inputs still in between.
+  always_ff @(posedge clk) begin
+    if (!upd_slot) begin
+      error_previous <= error;
+    end
+    if (upd_slot) begin
+      address_previous <= address_word;
+      for (int lane = 0; lane < 4; lane++) begin
+        error_difference[lane] <= {{2{error_window[16*lane+15]}}, error_window[16*lane +: 16]}
+                                  - {error_window[16*lane+31], error_window[16*lane+16 +: 16], 1'b0}
+                                  + {{2{error_window[16*lane+47]}}, error_window[16*lane+32 +: 16]};
+      end
     end
   end
 
@@ -331,20 +326,12 @@ module dbe_lms (
     end
   end
 
-  // The four increments of a slot are made to sum to zero: lane k gives up (sum + k) >>> 2, and these shares add up
-  // to the sum exactly. The second difference does not see an offset common to the four tables, so without this the
-  // update noise and the rounding would walk that offset until a level wraps.
-  always_comb begin
-    increment_sum = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      increment_sum = increment_sum + {{2{increment[lane][31]}}, increment[lane]};
-    end
-  end
-
   always_ff @(posedge clk) begin
-    upd_addr <= address_previous;
-    for (int lane = 0; lane < 4; lane++) begin
-      upd_inc[32*lane +: 32] <= increment[lane] - share_of(increment_sum, lane);
+    if (!upd_slot) begin
+      upd_addr <= address_previous;
+      for (int lane = 0; lane < 4; lane++) begin
+        upd_inc[32*lane +: 32] <= increment_of(error_difference[lane], step_held);
+      end
     end
   end
 

@@ -14,9 +14,10 @@ static long NG = 200000;           /* groups */
 static int STEP = 8, TADAPT = 1, GADAPT = 0, GSHIFT = 8, GBLOCK = 8;
 static int DL = 2, ML = 0, ML_MOD = -1; /* ML_MOD: modulator's true latency (-1: same as register) */
 static int LAT = 11, GLAT = 5;      /* update latency in groups (table, gain) */
-static int RULE = 6;               /* 0 gradient without the slot's zero sum, 1 earlier dither-weighted, 2 dither * sign(a-128) weighted spec eps,
+static int RULE = 7;               /* 0 gradient, quarter rounded down, 1 earlier dither-weighted, 2 dither * sign(a-128) weighted spec eps,
                                       3 dither-centred regressor (d - dbar(a)) * eps,
-                                      6 spec eps with the slot's sum taken out (the current rule) */
+                                      6 gradient with the slot's sum taken out (a candidate, see the record),
+                                      7 gradient, quarter rounded to nearest, ties to even (the current rule) */
 static int GRULE = 0;              /* 0 spec sign-data gain update, 1 dither-correlated gain update */
 static long NCHK = 20;
 static unsigned long SEED = 1;
@@ -172,6 +173,7 @@ int main(int argc, char **argv) {
                     int64_t inc64;
                     int ta = addr[me];
                     if (RULE == 0 || RULE == 6) inc64 = asr(eps * (1LL << (15 - STEP)), 2);
+                    else if (RULE == 7) { int64_t x = eps * (1LL << (15 - STEP)); inc64 = asr(x + 1 + (asr(x, 2) & 1), 2); }
                     else if (RULE == 1) { long mh = 4 * h + k; ta = addr[mh]; inc64 = -(int64_t)dbit[mh] * y[4 * g + k] * (1LL << (15 - STEP)); }
                     else if (RULE == 2) { int sg = ta > 128 ? 1 : ta < 128 ? -1 : 0; inc64 = asr(eps * dbit[me] * sg * (1LL << (15 - STEP)), 2); }
                     else if (RULE == 4 || RULE == 5) { int sg = RULE == 4 ? 1 : -1; inc64 = asr(eps * dbit[me] * sg * (1LL << (15 - STEP)), 2); }

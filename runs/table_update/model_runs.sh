@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs adaptation_model.c on the cases that the specification's Adaptation section quotes, and prints one line
-# per case: the rule (6 current, 0 without the slot's zero sum), then the figures at each read.
+# per case: the rule (7 current; 0 rounding down; 6 the slot's sum taken out), then the figures at each read.
 # Columns of the model: groups, table error, common offset, four lane offsets, gain, residual, in-band residual,
 # mean of the visited entries' offset.
 set -euo pipefail
@@ -16,22 +16,23 @@ run() {
   echo "$label: $("$work/model" "$@" | awk -v c="$columns" '!/^#/ {n = split(c, k, ","); s = "["; for (i = 1; i <= n; i++) s = s " " $k[i]; printf "%s ] ", s}')"
 }
 
-for rule in 0 6; do
+for rule in 0 6 7; do
   for step in 4 8 14 15; do
     run "common offset, rule $rule, table_step $step, cancelling start, A = 1 (groups, offset)" 1,11 \
       RULE=$rule STEP=$step A=1 TABINIT=1 NG=4000000 NCHK=4
   done
 done
-run "perturbed start, rule 6, A = 1 (groups, table error)" 1,2 RULE=6 A=1 NG=200000 NCHK=8
-run "host read of table 0 every second slot, rule 6, A = 1 (groups, table error, in-band)" 1,2,10 \
-  RULE=6 A=1 HOSTSLOT=2 NG=400000 NCHK=4
-run "both adaptations, rule 6, A = 1 (groups, gain, table error)" 1,8,2 RULE=6 A=1 GADAPT=1 TADAPT=1 TABINIT=1 \
+run "perturbed start, rule 7, A = 1 (groups, table error)" 1,2 RULE=7 A=1 NG=200000 NCHK=8
+run "host read of table 0 every second slot, rule 7, A = 1 (groups, table error, in-band)" 1,2,10 \
+  RULE=7 A=1 HOSTSLOT=2 NG=400000 NCHK=4
+run "both adaptations, rule 7, A = 1 (groups, gain, table error)" 1,8,2 RULE=7 A=1 GADAPT=1 TADAPT=1 TABINIT=1 \
   NG=4000000 NCHK=4
-run "gain adaptation alone, A = 1 (groups, gain, in-band)" 1,8,10 RULE=6 A=1 GADAPT=1 TADAPT=0 TABINIT=1 \
+run "gain adaptation alone, A = 1 (groups, gain, in-band)" 1,8,10 RULE=7 A=1 GADAPT=1 TADAPT=0 TABINIT=1 \
   NG=4000000 NCHK=4
-run "tone at 127 MHz, A = 1, rule 6 (groups, table error, in-band)" 1,2,10 RULE=6 A=1 W=2.4936 TABINIT=1 \
+run "tone at 127 MHz, A = 1, rule 7 (groups, table error, in-band)" 1,2,10 RULE=7 A=1 W=2.4936 TABINIT=1 \
   NG=400000 NCHK=4
 for gain in 24 12; do
-  run "table_step 0, $gain codes per LSB, rule 6 (groups, in-band)" 1,10 RULE=6 A=1 STEP=0 VG=$gain TABINIT=1 \
+  run "table_step 0, $gain codes per LSB, rule 7 (groups, in-band)" 1,10 RULE=7 A=1 STEP=0 VG=$gain TABINIT=1 \
     NG=200000 NCHK=4
 done
+python3 "$here/drift.py" "4 8 10" RULE=7

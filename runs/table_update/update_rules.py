@@ -2,8 +2,8 @@
 """Table adaptation of the specification's back end against a modulator stand-in, for two update rules.
 
   dither    the earlier rule: T_k[a_k(h)] += -d_k(h) * e_k(g) * 2^(15 - table_step)
-  gradient  the current rule: p_k = (eps * 2^(15 - table_step)) >>> 2, eps = e(m') - 2 e(m'+1) + e(m'+2),
-            m' = 4(g-1) + k, and T_k[a_k(h-1)] += p_k - ((S + k) >>> 2) with S the sum of the four p_k
+  gradient  the current rule: T_k[a_k(h-1)] += eps * 2^(15 - table_step) / 4, rounded to nearest, ties to even,
+            eps = e(m') - 2 e(m'+1) + e(m'+2), m' = 4(g-1) + k
 
 Stand-in (sample m, lane m mod 4): u = A sin(0.0137 m) + uniform noise of +-0.2 LSB; s = u - 2 err(m-1) + err(m-2);
 level = round(s + d/8) clipped to -7..7, d = +-1 from the word on mod_dither in the cycle before the capture
@@ -115,11 +115,9 @@ def run(rule, amplitude, cycles, read_every, curve, table_step):
                 else:
                     sample = 4 * (g - 1) + lane
                     eps = errors[sample] - 2 * errors[sample + 1] + errors[sample + 2]
-                    increment = (eps << (15 - table_step)) >> 2
+                    scaled = eps << (15 - table_step)
+                    increment = (scaled + 1 + ((scaled >> 2) & 1)) >> 2
                 slot.append((lane, addresses[sample], int(increment)))
-            if rule == "gradient":
-                total = sum(increment for _, _, increment in slot)
-                slot = [(lane, entry, increment - ((total + lane) >> 2)) for lane, entry, increment in slot]
             pending[g] = slot
     figures.append(table_error())
     return figures

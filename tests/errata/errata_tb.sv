@@ -1419,26 +1419,20 @@ module errata_tb;
     integer entry;
     integer difference;
     longint wide;
-    longint sum;
-    longint share [0:3];
     reg [31:0] increment;
     begin
       for (group = first + first % 2; group <= last; group = group + 2) begin
         step = (group < second_from) ? step_first : step_second;
         delay = (group < second_from) ? delay_first : delay_second;
-        sum = 0;
         for (lane = 0; lane < 4; lane = lane + 1) begin
           sample = 4 * (group - 1) + lane;
           difference = recorded_error(sample) - 2 * recorded_error(sample + 1) + recorded_error(sample + 2);
-          wide = difference;
-          share[lane] = (wide <<< (15 - step)) >>> 2;
-          sum = sum + share[lane];
-        end
-
-        // the slot's sum taken out
-        for (lane = 0; lane < 4; lane = lane + 1) begin
           entry = lane * 256 + recorded_address(4 * (group - (delay - 2) - 1) + lane);
-          wide = share[lane] - ((sum + lane) >>> 2);
+          wide = difference;
+          wide = wide <<< (15 - step);
+
+          // quarter, rounded to nearest, ties to even
+          wide = (wide + 1 + ((wide >>> 2) & 1)) >>> 2;
           increment = wide[31:0];
           if (stale) table_stale[entry] = table_stale[entry] + increment;
           else table_expected[entry] = table_expected[entry] + increment;
