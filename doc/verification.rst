@@ -501,8 +501,12 @@ odd number of writes was never lost).
 
 Sign-off's mutant draw on the common sources of releases 1.3 to 4.1 left three survivors in the logic added then:
 the settings synchronizer's first stage stuck at 0, the settings toggle's condition inverted, and the resend of a
-mod reset request after its echo stuck at 0. ``make errata_survivors`` applies each to a copy of the common sources
-and requires case 7, 7 and 3 to fail on it, and they do.
+mod reset request after its echo stuck at 0. The draws of releases 2.2 and 3.2 (run on their source copies before
+the release runs) left two more in the new logic: the pending settings change inverted, and the issue registers'
+load enable stuck on. ``make errata_survivors`` applies the first four to a copy of the common sources and requires
+case 7, 7, 3 and 7 to fail on it, and they do. The fifth only makes the issue registers load in every cycle instead
+of every second one, which changes no value at an issue edge, so no test can catch it; it costs toggling power
+alone.
 
 The table update was also modelled in Python and in C (run records, Table update): the earlier update's mean effect
 cannot be stable in every mode, and the current one converges from the perturbed start for the inputs, VCO curves

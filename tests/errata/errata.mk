@@ -2,7 +2,7 @@ ERRATA_OUT ?= build/errata
 errata_home := $(dir $(lastword $(MAKEFILE_LIST)))
 # the RTL folders whose errata cases must all pass: the common sources and each build's copy
 ERRATA_RTL ?= rtl $(ls_src)/rtl $(g90_src)/rtl $(lp_src)/rtl $(pt_src)/rtl
-errata_survivors = settings_sync:7 settings_toggle:7 mod_again:3
+errata_survivors = settings_sync:7 settings_toggle:7 mod_again:3 settings_pending:7
 
 .PHONY: errata_sim errata_unmended errata_previous errata_survivors errata_convergence errata_ci
 errata_sim:
