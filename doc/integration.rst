@@ -30,7 +30,7 @@ For the chip's firmware and test:
 - table adaptation converges: with CTRL.table_adapt set and a signal present, the tables move to the levels that
   cancel, and at LMS_STEP.table_step = 8 the table error halves in about 15,000 to 20,000 clk_mod cycles, so a
   nominal table can be loaded and left to adapt. The offset common to the four tables walks slowly meanwhile;
-  firmware that adapts for longer than about a day at table_step 4, or 1,800 hours at 8, should read the tables
+  firmware that adapts for longer than a few hours at table_step 4, or 1,800 hours at 8, should read the tables
   now and then and write them back less their common offset (specification, Adaptation);
 - CTRL.table_adapt and CTRL.gain_adapt must not be set together, since the gain and the tables then drift against
   each other (specification, Adaptation);
