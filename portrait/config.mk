@@ -19,8 +19,9 @@ export PRE_IO_PLACEMENT_TCL = $(flow_dir)/portrait_pins.tcl
 # paths alone get 0.25 ns (flow/post_cts.tcl)
 export HOLD_SLACK_MARGIN = 0.1
 
-# no leaf trimming after global routing: release 4.1's skew read 0.430 ns without it
-export POST_GLOBAL_ROUTE_TCL =
+# the modulator inputs' hold repair after global routing keeps 0.3 ns more than HOLD_SLACK_MARGIN: with 0.15 ns the
+# routed capture register read -0.028 ns at ff from mod_code[0] in release 4.2's first layout (run 53)
+export INPUT_HOLD_EXTRA = 0.3
 
 # Spare groups on release 2.0's 200 um grid, wherever a grid point is clear of the macros and a 20 um halo: 31
 # points over the portrait outline with the chosen macro plan (38 over release 3.0's)
