@@ -536,3 +536,95 @@ at the fast corner.
      - 27,848 synthesized, 35,197 placed
      - 50.23% routed
      - run42_corrected_releases.rst
+   * - 46
+     - 603852a (clean clone)
+     - release 1.4 with the slot's sum taken out, 92.27 mW; SIGNOFF PASS on kennet_dbe-landscape (29 passed)
+     - +0.434
+     - 0.00
+     - +0.110
+     - 0
+     - 0
+     - 32,108 synthesized
+     - routed
+     - run46_table_update_releases.rst
+   * - 47
+     - 603852a (clean clone)
+     - release 2.2 with the slot's sum taken out; SIGNOFF FAIL on kennet_dbe_90 (bench at 11.11 ns: 444 reference
+       candidates open)
+     - +0.017
+     - 0.00
+     - +0.106
+     - 0
+     - 0
+     - 32,108 synthesized
+     - routed
+     - run46_table_update_releases.rst
+   * - 48
+     - 603852a, from pin placement at 0e82391 (clean clone)
+     - release 3.2 with the slot's sum taken out, 82.59 mW; SIGNOFF FAIL (power goal 78.9 mW, hold -0.003 ns at
+       ff); clock check passing (skew 0.518 ns at ss)
+     - +0.089
+     - 0.00
+     - -0.003
+     - 0
+     - 0
+     - 32,222 synthesized
+     - routed
+     - run46_table_update_releases.rst
+   * - 49
+     - 603852a (clean clone)
+     - release 4.2 with the slot's sum taken out, 81.18 mW; SIGNOFF FAIL (power goal 78.9 mW)
+     - +0.423
+     - 0.00
+     - +0.118
+     - 0
+     - 0
+     - 32,222 synthesized
+     - routed
+     - run46_table_update_releases.rst
+   * - 50
+     - 50bc371 (clean clone)
+     - release 1.4, 88.13 mW; SIGNOFF PASS on kennet_dbe-landscape (29 passed); every own check passing
+     - +0.779
+     - 0.00
+     - +0.095
+     - 0
+     - 0
+     - 29,178 synthesized, 35,908 placed
+     - 50.69% routed
+     - run46_table_update_releases.rst
+   * - 51
+     - 50bc371 (clean clone)
+     - release 2.2, 99.52 mW; SIGNOFF PASS on kennet_dbe_90 (29 passed); every own check passing
+     - +0.305
+     - 0.00
+     - +0.117
+     - 0
+     - 0
+     - 29,178 synthesized, 36,293 placed
+     - 50.76% routed
+     - run46_table_update_releases.rst
+   * - 52
+     - 50bc371 (clean clone)
+     - release 3.2, 78.18 mW; SIGNOFF PASS on kennet_dbe-low_power (29 passed); every own check passing (skew
+       0.479 ns at ss)
+     - +0.620
+     - 0.00
+     - +0.195
+     - 0
+     - 0
+     - 29,123 synthesized, 36,446 placed
+     - 50.79% routed
+     - run46_table_update_releases.rst
+   * - 53
+     - 50bc371 (clean clone)
+     - release 4.2, 76.43 mW; SIGNOFF FAIL on kennet_dbe-portrait (hold -0.028 ns at ff on mod_code[0]); clock
+       check failing (skew 0.626 ns, tap input slew 0.503 ns at ss)
+     - +0.647
+     - 0.00
+     - -0.028
+     - 0
+     - 0
+     - 29,123 synthesized, 34,547 placed
+     - 50.41% routed
+     - run46_table_update_releases.rst
