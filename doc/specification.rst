@@ -1300,5 +1300,7 @@ leaf of the latest and the leaf of the earliest register each try the other leaf
 parasitics, a master is kept only where it narrows the spread of the arrivals, and the changed cells are then
 legalized and their nets routed again. The leaves are balanced after the clock tree on placement
 estimates, and routing moves a single leaf by up to 0.06 ns at ss, which the 0.6 ns skew limit does not leave room
-for in release 3.2's outline.
+for in release 3.2's outline. Release 3.2 also fixes clk_mod's pin on the met3 track nearest the band's centre line
+before pin placement, and its global-route stage repairs hold with 0.15 ns more in hand on the modulator inputs.
+Release 4.2 takes the same leaf trimming, with 0.3 ns more on the inputs, and spans its clock trunks at 800 um.
 
