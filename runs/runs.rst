@@ -628,3 +628,15 @@ at the fast corner.
      - 29,123 synthesized, 34,547 placed
      - 50.41% routed
      - run46_table_update_releases.rst
+   * - 54
+     - 50bc371, from the clock tree at 15c8aa0 (clean clone)
+     - release 4.2, 76.93 mW; SIGNOFF PASS on kennet_dbe-portrait (29 passed); clock check failing (skew 0.654 ns,
+       tap input slew 0.501 ns at ss); not released
+     - +0.707
+     - 0.00
+     - +0.096
+     - 0
+     - 0
+     - 29,123 synthesized, 34,651 placed
+     - 50.45% routed
+     - run46_table_update_releases.rst
