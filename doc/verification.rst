@@ -493,9 +493,9 @@ each must fail. All three run in CI.
        152, CTRL.table_adapt set for 60,000 clk_mod cycles and the tables read back every 10,000; the table error
        must fall at every read (or stay under 8 levels) and end below a third of the start. ``make
        errata_convergence`` runs 240,000 cycles with reads every 40,000
-     - 93.0 to 338.2 levels (1d7e4d4); the corrected RTL 93.0, 62.4, 44.9, 33.3, 25.6, 19.7 and 15.4
+     - 93.0 to 338.2 levels (1d7e4d4); the corrected RTL 93.0, 61.8, 44.2, 32.5, 24.8, 18.9 and 14.7
 
-On the corrected common sources the ten cases pass in 4 min 58 s (case 10 alone 155 s). Each of cases 8 to 10 also
+On the corrected common sources the ten cases pass in 4 min 0 s (case 10 alone 112 s). Each of cases 8 to 10 also
 failed with only its own correction taken out (case 9 in 6 of 7 rounds: the round with three writes passes, as an
 odd number of writes was never lost).
 
