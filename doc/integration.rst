@@ -17,10 +17,11 @@ floorplan and power grid in the specification.
 Releases 1.4, 2.2, 3.2 and 4.2
 ------------------------------
 
-Releases 1.4, 2.2, 3.2 and 4.2 replace every earlier release. They correct ten faults in the logic that the earlier
-releases share (specification, Releases 1.4, 2.2, 3.2 and 4.2) and are laid out again, each in its predecessor's
-outline, macro plan, grid and pin edges, with every bus in bit order, so release 1.0's pin table applies to none of
-them. REVISION reads 0x0104, 0x0202, 0x0302 and 0x0402. ``make landscape_signoff``, ``make grade90_signoff``,
+Releases 1.4, 2.2 and 3.2 replace every earlier release of their grade or build. Release 4.2, their portrait
+counterpart, is laid out but not yet signed off (its clock tree misses the skew limit), so release 4.1 stays the
+portrait derivative's release until it is. They correct ten faults in the logic that the earlier releases share
+(specification, Releases 1.4, 2.2, 3.2 and 4.2) and are laid out again, each in its predecessor's outline, macro
+plan, grid and pin edges, with every bus in bit order, so release 1.0's pin table applies to none of them. REVISION reads 0x0104, 0x0202, 0x0302 and 0x0402. ``make landscape_signoff``, ``make grade90_signoff``,
 ``make lowpower_signoff`` and ``make portrait_signoff`` write their views into ``build/landscape/views``,
 ``build/grade90/views``, ``build/lowpower/views`` and ``build/portrait/views`` with the same file names as release
 1.0's. The SDC of each is its predecessor's.
