@@ -484,7 +484,7 @@ tables from a perturbed start to the cancelling levels with a signal present (`m
 3.2's clk_mod skew, 0.479 ns at ss after leaf trimming on global routes (release 3.1: 0.605 ns); and the release
 builds of 1.4, 2.2 and 3.2 (runs 50 to 52), each ending in SIGNOFF PASS with its `--release` run passing and every
 own check passing. `make ci` runs six groups, with ten errata cases on five RTL folders (2,079 s on a clean clone of 0a4db6a with an
-empty HOME, beside the end of run 54; the later commits change only documents, run records and runs/signoff.csv).
+empty HOME; the later commits change only documents, run records and runs/signoff.csv).
 
 Closed for releases 1.3, 2.1, 3.1 and 4.1 (commit 379c5db and the later fixes named below; runs 38 to 45): the seven
 faults corrected at their cause in the common sources and in every build's patches, with the locked model that adds
@@ -715,8 +715,7 @@ portrait derivative's landing checks as a sixth group, it took 1,101 s on a clea
 of releases 1.0 to 2.0 and a sign-off run, and 721 s on a clean clone of 1d64ff2 with an empty HOME and nothing else
 running. With release 1.3's landing checks and the errata cases in place of releases 1.1's and 1.2's
 groups, it took 1,129 s on a clean clone of 27ce91b with an empty HOME, beside the release runs 42 to 45. With the
-ten errata cases of releases 1.4 to 4.2, it took 2,079 s on a clean clone of 0a4db6a with an empty HOME, beside the
-end of run 54.
+ten errata cases of releases 1.4 to 4.2, it took 2,079 s on a clean clone of 0a4db6a with an empty HOME.
 
 `build/` holds every generated file. Make it a link to a cache folder if you like; it is never committed.
 
